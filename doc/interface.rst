@@ -193,7 +193,7 @@ A frame begins at the first rising edge of ``core_clk`` at which ``frame_start``
 
 ``frame_done`` is high for one core cycle, from the edge at which the last map word of the frame moves. The block is idle from the edge that ends that pulse.
 
-If ``frame_start`` is sampled high while a frame runs, the start is remembered and the next frame begins at the edge that ends the ``frame_done`` pulse. The configuration for that frame is latched at that edge. Only one start is remembered. A further ``frame_start`` while one is remembered is dropped and sets ``IRQ_STATUS.OVERRUN``.
+If ``frame_start`` is sampled high while a frame runs, the start is remembered and the next frame begins at the edge that ends the ``frame_done`` pulse. The configuration for that frame is latched at that edge. Only one start is remembered. A ``frame_start`` sampled at the edge where a remembered start begins is remembered in its turn. A further ``frame_start`` while one is remembered is dropped and sets ``IRQ_STATUS.OVERRUN``.
 
 The block holds no state between frames except the remembered start, the frame counter and the statistics registers. The map of one frame reaches the next only through the hub.
 
@@ -202,7 +202,7 @@ Latency and throughput
 
 The window of block ``(r, c)`` spans rows ``r-2`` to ``r+2`` and columns ``c-2`` to ``c+2``, clamped to the frame. Its last vector at the port is ``(min(r+2, H-1), min(c+2, W-1))``.
 
-Latency is counted in core cycles from the edge at which the last vector of a block's window is taken at ``vec_in`` to the edge at which the block's label is written into the map-out word register. The map-out word register is the register that collects eight labels before the word joins the output queue. With ``map_out_ready`` held high, no gap in the vector stream, and the prior map delivered ahead of the rows that need it, the latency is at most 13 cycles for every block of label rows 0 to ``H-3`` (0 to 132 at full height).
+Latency is counted in core cycles from the edge at which the last vector of a block's window is taken at ``vec_in`` to the edge at which the block's label is written into the map-out word register. The map-out word register is the register that collects eight labels before the word joins the output queue. With the queue empty, a word reaches the ``map_out`` register two edges after its last label, so a testbench measures 15 cycles at the port for the last block of a word. With ``map_out_ready`` held high, no gap in the vector stream, and the prior map delivered ahead of the rows that need it, the latency is at most 13 cycles for every block of label rows 0 to ``H-3`` (0 to 132 at full height).
 
 Label rows ``H-2`` and ``H-1`` are the exception. Their last window vector is in input row ``H-1``, the same as for row ``H-3``, and at one label per clock in raster order they can only follow row ``H-3``. Their latency is ``W+3`` to ``2*(W+3)`` cycles longer, about 254 and 497 cycles at full size. No design with raster output at one label per clock can do better. The testbench reports it as ``bottom_label_latency``.
 
@@ -271,7 +271,7 @@ The fetch vector points into the previous frame's map, in quarter pixels, where 
 
 The 2x2 neighbourhood is blocks ``(py>>5 + i, px>>5 + j)`` for ``i, j`` in 0 to 1, and the block nearest the position is taken: ``i = py[4]``, ``j = px[4]`` (bit 4 of each). After the clamp a neighbour outside the frame is never the nearest. Its label ``PL`` and counter ``PC`` are the prior label and counter, with a label of 3 read as 0. With ``CTRL.PRIOR_EN`` at 0 both are 0 and ``map_in`` is not used.
 
-Example: block (50, 100) with fetch vector (-149, +246) gives ``px = 3051`` and ``py = 1846``, rows 57 and 58 and columns 95 and 96 (words 11 and 12). Bit 4 of ``py`` is 1 and of ``px`` is 1, so the label comes from block (58, 96).
+Example: block (50, 100) with fetch vector (-149, +246) gives ``px = 3051`` and ``py = 1846``, rows 57 and 58 and columns 95 and 96 (words 11 and 12). Bit 4 of ``py`` is 1 and bit 4 of ``px`` is 0, so the label comes from block (58, 95).
 
 Fuse
 ~~~~
@@ -377,7 +377,7 @@ The fabric keeps sending its whole configuration (``CTRL``, ``GEOMETRY``, thresh
 Interrupts
 ~~~~~~~~~~
 
-``IRQ_STATUS.DONE`` is set at the edge where ``frame_done`` pulses, and ``IRQ_STATUS.OVERRUN`` when a ``frame_start`` is dropped. ``irq`` is high while any pending bit is set together with its enable. Writing 1 to a pending bit clears it in the core within 4 fabric cycles plus 4 core cycles, and ``irq`` falls one core cycle later unless another enabled bit is pending. A bit that is set again by an event after the clear has reached the core stays set. Writing 0 has no effect.
+``IRQ_STATUS.DONE`` is set at the edge where ``frame_done`` pulses, and ``IRQ_STATUS.OVERRUN`` when a ``frame_start`` is dropped. ``irq`` is high while any pending bit is set together with its enable. It follows a write to ``IRQ_ENABLE`` within 4 fabric cycles plus 8 core cycles. Writing 1 to a pending bit clears it in the core within 4 fabric cycles plus 4 core cycles, and ``irq`` falls one core cycle later unless another enabled bit is pending. A bit that is set again by an event after the clear has reached the core stays set. Writing 0 has no effect.
 
 Resets
 ------
@@ -389,7 +389,7 @@ Core reset
 
 ``core_rst_n`` is sampled by a two-flop synchronizer on ``core_clk``. The core logic enters reset at the second rising edge after the pin falls, and leaves it at the third rising edge after the pin rises: the end of reset. At the end-of-reset edge ``vec_in_ready``, ``map_in_ready`` and ``map_out_valid`` are still low. ``frame_start`` is sampled from that edge on, so a pulse that is high at the end-of-reset edge starts a frame there. The ready outputs can rise at the next edge at the earliest, so the first beat of the frame moves two edges after the start or later. The hub must wait for ready and must not assume a fixed delay.
 
-While the core is in reset, ``vec_in_ready``, ``map_in_ready``, ``map_out_valid``, ``frame_done`` and ``irq`` are low, every pipeline, row-buffer pointer, credit and remembered start is cleared, the pending bits and counters are 0, and the core's copy of the configuration returns to the reset values until the next transfer lands. A frame that was running is lost, and the hub must restart its streams from the first beat of a frame. The register file stays readable and writable, with ``STATUS.CORE_RESET`` at 1. A clear written to ``IRQ_STATUS`` then has no lasting effect, since the pending bits are already 0, and the bus never waits for it.
+While the core is in reset, ``vec_in_ready``, ``map_in_ready``, ``map_out_valid``, ``frame_done`` and ``irq`` are low, every pipeline, row-buffer pointer, credit and remembered start is cleared, the pending bits are 0, ``FRAME_COUNT`` and both label counts read 0 once ``STATUS.CORE_RESET`` reads 1, and the core's copy of the configuration returns to the reset values until the next transfer lands. A frame that was running is lost, and the hub must restart its streams from the first beat of a frame. The register file stays readable and writable, with ``STATUS.CORE_RESET`` at 1. A clear written to ``IRQ_STATUS`` then has no lasting effect, since the pending bits are already 0, and the bus never waits for it.
 
 With ``test_mode`` at 1 the synchronizer is bypassed and the core follows ``core_rst_n`` directly. That is for test only.
 

@@ -177,7 +177,9 @@ module occ_cfg_sync
       status_uncovered_count <= '0;
     end else begin
       counter_acknowledge <= counter_request_sync;
-      if (counter_request_sync && !counter_acknowledge) begin
+      if (status_core_reset) begin
+        {status_frame_count, status_covered_count, status_uncovered_count} <= '0;
+      end else if (counter_request_sync && !counter_acknowledge) begin
         {status_frame_count, status_covered_count, status_uncovered_count} <= counter_snapshot;
       end
     end
