@@ -1,0 +1,560 @@
+# Floorplan and scan targets on a placed or routed database (openroad -exit scripts/check_floorplan.tcl)
+
+set database $::env(ODB)
+set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "placed" }]
+set outline [expr { [info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base" }]
+set flow_config [expr { [info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/occ/config.mk" }]
+if { $stage ni {placed final} || $outline ni {base narrow} } {
+  error "STAGE is placed or final, and OUTLINE is base or narrow"
+}
+
+set failures 0
+proc judge { passed name detail } {
+  global failures
+  puts [format "%-4s %-22s %s" [expr { $passed ? "PASS" : "FAIL" }] $name $detail]
+  if { !$passed } {
+    incr failures
+  }
+}
+
+# The first few offenders, after a colon
+proc some { items } {
+  if { ![llength $items] } {
+    return ""
+  }
+  set shown [lrange $items 0 4]
+  if { [llength $items] > 5 } {
+    lappend shown "and [expr { [llength $items] - 5 }] more"
+  }
+  return ": [join $shown ", "]"
+}
+
+proc bus { name width } {
+  set bits {}
+  for { set i 0 } { $i < $width } { incr i } {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Flow settings
+# First plain assignment of each name in the block's config.mk, then the platform's for what it leaves unset
+proc read_settings { path settings } {
+  if { ![file exists $path] } {
+    error "no flow settings at $path"
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
+      if { ![dict exists $settings $name] } {
+        dict set settings $name $value
+      }
+    }
+  }
+  close $file
+  return $settings
+}
+set settings [read_settings $flow_config {}]
+set settings [read_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $settings]
+foreach name {MACRO_ROW_HALO MAX_ROUTING_LAYER} {
+  if { ![dict exists $settings $name] } {
+    error "the flow settings give no $name"
+  }
+}
+
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [expr { [$core dx] / double($dbu) }]
+set core_height [expr { [$core dy] / double($dbu) }]
+puts [format "database %s, %s stage, %s outline, core %.1f by %.1f um" $database $stage $outline $core_width $core_height]
+
+# Instances by kind
+set macros {}
+set cells {}
+set fill_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    lappend macros $inst
+  } elseif { [$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]] } {
+    incr fill_count
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Utilization
+# The 43 and 48 percent are the specification's limits on the routed base and narrow outlines. At placement
+# the clock tree, hold buffers and timing repair are still to come, so we hold it two points lower there.
+set bounds {placed {base 41.0 narrow 46.0} final {base 43.0 narrow 48.0}}
+set utilization_bound [dict get $bounds $stage $outline]
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
+}
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr { $macro_area + double([$master getWidth]) * [$master getHeight] }]
+}
+set core_area [expr { double([$core dx]) * [$core dy] }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+set square [expr { double($dbu) * $dbu * 1e6 }]
+judge [expr { $utilization <= $utilization_bound }] utilization [format \
+  "%.2f%% (at most %.1f): cells %.4f mm2, SRAMs %.4f mm2, core %.4f mm2" \
+  $utilization $utilization_bound [expr { $cell_area / $square }] [expr { $macro_area / $square }] [expr { $core_area / $square }]]
+puts [format "     placed cells %d without %d fill and decap cells" [llength $cells] $fill_count]
+
+# Macros
+set expected_macros {RM_IHPSG13_1P_256x48_c2_bm_bist 6 RM_IHPSG13_2P_256x32_c2_bm_bist 4}
+set counts {}
+foreach inst $macros {
+  dict incr counts [[$inst getMaster] getName]
+}
+set count_right [expr { [dict size $counts] == [dict size $expected_macros] }]
+dict for { name count } $expected_macros {
+  if { ![dict exists $counts $name] || [dict get $counts $name] != $count } {
+    set count_right 0
+  }
+}
+judge $count_right macros/count "found {$counts}, expected {$expected_macros}"
+
+set turned {}
+set loose {}
+foreach inst $macros {
+  if { [$inst getOrient] ni {R0 MX} } {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+judge [expr { ![llength $turned] }] macros/orientation "R0 or MX only; [llength $turned] otherwise[some $turned]"
+judge [expr { ![llength $loose] }] macros/fixed "[llength $loose] not fixed in place[some $loose]"
+
+set outside {}
+set overlaps {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend outside [$inst getName]
+  }
+  foreach other $macros {
+    set second [$other getBBox]
+    if { [$inst getName] < [$other getName] && [$box xMax] > [$second xMin] && [$second xMax] > [$box xMin]
+         && [$box yMax] > [$second yMin] && [$second yMax] > [$box yMin] } {
+      lappend overlaps "[$inst getName] and [$other getName]"
+    }
+  }
+}
+judge [expr { ![llength $outside] && ![llength $overlaps] }] macros/inside \
+  "[llength $outside] outside the core, [llength $overlaps] overlapping[some [concat $outside $overlaps]]"
+
+# East strip
+# The narrow revision gives up the east 6% of the base core, so on the base outline it holds standard
+# cells only and no north or south pin.
+set strip_x [expr { [$core xMin] + round(0.94 * [$core dx]) }]
+if { $outline eq "base" } {
+  set in_strip {}
+  foreach inst $macros {
+    if { [[$inst getBBox] xMax] > $strip_x } {
+      lappend in_strip [$inst getName]
+    }
+  }
+  judge [expr { ![llength $in_strip] }] macros/east_strip \
+    [format "[llength $in_strip] east of x = %.2f um%s" [expr { $strip_x / double($dbu) }] [some $in_strip]]
+}
+
+# Halos
+# Rows stop MACRO_ROW_HALO short of every macro, so no standard cell and no row may come nearer.
+set halo [expr { round([dict get $settings MACRO_ROW_HALO] * $dbu) }]
+set near {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  foreach cell $cells {
+    set other [$cell getBBox]
+    if { [$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1 } {
+      lappend near "[$cell getName] by [$inst getName]"
+    }
+  }
+  foreach row [$block getRows] {
+    set other [$row getBBox]
+    if { [$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1 } {
+      lappend near "row [$row getName] by [$inst getName]"
+    }
+  }
+}
+judge [expr { $halo > 0 && ![llength $near] }] macros/halo [format \
+  "%.1f um all round, [llength $near] cells or rows inside%s" [expr { $halo / double($dbu) }] [some $near]]
+
+# Pins
+set hub [concat vec_in_valid vec_in_ready [bus vec_in_data 46] map_in_valid map_in_ready [bus map_in_data 32] \
+  map_out_valid map_out_ready [bus map_out_data 32]]
+set west [concat fab_clk fab_rst_n ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
+  [bus ahb_hwdata 32] ahb_hready ahb_hreadyout ahb_hresp [bus ahb_hrdata 32] frame_start frame_done irq]
+set north {core_clk core_rst_n}
+set east [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+set wanted_edge {}
+foreach {edge names} [list south $hub west $west north $north east $east] {
+  foreach name $names {
+    dict set wanted_edge $name $edge
+  }
+}
+
+set top_signal_level [[$tech findLayer Metal5] getRoutingLevel]
+set misplaced {}
+set high_pins {}
+set supply_pins {}
+set position {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend supply_pins $name [[$box getTechLayer] getName]
+      }
+    }
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+      if { [[$box getTechLayer] getRoutingLevel] > $top_signal_level } {
+        lappend high_pins "$name on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  if { ![llength $boxes] } {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set edge ""
+  if { [$box yMin] == [$die yMin] } {
+    set edge south
+  } elseif { [$box yMax] == [$die yMax] } {
+    set edge north
+  } elseif { [$box xMin] == [$die xMin] } {
+    set edge west
+  } elseif { [$box xMax] == [$die xMax] } {
+    set edge east
+  }
+  dict set position $name [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  if { ![dict exists $wanted_edge $name] } {
+    lappend misplaced "$name is no port of the pin sheet"
+  } elseif { $edge ne [dict get $wanted_edge $name] } {
+    lappend misplaced "$name on [expr { $edge eq "" ? "no edge" : $edge }], wanted [dict get $wanted_edge $name]"
+  }
+}
+foreach name [dict keys $wanted_edge] {
+  if { [$block findBTerm $name] eq "NULL" } {
+    lappend misplaced "$name missing"
+  }
+}
+judge [expr { ![llength $misplaced] }] pins/edges "[dict size $wanted_edge] ports on their edges; [llength $misplaced] not[some $misplaced]"
+judge [expr { ![llength $high_pins] }] pins/layers "[llength $high_pins] above Metal5[some $high_pins]"
+
+# Supply pins are the TopMetal1 straps
+set supply_layers {}
+foreach name {VDD VSS} {
+  set layers [lsort -unique [expr { [dict exists $supply_pins $name] ? [dict get $supply_pins $name] : "none" }]]
+  lappend supply_layers "$name on $layers"
+}
+judge [expr { $supply_layers eq {{VDD on TopMetal1} {VSS on TopMetal1}} }] pins/supply [join $supply_layers ", "]
+
+# South pins run west to east in the hub's order, bits ascending
+set out_of_order {}
+set previous ""
+foreach name $hub {
+  if { ![dict exists $position $name] } {
+    continue
+  }
+  set x [lindex [dict get $position $name] 0]
+  if { $previous ne "" && $x <= [lindex $previous 1] } {
+    lappend out_of_order "$name after [lindex $previous 0]"
+  }
+  set previous [list $name $x]
+}
+judge [expr { ![llength $out_of_order] }] pins/south_order "[llength $hub] hub pins; [llength $out_of_order] out of order[some $out_of_order]"
+
+if { $outline eq "base" } {
+  set in_strip {}
+  foreach name [concat $hub $north] {
+    if { [dict exists $position $name] && [lindex [dict get $position $name] 0] > $strip_x } {
+      lappend in_strip $name
+    }
+  }
+  judge [expr { ![llength $in_strip] }] pins/east_strip "[llength $in_strip] north or south pins in the strip[some $in_strip]"
+}
+
+# East pins keep clear of the map banks' height in both outlines
+set over_banks {}
+foreach inst $macros {
+  if { [[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name $east {
+    if { [dict exists $position $name] } {
+      set y [lindex [dict get $position $name] 1]
+      if { $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo } {
+        lappend over_banks "$name beside [$inst getName]"
+      }
+    }
+  }
+}
+judge [expr { ![llength $over_banks] }] pins/east_height "[llength $over_banks] east pins level with a map bank[some $over_banks]"
+
+# Scan chains
+proc is_scan_flop { inst } {
+  return [expr { [$inst findITerm SCD] ne "NULL" }]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# One input and one output, such as a buffer, inverter or delay cell
+proc single_input { inst } {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      incr outputs
+    }
+  }
+  return [expr { [llength $inputs] == 1 && $outputs == 1 ? [lindex $inputs 0] : "NULL" }]
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 100 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set gate_clock [$inst findITerm CLK]
+    if { [$inst findITerm GCLK] ne "NULL" && $gate_clock ne "NULL" } {
+      set net [$gate_clock getNet]
+    } elseif { [set input [single_input $inst]] ne "NULL" } {
+      set net [$input getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# What a scan signal reaches through buffers and inverters: scan data pins and scan output ports
+proc scan_loads { net } {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" || [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]] } {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        lappend found [list flop $inst]
+      } elseif { [single_input $inst] ne "NULL" } {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# First stage of a synchronizer: D comes from a register of the other clock, or from a port that is not
+# timed with the flop's own clock (a reset pin), through buffers and inverters only
+proc first_stage { inst clock_of } {
+  set net [[$inst findITerm D] getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 20 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [expr { [$bterm getName] in {core_rst_n fab_rst_n} }]
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set source [$driver getInst]
+    if { [dict exists $clock_of $source] } {
+      return [expr { [dict get $clock_of $source] ne [dict get $clock_of $inst] }]
+    }
+    set input [single_input $source]
+    if { $input eq "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set chain_clock {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 fab_clk}
+set clock_of {}
+set plain_flops {}
+foreach inst $cells {
+  if { [is_scan_flop $inst] } {
+    dict set clock_of $inst [clock_source [[$inst findITerm CLK] getNet]]
+  } elseif { [regexp {^sg13g2_df} [[$inst getMaster] getName]] } {
+    lappend plain_flops [$inst getName]
+  }
+}
+judge [expr { ![llength $plain_flops] }] scan/full "[dict size $clock_of] scan flops; [llength $plain_flops] without scan[some $plain_flops]"
+
+set on_chain {}
+set chain_faults {}
+set lengths {}
+dict for { index clock } $chain_clock {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set ended ""
+  set last ""
+  while { $ended eq "" } {
+    set loads [scan_loads $net]
+    if { [llength $loads] != 1 } {
+      set ended "[llength $loads] scan loads after [expr { $last eq "" ? "scan_in\[$index\]" : [$last getName] }]"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if { $kind eq "port" } {
+      set ended $load
+      break
+    }
+    if { [dict exists $on_chain $load] } {
+      set ended "[$load getName] on two chains"
+      break
+    }
+    dict set on_chain $load $index
+    incr length
+    set last $load
+    if { [dict get $clock_of $load] ne $clock } {
+      lappend chain_faults "chain $index has [$load getName] on '[dict get $clock_of $load]'"
+    }
+    set net [[$load findITerm Q] getNet]
+  }
+  if { $ended ne "scan_out\[$index\]" } {
+    lappend chain_faults "chain $index ends at $ended"
+  } elseif { $last ne "" && [first_stage $last $clock_of] } {
+    lappend chain_faults "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+set stitched [dict size $on_chain]
+judge [expr { ![llength $chain_faults] }] scan/chains "8 chains, 0 to 6 on core_clk and 7 on fab_clk, lengths {$lengths}[some $chain_faults]"
+set off_chain {}
+dict for { inst clock } $clock_of {
+  if { ![dict exists $on_chain $inst] } {
+    lappend off_chain [$inst getName]
+  }
+}
+judge [expr { ![llength $off_chain] }] scan/stitched "$stitched of [dict size $clock_of] scan flops on a chain, [llength $off_chain] off[some $off_chain]"
+
+# Routing layers
+# Signals stay on Metal1 to Metal5, the grid ends on TopMetal1, and TopMetal2 belongs to the chip.
+judge [expr { [dict get $settings MAX_ROUTING_LAYER] eq "Metal5" }] layers/setting "MAX_ROUTING_LAYER = [dict get $settings MAX_ROUTING_LAYER]"
+
+set supply_high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] } {
+        set via [expr { [$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia] }]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      if { [$layer getName] eq "TopMetal2" } {
+        lappend supply_high [$net getName]
+        break
+      }
+    }
+  }
+}
+judge [expr { ![llength $supply_high] }] layers/supply "[llength $supply_high] supply nets with shapes on TopMetal2[some $supply_high]"
+
+set decoder [odb::dbWireDecoder]
+set shapes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT RECT}
+set shape_codes {}
+foreach name $shapes {
+  lappend shape_codes [set ::odb::dbWireDecoder_$name]
+}
+set routed 0
+set signal_high {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK RESET SCAN} || [$net getWire] eq "NULL" } {
+    continue
+  }
+  incr routed
+  $decoder begin [$net getWire]
+  while { [set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $code in $shape_codes } {
+      set layer [$decoder getLayer]
+    } elseif { $code == $::odb::dbWireDecoder_TECH_VIA } {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif { $code == $::odb::dbWireDecoder_VIA } {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if { [$layer getRoutingLevel] > $top_signal_level } {
+      lappend signal_high "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+if { $stage eq "final" } {
+  judge [expr { $routed > 0 && ![llength $signal_high] }] layers/signals "$routed routed nets, [llength $signal_high] above Metal5[some $signal_high]"
+}
+
+if { $failures } {
+  puts "FLOORPLAN CHECK FAIL: $failures checks failed"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
