@@ -1,0 +1,101 @@
+# Occlusion classifier: physical flow on OpenROAD-flow-scripts
+
+DESIGN := occ
+VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+# Yosys's abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+export VERILOG_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONFIG := flow/$(DESIGN)/config.mk
+SDC := constraints/$(DESIGN)_func.sdc
+MODE_SDCS := $(wildcard constraints/$(DESIGN)_*.sdc)
+
+WORK := build/$(DESIGN)/$(VARIANT)
+RESULTS := $(WORK)/results
+REPORTS := $(WORK)/reports
+LOGS := $(WORK)/logs
+STAMPS := $(WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+  FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
+  LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
+
+.PHONY: all synth floorplan place ci-place check-place clean FORCE
+all: place
+
+# Stage inputs
+# A stage runs again when the content of its inputs changes, whatever their dates. Each stage's list of
+# input hashes sits beside its output, and the next stage's list takes it in.
+SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
+FLOORPLAN_INPUTS := $(CONFIG) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
+  flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
+PLACE_INPUTS := $(CONFIG) flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
+  flow/lib/supplies.tcl
+
+define input_hashes
+	@mkdir -p $(STAMPS)
+	@{ echo "NUM_CORES=$(NUM_CORES)"; echo "FLOW_HOME=$(FLOW_HOME)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+$(STAMPS)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(input_hashes)
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.inputs $(FLOORPLAN_INPUTS) FORCE | $(RESULTS)/1_synth.odb
+	$(input_hashes)
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs $(PLACE_INPUTS) FORCE | $(RESULTS)/2_floorplan.odb
+	$(input_hashes)
+
+# Stages
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cat $(REPORTS)/synth_cells.txt
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
+	rm -f $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+	$(call stage_summary,2_floorplan)
+	$(call stage_image,2_floorplan)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	$(call stage_summary,3_place)
+	$(call stage_image,3_place)
+
+# Cells, utilization and slack of a stage's database
+define stage_summary
+	$(ORFS) run RUN_SCRIPT=flow/lib/summary.tcl RUN_LOG_NAME_STEM=$(1)_summary STAGE=$(1) \
+	  REPORT=$(REPORTS)/$(1)_summary.txt
+endef
+
+# Picture of a stage's placement
+define stage_image
+	ODB=$(RESULTS)/$(1).odb SHAPES=$(REPORTS)/$(1)_shapes.txt openroad -no_init -no_splash -exit flow/lib/image.tcl > /dev/null
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(REPORTS)/$(1)_shapes.txt -rd image=$(REPORTS)/$(1).png
+endef
+
+# Continuous integration: the flow through placement, then the checks that stop a landing
+# The flow's run target hides the tool's exit code, so the verdict is read from the log.
+check-place: $(RESULTS)/3_place.odb
+	@failed=""; \
+	for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(ORFS) run RUN_SCRIPT=flow/lib/checks.tcl RUN_LOG_NAME_STEM=check_$$mode ODB=$< MODE_SDC=$$sdc; \
+	  grep -q '^Checks passed' $(LOGS)/check_$$mode.log || failed="$$failed $$sdc"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Checks failed with$$failed"; exit 1; fi
+
+ci-place: check-place
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,73 @@
+# Macro placement from the data flow: row buffers against the north edge, map banks above the south edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr { [$core xMin] / double($dbu) }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+set core_y1 [expr { [$core yMax] / double($dbu) }]
+
+# Macros by master and instance path, in index order
+proc find_srams { master_name path_pattern count } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name && [string match $path_pattern [$inst getName]] } {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if { [llength $found] != $count } {
+    error "expected $count instances of $master_name under $path_pattern, found [llength $found]"
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc master_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
+# Positions go onto the Metal2 and Metal3 track grid. R0 puts the pins on the bottom edge, MX on the top.
+proc place_sram { inst x y orientation } {
+  set x [expr { floor($x / 0.48) * 0.48 }]
+  set y [expr { floor($y / 0.42) * 0.42 }]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  puts [format "macro %-60s %-2s x %8.2f y %8.2f" [$inst getName] $orientation $x $y]
+}
+
+set channel 100.0
+
+# Row buffers
+# Three facing pairs stacked down from the north edge, upper R0 and lower MX, each pair's pins facing into
+# its own channel. The channels open east into the window.
+set row_buffers [find_srams RM_IHPSG13_1P_256x48_c2_bm_bist u_rowbuf* 6]
+lassign [master_size [lindex $row_buffers 0]] row_width row_height
+set stack_x [expr { $core_x0 + 150.0 }]
+set top $core_y1
+foreach {upper lower} $row_buffers {
+  set upper_y [expr { $top - $row_height }]
+  set lower_y [expr { $upper_y - $channel - $row_height }]
+  place_sram $upper $stack_x $upper_y R0
+  place_sram $lower $stack_x $lower_y MX
+  set top $lower_y
+}
+
+# Map banks
+# Two facing pairs side by side, lower MX and upper R0, about 150 um above the south edge. The east pair ends
+# at the strip line that the narrow revision gives up, and the slot between the pairs carries the fetch vector.
+set map_banks [find_srams RM_IHPSG13_2P_256x32_c2_bm_bist u_prior* 4]
+lassign [master_size [lindex $map_banks 0]] bank_width bank_height
+set strip_x $::env(STRIP_X)
+set slot 100.0
+set lower_y [expr { $core_y0 + 150.0 }]
+set upper_y [expr { $lower_y + $bank_height + $channel }]
+set pair_x [expr { $strip_x - 2 * $bank_width - $slot }]
+foreach {lower upper} $map_banks {
+  place_sram $lower $pair_x $lower_y MX
+  place_sram $upper $pair_x $upper_y R0
+  set pair_x [expr { $pair_x + $bank_width + $slot }]
+}
