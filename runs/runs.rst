@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with placement parasitics unless the stage says otherwise. Area is standard-cell area without fill. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (mm2)
+     - Utilization
+     - Record
+   * - place-1
+     - placement, no timing repair
+     - -10.69
+     - -9,730
+     - not run
+     - not run
+     - not run
+     - 46,550
+     - 0.684
+     - 44.2%
+     - first_placement.rst
+   * - place-2
+     - placement with setup repair
+     - -4.22
+     - -3,233
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 46,614
+     - 0.684
+     - 44.2%
+     - first_placement.rst
