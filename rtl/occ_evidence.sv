@@ -1,10 +1,11 @@
 // Occlusion evidence for one block per clock, from its 5x5 window of vectors.
-// The centre's forward vector picks an axis, and the first NUM_CANDIDATES neighbours along it are
-// scored for convergence in the forward field (cover) and the backward field (uncover).
+// The axis of the centre's forward vector comes with the window, and the first NUM_CANDIDATES neighbours
+// along it are scored for convergence in the forward field (cover) and the backward field (uncover).
 // The weighted scores are summed in a carry-save tree and compared with the thresholds, and the
 // neighbour with the largest score of the winning kind gives the background vector for the fetch.
 module occ_evidence
-  import occ_pkg::SUM_BITS, occ_pkg::VEC_BITS, occ_pkg::WINDOW_ENTRIES, occ_pkg::vector_t;
+  import occ_pkg::SUM_BITS, occ_pkg::WINDOW_ENTRIES, occ_pkg::vector_t;
+  import occ_pkg::AXIS_HORIZONTAL, occ_pkg::AXIS_VERTICAL, occ_pkg::AXIS_FALLING, occ_pkg::AXIS_RISING;
 #(
   parameter int NUM_CANDIDATES = occ_pkg::NUM_CANDIDATES
 ) (
@@ -18,6 +19,7 @@ module occ_evidence
 
   input  logic window_valid,
   input  vector_t window [0:WINDOW_ENTRIES-1],
+  input  logic [3:0] window_axis [NUM_CANDIDATES],
   input  logic [7:0] window_row,
   input  logic [7:0] window_col,
 
@@ -30,6 +32,8 @@ module occ_evidence
 );
 
   localparam int CENTER = 12;
+  localparam int CLOSING_X_BITS = 12;
+  localparam int CLOSING_Y_BITS = 10;
   localparam int PROJECTION_BITS = 13;
   localparam int PRODUCT_BITS = 19;
   localparam int GROUP_SIZE = 4;
@@ -37,22 +41,20 @@ module occ_evidence
   localparam int ARGMAX_ITEMS = (GROUPS > GROUP_SIZE) ? GROUPS : GROUP_SIZE;
   localparam int MOTION_BITS = 20;
 
-  // Axes, one-hot
-  localparam int HORIZONTAL = 0;
-  localparam int VERTICAL = 1;
-  localparam int FALLING = 2;
-  localparam int RISING = 3;
-
   typedef struct packed {
     logic signed [8:0] y;
     logic signed [10:0] x;
   } motion_t;
 
   typedef struct packed {
-    logic negative;
     logic one;
     logic two;
   } step_t;
+
+  typedef struct packed {
+    logic signed [CLOSING_Y_BITS-1:0] y;
+    logic signed [CLOSING_X_BITS-1:0] x;
+  } closing_t;
 
   typedef logic [WINDOW_ENTRIES-2:0][4:0] order_t;
 
@@ -67,8 +69,8 @@ module occ_evidence
     int best_along;
     int best_across;
     logic [WINDOW_ENTRIES-1:0] taken;
-    unit_x = (axis == VERTICAL) ? 0 : 1;
-    unit_y = (axis == HORIZONTAL) ? 0 : ((axis == RISING) ? -1 : 1);
+    unit_x = (axis == AXIS_VERTICAL) ? 0 : 1;
+    unit_y = (axis == AXIS_HORIZONTAL) ? 0 : ((axis == AXIS_RISING) ? -1 : 1);
     taken = '0;
     taken[CENTER] = 1'b1;
     for (int rank = 0; rank < WINDOW_ENTRIES - 1; rank++) begin
@@ -94,7 +96,7 @@ module occ_evidence
     return order;
   endfunction
 
-  localparam order_t [3:0] CANDIDATE_ORDER = {axis_order(RISING), axis_order(FALLING), axis_order(VERTICAL), axis_order(HORIZONTAL)};
+  localparam order_t [3:0] CANDIDATE_ORDER = {axis_order(AXIS_RISING), axis_order(AXIS_FALLING), axis_order(AXIS_VERTICAL), axis_order(AXIS_HORIZONTAL)};
 
   // Axes on which candidate 'rank' has this column (or row) offset
   function automatic logic [3:0] offset_mask(input int rank, input bit vertical, input int offset);
@@ -147,37 +149,35 @@ module occ_evidence
   endfunction
 
   // Step times the closing speed of centre and neighbour along one component
-  function automatic logic signed [13:0] scaled(input logic signed [10:0] value, input logic one, input logic two);
+  function automatic logic signed [13:0] scaled(input logic signed [CLOSING_X_BITS-1:0] value, input step_t step);
     logic signed [13:0] wide;
     wide = 14'(value);
-    if (two) begin
+    if (step.two) begin
       return wide <<< 1;
     end
-    if (one) begin
+    if (step.one) begin
       return wide;
     end
     return '0;
   endfunction
 
-  // max(0, -(d . (neighbour - centre))), with the subtractions folded into one carry-save sum
-  function automatic logic [PROJECTION_BITS-1:0] convergence(
-    input logic signed [10:0] center_x,
-    input logic signed [10:0] neighbor_x,
-    input logic signed [8:0] center_y,
-    input logic signed [8:0] neighbor_y,
-    input step_t step_x,
-    input step_t step_y
+  // Closing speed along one component, the entry ahead less the entry behind
+  function automatic logic signed [CLOSING_X_BITS-1:0] closing(
+    input logic signed [10:0] center,
+    input logic signed [10:0] neighbor,
+    input logic negative
   );
-    logic signed [13:0] ahead_x;
-    logic signed [13:0] behind_x;
-    logic signed [13:0] ahead_y;
-    logic signed [13:0] behind_y;
+    logic signed [CLOSING_X_BITS-1:0] ahead;
+    logic signed [CLOSING_X_BITS-1:0] behind;
+    ahead = CLOSING_X_BITS'(negative ? neighbor : center);
+    behind = CLOSING_X_BITS'(negative ? center : neighbor);
+    return ahead - behind;
+  endfunction
+
+  // max(0, -(d . (neighbour - centre))) from the closing speeds
+  function automatic logic [PROJECTION_BITS-1:0] convergence(input closing_t speed, input step_t step_x, input step_t step_y);
     logic signed [13:0] total;
-    ahead_x = scaled(step_x.negative ? neighbor_x : center_x, step_x.one, step_x.two);
-    behind_x = scaled(step_x.negative ? center_x : neighbor_x, step_x.one, step_x.two);
-    ahead_y = scaled(11'(step_y.negative ? neighbor_y : center_y), step_y.one, step_y.two);
-    behind_y = scaled(11'(step_y.negative ? center_y : neighbor_y), step_y.one, step_y.two);
-    total = ahead_x + ~behind_x + ahead_y + ~behind_y + 14'sd2;
+    total = scaled(speed.x, step_x) + scaled(CLOSING_X_BITS'(speed.y), step_y);
     return total[13] ? '0 : total[PROJECTION_BITS-1:0];
   endfunction
 
@@ -227,58 +227,66 @@ module occ_evidence
     return wins;
   endfunction
 
-  // E2 axis and candidate selection
+  // E2 candidate selection by the axis, closing speeds and weights
 
   logic clk_e2;
   logic e2_valid;
-  logic [3:0] e2_axis;
-  motion_t e2_center_forward;
+  closing_t e2_forward [NUM_CANDIDATES];
+  closing_t e2_backward [NUM_CANDIDATES];
+  step_t e2_step_x [NUM_CANDIDATES];
+  step_t e2_step_y [NUM_CANDIDATES];
+  logic [5:0] e2_weight [NUM_CANDIDATES];
+  motion_t e2_motion [NUM_CANDIDATES];
   motion_t e2_center_backward;
-  vector_t e2_candidate [NUM_CANDIDATES];
   logic [7:0] e2_row;
   logic [7:0] e2_col;
 
-  // The axis tests 5*|fy0| <= 2*|fx0| and 5*|fx0| <= 2*|fy0| are summed from one's complement
-  // magnitudes with the sign corrections as one constant, so no negation or multiply comes first.
-  logic x_negative;
-  logic y_negative;
-  logic [10:0] x_magnitude;
-  logic [8:0] y_magnitude;
-  logic signed [13:0] horizontal_correction;
-  logic signed [13:0] vertical_correction;
-  logic signed [13:0] horizontal_margin;
-  logic signed [13:0] vertical_margin;
-  logic horizontal_short;
-  logic vertical_short;
-  logic [3:0] axis;
-  vector_t selected [NUM_CANDIDATES];
+  vector_t center;
+  closing_t forward_speed [NUM_CANDIDATES];
+  closing_t backward_speed [NUM_CANDIDATES];
+  step_t step_x [NUM_CANDIDATES];
+  step_t step_y [NUM_CANDIDATES];
+  logic [5:0] weight [NUM_CANDIDATES];
+  motion_t motion [NUM_CANDIDATES];
 
-  assign x_negative = window[CENTER].fx[10];
-  assign y_negative = window[CENTER].fy[8];
-  assign x_magnitude = window[CENTER].fx ^ {11{x_negative}};
-  assign y_magnitude = window[CENTER].fy ^ {9{y_negative}};
-  assign horizontal_correction = 14'sd2 + (x_negative ? 14'sd2 : 14'sd0) - (y_negative ? 14'sd5 : 14'sd0);
-  assign vertical_correction = 14'sd2 + (y_negative ? 14'sd2 : 14'sd0) - (x_negative ? 14'sd5 : 14'sd0);
-  assign horizontal_margin = {2'b0, x_magnitude, 1'b0} + ~{3'b0, y_magnitude, 2'b0} + ~{5'b0, y_magnitude} + horizontal_correction;
-  assign vertical_margin = {4'b0, y_magnitude, 1'b0} + ~{1'b0, x_magnitude, 2'b0} + ~{3'b0, x_magnitude} + vertical_correction;
-
-  assign horizontal_short = horizontal_margin < 0;
-  assign vertical_short = vertical_margin < 0;
-
-  assign axis[HORIZONTAL] = !horizontal_short;
-  assign axis[VERTICAL] = horizontal_short && !vertical_short;
-  assign axis[FALLING] = horizontal_short && vertical_short && (x_negative == y_negative);
-  assign axis[RISING] = horizontal_short && vertical_short && (x_negative != y_negative);
+  assign center = window[CENTER];
 
   for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_select
-    localparam int ENTRY_HORIZONTAL = int'(CANDIDATE_ORDER[HORIZONTAL][k]);
-    localparam int ENTRY_VERTICAL = int'(CANDIDATE_ORDER[VERTICAL][k]);
-    localparam int ENTRY_FALLING = int'(CANDIDATE_ORDER[FALLING][k]);
-    localparam int ENTRY_RISING = int'(CANDIDATE_ORDER[RISING][k]);
-    assign selected[k] = ({VEC_BITS{axis[HORIZONTAL]}} & window[ENTRY_HORIZONTAL])
-                       | ({VEC_BITS{axis[VERTICAL]}} & window[ENTRY_VERTICAL])
-                       | ({VEC_BITS{axis[FALLING]}} & window[ENTRY_FALLING])
-                       | ({VEC_BITS{axis[RISING]}} & window[ENTRY_RISING]);
+    localparam int ENTRY_HORIZONTAL = int'(CANDIDATE_ORDER[AXIS_HORIZONTAL][k]);
+    localparam int ENTRY_VERTICAL = int'(CANDIDATE_ORDER[AXIS_VERTICAL][k]);
+    localparam int ENTRY_FALLING = int'(CANDIDATE_ORDER[AXIS_FALLING][k]);
+    localparam int ENTRY_RISING = int'(CANDIDATE_ORDER[AXIS_RISING][k]);
+    localparam logic [3:0] X_NEGATIVE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, -2);
+    localparam logic [3:0] X_ONE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, 1);
+    localparam logic [3:0] X_TWO = offset_mask(k, 1'b0, -2) | offset_mask(k, 1'b0, 2);
+    localparam logic [3:0] Y_NEGATIVE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, -2);
+    localparam logic [3:0] Y_ONE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, 1);
+    localparam logic [3:0] Y_TWO = offset_mask(k, 1'b1, -2) | offset_mask(k, 1'b1, 2);
+    logic [3:0] axis;
+    logic x_negative;
+    logic y_negative;
+    vector_t selected;
+
+    assign axis = window_axis[k];
+    assign selected = ({$bits(vector_t){axis[AXIS_HORIZONTAL]}} & window[ENTRY_HORIZONTAL])
+                    | ({$bits(vector_t){axis[AXIS_VERTICAL]}} & window[ENTRY_VERTICAL])
+                    | ({$bits(vector_t){axis[AXIS_FALLING]}} & window[ENTRY_FALLING])
+                    | ({$bits(vector_t){axis[AXIS_RISING]}} & window[ENTRY_RISING]);
+
+    assign x_negative = |(axis & X_NEGATIVE);
+    assign y_negative = |(axis & Y_NEGATIVE);
+    assign step_x[k].one = |(axis & X_ONE);
+    assign step_x[k].two = |(axis & X_TWO);
+    assign step_y[k].one = |(axis & Y_ONE);
+    assign step_y[k].two = |(axis & Y_TWO);
+
+    assign forward_speed[k].x = closing(center.fx, selected.fx, x_negative);
+    assign forward_speed[k].y = CLOSING_Y_BITS'(closing(11'(center.fy), 11'(selected.fy), y_negative));
+    assign backward_speed[k].x = closing(center.bx, selected.bx, x_negative);
+    assign backward_speed[k].y = CLOSING_Y_BITS'(closing(11'(center.by), 11'(selected.by), y_negative));
+    assign weight[k] = (selected.conf >= conf_min) ? selected.conf : '0;
+    assign motion[k].x = selected.bx;
+    assign motion[k].y = selected.by;
   end
 
   occ_clock_gate u_gate_e2 (
@@ -289,23 +297,26 @@ module occ_evidence
   );
 
   always_ff @(posedge clk_e2) begin
-    e2_axis <= axis;
-    e2_center_forward.x <= window[CENTER].fx;
-    e2_center_forward.y <= window[CENTER].fy;
-    e2_center_backward.x <= window[CENTER].bx;
-    e2_center_backward.y <= window[CENTER].by;
-    e2_candidate <= selected;
+    e2_forward <= forward_speed;
+    e2_backward <= backward_speed;
+    e2_step_x <= step_x;
+    e2_step_y <= step_y;
+    e2_weight <= weight;
+    e2_motion <= motion;
+    e2_center_backward.x <= center.bx;
+    e2_center_backward.y <= center.by;
     e2_row <= window_row;
     e2_col <= window_col;
   end
 
-  // E3 convergence of each candidate with the centre, and its weight
+  // E3 convergence of each candidate with the centre
 
   logic clk_e3;
   logic e3_valid;
   logic [PROJECTION_BITS-1:0] e3_forward [NUM_CANDIDATES];
   logic [PROJECTION_BITS-1:0] e3_backward [NUM_CANDIDATES];
-  logic [5:0] e3_weight [NUM_CANDIDATES];
+  logic [5:0] e3_cover_weight [NUM_CANDIDATES];
+  logic [5:0] e3_uncover_weight [NUM_CANDIDATES];
   motion_t e3_motion [NUM_CANDIDATES];
   motion_t e3_center_backward;
   logic [7:0] e3_row;
@@ -313,28 +324,10 @@ module occ_evidence
 
   logic [PROJECTION_BITS-1:0] forward [NUM_CANDIDATES];
   logic [PROJECTION_BITS-1:0] backward [NUM_CANDIDATES];
-  logic [5:0] weight [NUM_CANDIDATES];
 
   for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_project
-    localparam logic [3:0] X_NEGATIVE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, -2);
-    localparam logic [3:0] X_ONE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, 1);
-    localparam logic [3:0] X_TWO = offset_mask(k, 1'b0, -2) | offset_mask(k, 1'b0, 2);
-    localparam logic [3:0] Y_NEGATIVE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, -2);
-    localparam logic [3:0] Y_ONE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, 1);
-    localparam logic [3:0] Y_TWO = offset_mask(k, 1'b1, -2) | offset_mask(k, 1'b1, 2);
-    step_t step_x;
-    step_t step_y;
-
-    assign step_x.negative = |(e2_axis & X_NEGATIVE);
-    assign step_x.one = |(e2_axis & X_ONE);
-    assign step_x.two = |(e2_axis & X_TWO);
-    assign step_y.negative = |(e2_axis & Y_NEGATIVE);
-    assign step_y.one = |(e2_axis & Y_ONE);
-    assign step_y.two = |(e2_axis & Y_TWO);
-
-    assign forward[k] = convergence(e2_center_forward.x, e2_candidate[k].fx, e2_center_forward.y, e2_candidate[k].fy, step_x, step_y);
-    assign backward[k] = convergence(e2_center_backward.x, e2_candidate[k].bx, e2_center_backward.y, e2_candidate[k].by, step_x, step_y);
-    assign weight[k] = (e2_candidate[k].conf >= conf_min) ? e2_candidate[k].conf : '0;
+    assign forward[k] = convergence(e2_forward[k], e2_step_x[k], e2_step_y[k]);
+    assign backward[k] = convergence(e2_backward[k], e2_step_x[k], e2_step_y[k]);
   end
 
   occ_clock_gate u_gate_e3 (
@@ -347,14 +340,29 @@ module occ_evidence
   always_ff @(posedge clk_e3) begin
     e3_forward <= forward;
     e3_backward <= backward;
-    e3_weight <= weight;
-    for (int k = 0; k < NUM_CANDIDATES; k++) begin
-      e3_motion[k].x <= e2_candidate[k].bx;
-      e3_motion[k].y <= e2_candidate[k].by;
-    end
+    e3_motion <= e2_motion;
     e3_center_backward <= e2_center_backward;
     e3_row <= e2_row;
     e3_col <= e2_col;
+  end
+
+  // The weight drives every partial product of both scores, so each score takes its own copy
+  for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_weight
+    logic [5:0] cover_weight;
+    logic [5:0] uncover_weight;
+
+    (* keep *)
+    always_ff @(posedge clk_e3) begin
+      cover_weight <= e2_weight[k];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_e3) begin
+      uncover_weight <= e2_weight[k];
+    end
+
+    assign e3_cover_weight[k] = cover_weight;
+    assign e3_uncover_weight[k] = uncover_weight;
   end
 
   // E4 weighted cover and uncover scores
@@ -372,8 +380,8 @@ module occ_evidence
   logic [PRODUCT_BITS-1:0] uncover_score [NUM_CANDIDATES];
 
   for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_weigh
-    assign cover_score[k] = weighted(e3_weight[k], e3_forward[k]);
-    assign uncover_score[k] = weighted(e3_weight[k], e3_backward[k]);
+    assign cover_score[k] = weighted(e3_cover_weight[k], e3_forward[k]);
+    assign uncover_score[k] = weighted(e3_uncover_weight[k], e3_backward[k]);
   end
 
   occ_clock_gate u_gate_e4 (
@@ -505,8 +513,6 @@ module occ_evidence
   logic [ARGMAX_ITEMS-1:0][PRODUCT_BITS-1:0] uncover_finalists;
   logic [ARGMAX_ITEMS-1:0] cover_winner;
   logic [ARGMAX_ITEMS-1:0] uncover_winner;
-  motion_t cover_background;
-  motion_t uncover_background;
   logic covered;
   logic uncovered;
   motion_t fetch;
@@ -523,25 +529,15 @@ module occ_evidence
   assign cover_winner = first_largest(cover_finalists);
   assign uncover_winner = first_largest(uncover_finalists);
 
-  always_comb begin
-    cover_background = '0;
-    uncover_background = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      cover_background |= {MOTION_BITS{cover_winner[g]}} & e5_cover_motion[g];
-      uncover_background |= {MOTION_BITS{uncover_winner[g]}} & e5_uncover_motion[g];
-    end
-  end
-
   assign covered = (e5_cover_sum >= cover_threshold) && (e5_cover_sum > e5_uncover_sum);
   assign uncovered = (e5_uncover_sum >= uncover_threshold) && (e5_uncover_sum > e5_cover_sum);
 
+  // Covered and uncovered never hold together, so the label and the winner meet in one AND-OR
   always_comb begin
-    fetch = e5_center_backward;
-    if (covered) begin
-      fetch = cover_background;
-    end
-    if (uncovered) begin
-      fetch = uncover_background;
+    fetch = {MOTION_BITS{!covered && !uncovered}} & e5_center_backward;
+    for (int g = 0; g < GROUPS; g++) begin
+      fetch |= {MOTION_BITS{covered && cover_winner[g]}} & e5_cover_motion[g];
+      fetch |= {MOTION_BITS{uncovered && uncover_winner[g]}} & e5_uncover_motion[g];
     end
   end
 

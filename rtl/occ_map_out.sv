@@ -145,9 +145,29 @@ module occ_map_out
 
   assign frame_last_word_moving = map_out_valid && map_out_ready && map_out_last;
 
-  // Label counts of the frame, held from its last word until the next frame's
+  // Label counts of the frame, held from its last word until the next frame's.
+  // Each label is counted a cycle after it is written, and the counts move a cycle after the last
+  // word, to keep the fused label and map_out_ready off the counters' carry chains. The last word
+  // leaves at least three cycles after its last label, and no label of the next frame comes that soon.
   logic [17:0] covered_running;
   logic [17:0] uncovered_running;
+  logic covered_seen;
+  logic uncovered_seen;
+  logic frame_end_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      covered_seen <= 1'b0;
+      uncovered_seen <= 1'b0;
+      frame_end_seen <= 1'b0;
+    end else begin
+      covered_seen <= label_valid && (label == 2'd1);
+      uncovered_seen <= label_valid && (label == 2'd2);
+      frame_end_seen <= frame_last_word_moving;
+
+      assert (!frame_end_seen || !(covered_seen || uncovered_seen || label_valid));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,14 +175,18 @@ module occ_map_out
       uncovered_running <= '0;
       covered_count <= '0;
       uncovered_count <= '0;
-    end else if (frame_last_word_moving) begin
+    end else if (frame_end_seen) begin
       covered_running <= '0;
       uncovered_running <= '0;
       covered_count <= covered_running;
       uncovered_count <= uncovered_running;
-    end else if (label_valid) begin
-      covered_running <= covered_running + 18'(label == 2'd1);
-      uncovered_running <= uncovered_running + 18'(label == 2'd2);
+    end else begin
+      if (covered_seen) begin
+        covered_running <= covered_running + 18'd1;
+      end
+      if (uncovered_seen) begin
+        uncovered_running <= uncovered_running + 18'd1;
+      end
     end
   end
 

@@ -46,4 +46,41 @@ package occ_pkg;
 
   localparam int CONFIG_BITS = $bits(config_t);
 
+  // Axes of motion, one-hot
+  localparam int AXIS_HORIZONTAL = 0;
+  localparam int AXIS_VERTICAL = 1;
+  localparam int AXIS_FALLING = 2;
+  localparam int AXIS_RISING = 3;
+
+  // Axis of a forward vector. The tests 5*|fy| <= 2*|fx| and 5*|fx| <= 2*|fy| are summed from one's
+  // complement magnitudes with the sign corrections as one constant, so no negation or multiply comes first.
+  function automatic logic [3:0] motion_axis(input logic signed [10:0] fx, input logic signed [8:0] fy);
+    logic x_negative;
+    logic y_negative;
+    logic [10:0] x_magnitude;
+    logic [8:0] y_magnitude;
+    logic signed [13:0] horizontal_correction;
+    logic signed [13:0] vertical_correction;
+    logic signed [13:0] horizontal_margin;
+    logic signed [13:0] vertical_margin;
+    logic horizontal_short;
+    logic vertical_short;
+    logic [3:0] axis;
+    x_negative = fx[10];
+    y_negative = fy[8];
+    x_magnitude = fx ^ {11{x_negative}};
+    y_magnitude = fy ^ {9{y_negative}};
+    horizontal_correction = 14'sd2 + (x_negative ? 14'sd2 : 14'sd0) - (y_negative ? 14'sd5 : 14'sd0);
+    vertical_correction = 14'sd2 + (y_negative ? 14'sd2 : 14'sd0) - (x_negative ? 14'sd5 : 14'sd0);
+    horizontal_margin = {2'b0, x_magnitude, 1'b0} + ~{3'b0, y_magnitude, 2'b0} + ~{5'b0, y_magnitude} + horizontal_correction;
+    vertical_margin = {4'b0, y_magnitude, 1'b0} + ~{1'b0, x_magnitude, 2'b0} + ~{3'b0, x_magnitude} + vertical_correction;
+    horizontal_short = horizontal_margin < 0;
+    vertical_short = vertical_margin < 0;
+    axis[AXIS_HORIZONTAL] = !horizontal_short;
+    axis[AXIS_VERTICAL] = horizontal_short && !vertical_short;
+    axis[AXIS_FALLING] = horizontal_short && vertical_short && (x_negative == y_negative);
+    axis[AXIS_RISING] = horizontal_short && vertical_short && (x_negative != y_negative);
+    return axis;
+  endfunction
+
 endpackage

@@ -76,8 +76,22 @@ module occ_prior_map
   logic row_end;
   logic frame_end;
 
-  assign row_end = load_word == width_words - 5'd1;
-  assign frame_end = row_end && (load_row == height_rows - 8'd1);
+  // Last word and row of the frame, registered because the configuration stays for the frame
+  logic [4:0] last_word;
+  logic [7:0] last_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= '0;
+      last_row <= '0;
+    end else begin
+      last_word <= width_words - 5'd1;
+      last_row <= height_rows - 8'd1;
+    end
+  end
+
+  assign row_end = load_word == last_word;
+  assign frame_end = row_end && (load_row == last_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,7 +120,21 @@ module occ_prior_map
     end
   end
 
-  assign prior_rows_loaded = prior_en ? load_row : height_rows;
+  // Rows loaded, kept in a register of its own because it gates the flush steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_rows_loaded <= '0;
+    end else begin
+      if (frame_begin) begin
+        prior_rows_loaded <= prior_en ? '0 : height_rows;
+      end else if (in_beat && row_end) begin
+        prior_rows_loaded <= load_row + 8'd1;
+      end
+
+      // Only the configuration latched for a new frame runs ahead of it, for one cycle
+      assert (frame_begin || prior_rows_loaded == (prior_en ? load_row : height_rows));
+    end
+  end
 
   // Ready for the next beat
   // The beat in the port register and a beat that may move at this edge are counted as taken, so
@@ -165,11 +193,31 @@ module occ_prior_map
   assign rows_below = height_rows - 8'd1 - evidence_row;
   assign last_col = {width_words - 5'd1, 3'b111};
   assign cols_right = last_col - evidence_col;
-  assign row_pair_slot = 4'((evidence_row >> 1) % 8'(SLOTS));
+  // Bank slot of the block's row pair, from a table because a divider by nine is too slow here
+  function automatic logic [127:0][3:0] pair_slot_table();
+    logic [127:0][3:0] table_value;
+    for (int pair = 0; pair < 128; pair++) begin
+      table_value[pair] = 4'(pair % SLOTS);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [127:0][3:0] PAIR_SLOT = pair_slot_table();
+
+  assign row_pair_slot = PAIR_SLOT[evidence_row[7:1]];
 
   // Bank slots of the row pairs from four above to four below the block's own
-  for (genvar e = 0; e < SLOTS; e++) begin : g_slot
-    assign slots[e] = 4'((5'(row_pair_slot) + 5'(e + SLOTS - 4)) % 5'(SLOTS));
+  always_comb begin
+    for (int e = 0; e < SLOTS; e++) begin
+      logic [4:0] slot_sum;
+      slot_sum = 5'(row_pair_slot) + 5'(e + SLOTS - 4);
+      if (slot_sum >= 5'(2 * SLOTS)) begin
+        slot_sum = slot_sum - 5'(2 * SLOTS);
+      end else if (slot_sum >= 5'(SLOTS)) begin
+        slot_sum = slot_sum - 5'(SLOTS);
+      end
+      slots[e] = slot_sum[3:0];
+    end
   end
 
   occ_clock_gate u_gate_e7 (
@@ -209,7 +257,9 @@ module occ_prior_map
   logic clamp_bottom;
   logic near_row;
   logic [4:0] row_offset;
-  logic [4:0] pair_offset;
+  logic pair_parity;
+  logic [3:0] pair_slot;
+  logic [3:0] next_pair_slot;
   logic [SLOTS-1:0][3:0] next_slots;
   logic [3:0] odd_slot;
   logic [3:0] even_slot;
@@ -229,11 +279,15 @@ module occ_prior_map
     end
   end
 
-  // The upper row of the pair is 2*(row>>1) + pair_offset - 2*PRIOR_REACH
-  assign pair_offset = row_offset + 5'(e7_row[0]);
+  // The upper row of the pair is 2*(row>>1) + row_offset + row[0] - 2*PRIOR_REACH. Both row pairs
+  // that it can fall in are read out by row_offset alone, and row[0] then picks, so no adder sits
+  // ahead of the slot select.
+  assign pair_parity = row_offset[0] ^ e7_row[0];
   assign next_slots = {4'b0, e7_slots[SLOTS-1:1]};
-  assign odd_slot = e7_slots[pair_offset[4:1]];
-  assign even_slot = pair_offset[0] ? next_slots[pair_offset[4:1]] : e7_slots[pair_offset[4:1]];
+  assign pair_slot = e7_slots[row_offset[4:1]];
+  assign next_pair_slot = next_slots[row_offset[4:1]];
+  assign odd_slot = (row_offset[0] && e7_row[0]) ? next_pair_slot : pair_slot;
+  assign even_slot = (row_offset[0] || e7_row[0]) ? next_pair_slot : pair_slot;
 
   logic signed [5:0] col_step;
   logic signed [6:0] left_margin;
@@ -288,7 +342,7 @@ module occ_prior_map
   );
 
   always_ff @(posedge clk_e8) begin
-    e8_bank <= {pair_offset[0] ^ near_row, first_col[3] ^ word_crossing};
+    e8_bank <= {pair_parity ^ near_row, first_col[3] ^ word_crossing};
     e8_nibble <= first_col[2:0] + 3'(near_col);
     e8_label <= e7_label;
     e8_row <= e7_row;
@@ -316,8 +370,8 @@ module occ_prior_map
   logic clk_e9;
   logic e9_valid;
   logic [WORD_BITS-1:0] e9_word [BANKS];
-  logic [1:0] e9_bank;
-  logic [2:0] e9_nibble;
+  logic [BANKS-1:0] e9_bank_select;
+  logic [7:0] e9_nibble_select;
   logic [1:0] e9_label;
   logic [7:0] e9_row;
   logic [7:0] e9_col;
@@ -331,8 +385,8 @@ module occ_prior_map
 
   always_ff @(posedge clk_e9) begin
     e9_word <= read_data;
-    e9_bank <= e8_bank;
-    e9_nibble <= e8_nibble;
+    e9_bank_select <= BANKS'(1) << e8_bank;
+    e9_nibble_select <= 8'(1) << e8_nibble;
     e9_label <= e8_label;
     e9_row <= e8_row;
     e9_col <= e8_col;
@@ -341,11 +395,17 @@ module occ_prior_map
   // E10 nearest block of the neighbourhood
 
   logic clk_e10;
-  logic [WORD_BITS-1:0] picked_word;
   logic [3:0] picked;
 
-  assign picked_word = e9_word[e9_bank];
-  assign picked = picked_word[4*e9_nibble +: 4];
+  // Bank and nibble are kept one-hot, so the pick is a flat AND-OR
+  always_comb begin
+    picked = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int n = 0; n < 8; n++) begin
+        picked = picked | ({4{e9_bank_select[b] && e9_nibble_select[n]}} & e9_word[b][4*n +: 4]);
+      end
+    end
+  end
 
   occ_clock_gate u_gate_e10 (
     .clk(clk),

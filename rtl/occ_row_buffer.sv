@@ -31,16 +31,23 @@ module occ_row_buffer (
   logic [7:0]             read_col;
   logic [2:0]             read_ring;
   logic [2:0]             write_ring;
-  logic                   read_active;
-  logic [2:0]             slot_base [0:SLOTS-1];
-  logic [2:0]             slot_buffer [0:SLOTS-1];
-  logic [2:0]             read_slots [0:SLOTS-1];
-  logic [2:0]             held_slots [0:SLOTS-1];
+  logic [BUFFERS-1:0]     read_select;
+  logic [BUFFERS-1:0]     write_select;
+  logic                   read_wrap;
+  logic                   read_column_open;
+  logic                   read_row_open;
+  logic                   next_read_row_open;
+  logic [SLOTS-1:0][BUFFERS-1:0] slot_buffer;
+  logic [SLOTS-1:0][BUFFERS-1:0] next_slot_buffer;
+  logic [BUFFERS-1:0]     read_slots [0:SLOTS-1];
+  logic [BUFFERS-1:0]     held_slots [0:SLOTS-1];
   logic [BUFFERS-1:0]     read_enable;
   logic [BUFFERS-1:0]     write_enable;
   logic [47:0]            read_data [0:BUFFERS-1];
   occ_pkg::vector_t       read_word [0:BUFFERS-1];
   logic                   read_clk;
+  logic                   pointer_clk;
+  logic [occ_pkg::VEC_BITS-1:0] staged_next [0:SLOTS-1];
   logic                   staging_clk;
 
   function automatic logic [2:0] ring_add(input logic [2:0] index, input logic [2:0] step);
@@ -52,66 +59,130 @@ module occ_row_buffer (
     return sum[2:0];
   endfunction
 
-  assign width = {width_words, 3'b000};
-  assign end_col = width + 8'd2;
-  assign final_row = height_rows + 8'd1;
+  // Buffer of each stored row, one-hot, rows before the frame taken from row 0 and row H from row H-1
+  function automatic logic [SLOTS-1:0][BUFFERS-1:0] row_buffers(input logic [7:0] row, input logic [2:0] ring,
+                                                                input logic [7:0] last_row);
+    logic [SLOTS-1:0][BUFFERS-1:0] buffers;
+    logic [2:0] base;
+    for (int k = 0; k < SLOTS; k++) begin
+      base = ring_add(ring, 3'(k + 2));
+      if (row < 8'(SLOTS - k)) begin
+        base = 3'd0;
+      end else if (k == SLOTS - 1 && row == last_row) begin
+        base = ring_add(ring, 3'(k + 1));
+      end
+      buffers[k] = BUFFERS'(1) << base;
+    end
+    return buffers;
+  endfunction
 
-  // Read and write pointers. The read pointer runs three steps ahead of the pending step.
+  // Buffers read at a read position. The top two rows issue no window, so their columns need no stored rows.
+  function automatic logic [BUFFERS-1:0] read_buffers(input logic [7:0] row, input logic [7:0] col, input logic [2:0] ring,
+                                                      input logic [7:0] row_width, input logic [7:0] last_row);
+    logic [SLOTS-1:0][BUFFERS-1:0] buffers;
+    logic [BUFFERS-1:0] selected;
+    buffers = row_buffers(row, ring, last_row);
+    selected = '0;
+    if (col < row_width && row >= 8'd2 && row <= last_row) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        selected = selected | buffers[k];
+      end
+    end
+    return selected;
+  endfunction
+
+  // Frame sizes, registered from the configuration that was latched one edge before frame_begin
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      width <= 8'd0;
+      end_col <= 8'd0;
+      final_row <= 8'd0;
+    end else begin
+      width <= {width_words, 3'b000};
+      end_col <= {width_words, 3'b000} + 8'd2;
+      final_row <= height_rows + 8'd1;
+    end
+  end
+
+  // Read and write pointers. The read pointer runs three steps ahead of the pending step. The buffers
+  // of a row are worked out one row ahead and the column test one step ahead, so the enables come
+  // from flops and step_advance.
+  assign read_wrap = read_col == end_col;
+
+  occ_clock_gate u_pointer_gate (
+    .clk(core_clk),
+    .enable(step_advance || frame_begin),
+    .test_enable(test_enable),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       read_row <= 8'd0;
       read_col <= 8'(READ_AHEAD);
       read_ring <= 3'd0;
       write_ring <= 3'd0;
+      read_column_open <= 1'b1;
     end else if (frame_begin) begin
       read_row <= 8'd0;
       read_col <= 8'(READ_AHEAD);
       read_ring <= 3'd0;
       write_ring <= 3'd0;
-    end else if (step_advance) begin
-      if (read_col == end_col) begin
+      read_column_open <= 1'b1;
+    end else begin
+      if (read_wrap) begin
         read_row <= read_row + 8'd1;
         read_col <= 8'd0;
         read_ring <= ring_add(read_ring, 3'd1);
       end else begin
         read_col <= read_col + 8'd1;
       end
+      read_column_open <= read_wrap || (read_col + 8'd1 < width);
       if (step_row_end) begin
         write_ring <= ring_add(write_ring, 3'd1);
       end
     end
   end
 
-  // Buffer of each stored row, rows before the frame taken from row 0 and row H from row H-1
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_base[k] = ring_add(read_ring, 3'(k + 2));
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      if (read_row < 8'(SLOTS - k)) begin
-        slot_buffer[k] = 3'd0;
-      end else if (k == SLOTS - 1 && read_row == final_row) begin
-        slot_buffer[k] = slot_base[k - 1];
-      end else begin
-        slot_buffer[k] = slot_base[k];
-      end
+  // Buffers of the stored rows, for this read row and the next. The top two rows issue no window,
+  // so their columns need no stored rows.
+  always_ff @(posedge pointer_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      slot_buffer <= {SLOTS{BUFFERS'(1)}};
+      next_slot_buffer <= {SLOTS{BUFFERS'(1)}};
+      read_row_open <= 1'b0;
+      next_read_row_open <= 1'b0;
+    end else if (frame_begin) begin
+      slot_buffer <= {SLOTS{BUFFERS'(1)}};
+      next_slot_buffer <= {SLOTS{BUFFERS'(1)}};
+      read_row_open <= 1'b0;
+      next_read_row_open <= 1'b0;
+    end else if (read_wrap) begin
+      slot_buffer <= next_slot_buffer;
+      next_slot_buffer <= row_buffers(read_row + 8'd2, ring_add(read_ring, 3'd2), final_row);
+      read_row_open <= next_read_row_open;
+      next_read_row_open <= (read_row + 8'd2 <= final_row);
     end
   end
 
-  // The top two rows issue no window, so their columns need no stored rows
-  assign read_active = step_advance && (read_col < width) && (read_row >= 8'd2) && (read_row <= final_row);
+  always_comb begin
+    read_select = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      read_select = read_select | slot_buffer[k];
+    end
+    if (!read_row_open || !read_column_open) begin
+      read_select = '0;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      read_enable[b] = 1'b0;
-      for (int k = 0; k < SLOTS; k++) begin
-        if (read_active && slot_buffer[k] == 3'(b)) begin
-          read_enable[b] = 1'b1;
-        end
-      end
-      write_enable[b] = step_advance && step_vector && write_ring == 3'(b);
+      write_select[b] = step_vector && write_ring == 3'(b);
     end
   end
+
+  assign read_enable = step_advance ? read_select : '0;
+  assign write_enable = step_advance ? write_select : '0;
 
   // Row buffers
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
@@ -120,7 +191,7 @@ module occ_row_buffer (
       .memory_enable(read_enable[b] || write_enable[b]),
       .write_enable(write_enable[b]),
       .read_enable(read_enable[b]),
-      .address(write_enable[b] ? step_col : read_col),
+      .address(write_select[b] ? step_col : read_col),
       .write_data({2'b00, beat}),
       .read_data(read_data[b])
     );
@@ -141,22 +212,25 @@ module occ_row_buffer (
   end
 
   // Which buffer feeds each slot, one step behind the data
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+  always_ff @(posedge read_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       for (int k = 0; k < SLOTS; k++) begin
-        read_slots[k] <= 3'd0;
-        held_slots[k] <= 3'd0;
+        read_slots[k] <= BUFFERS'(1);
+        held_slots[k] <= BUFFERS'(1);
       end
     end else begin
-      if (step_advance) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          read_slots[k] <= slot_buffer[k];
-          held_slots[k] <= read_slots[k];
-        end
+      for (int k = 0; k < SLOTS; k++) begin
+        read_slots[k] <= slot_buffer[k];
+        held_slots[k] <= read_slots[k];
       end
+    end
+  end
 
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n_sync) begin
       // A single-port buffer is never read and written at one edge
       assert ((read_enable & write_enable) == '0);
+      assert (read_select == read_buffers(read_row, read_col, read_ring, width, final_row));
     end
   end
 
@@ -168,9 +242,18 @@ module occ_row_buffer (
     .gated_clk(staging_clk)
   );
 
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      staged_next[k] = '0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        staged_next[k] = staged_next[k] | ({occ_pkg::VEC_BITS{held_slots[k][b]}} & read_word[b]);
+      end
+    end
+  end
+
   always_ff @(posedge staging_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      staged_rows[k] <= read_word[held_slots[k]];
+      staged_rows[k] <= staged_next[k];
     end
   end
 

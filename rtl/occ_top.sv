@@ -71,9 +71,10 @@ module occ_top #(
   logic             frame_begin;
   logic             beat_valid;
   occ_pkg::vector_t beat;
-  logic             beat_open;
-  logic [1:0]       beat_credits;
-  logic [1:0]       reserved_credits;
+  logic             hold_open;
+  logic [3:0]       hold_credits;
+  logic             advance_open;
+  logic [3:0]       advance_credits;
   logic [1:0]       step_cost;
   logic             step_covered;
   logic             step_advance;
@@ -88,6 +89,7 @@ module occ_top #(
 
   logic             window_valid;
   occ_pkg::vector_t window [0:24];
+  logic [3:0]       window_axis [NUM_CANDIDATES];
   logic [7:0]       window_row;
   logic [7:0]       window_col;
 
@@ -180,6 +182,7 @@ module occ_top #(
   occ_frame_ctrl u_frame (
     .core_clk(core_clk),
     .core_rst_n_sync(core_rst_n_sync),
+    .test_enable(scan_en),
     .frame_start(frame_start),
     .frame_done(frame_done),
     .irq(irq),
@@ -194,9 +197,10 @@ module occ_top #(
     .beat_valid(beat_valid),
     .port_ready(vec_in_ready),
     .step_covered(step_covered),
-    .beat_open(beat_open),
-    .beat_credits(beat_credits),
-    .reserved_credits(reserved_credits),
+    .hold_open(hold_open),
+    .hold_credits(hold_credits),
+    .advance_open(advance_open),
+    .advance_credits(advance_credits),
     .step_cost(step_cost),
     .step_advance(step_advance),
     .step_vector(step_vector),
@@ -219,9 +223,10 @@ module occ_top #(
     .vec_in_valid(vec_in_valid),
     .vec_in_ready(vec_in_ready),
     .vec_in_data(vec_in_data),
-    .beat_open(beat_open),
-    .beat_credits(beat_credits),
-    .reserved_credits(reserved_credits),
+    .hold_open(hold_open),
+    .hold_credits(hold_credits),
+    .advance_open(advance_open),
+    .advance_credits(advance_credits),
     .step_advance(step_advance),
     .step_cost(step_cost),
     .step_covered(step_covered),
@@ -245,7 +250,9 @@ module occ_top #(
     .staged_rows(staged_rows)
   );
 
-  occ_window u_window (
+  occ_window #(
+    .AXIS_COPIES(NUM_CANDIDATES)
+  ) u_window (
     .core_clk(core_clk),
     .core_rst_n_sync(core_rst_n_sync),
     .test_enable(scan_en),
@@ -260,6 +267,7 @@ module occ_top #(
     .staged_rows(staged_rows),
     .window_valid(window_valid),
     .window(window),
+    .window_axis(window_axis),
     .window_row(window_row),
     .window_col(window_col)
   );
@@ -276,6 +284,7 @@ module occ_top #(
     .uncover_threshold(frame_config.uncover_threshold),
     .window_valid(window_valid),
     .window(window),
+    .window_axis(window_axis),
     .window_row(window_row),
     .window_col(window_col),
     .evidence_valid(evidence_valid),

@@ -12,9 +12,10 @@ module occ_vec_in (
   output logic                    vec_in_ready,
   input  logic [45:0]             vec_in_data,
 
-  input  logic                    beat_open,
-  input  logic [1:0]              beat_credits,
-  input  logic [1:0]              reserved_credits,
+  input  logic                    hold_open,
+  input  logic [3:0]              hold_credits,
+  input  logic                    advance_open,
+  input  logic [3:0]              advance_credits,
   input  logic                    step_advance,
   input  logic [1:0]              step_cost,
   output logic                    step_covered,
@@ -33,7 +34,6 @@ module occ_vec_in (
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS:0]   credits_sum;
   logic [1:0]             step_credits;
-  logic [3:0]             credits_needed;
   logic                   ready_next;
 
   // Port registers
@@ -77,9 +77,10 @@ module occ_vec_in (
     end
   end
 
-  // Ready for the beat after the one that may be moving now
-  assign credits_needed = 4'(step_credits) + 4'(reserved_credits) + 4'(beat_credits);
-  assign ready_next = beat_open & (credits >= CREDIT_BITS'(credits_needed));
+  // Ready for the beat after the one that may be moving now. Both outcomes of the pending step are
+  // ready early, so step_advance only picks one.
+  assign ready_next = step_advance ? advance_open && (credits >= CREDIT_BITS'(advance_credits))
+                                   : hold_open && (credits >= CREDIT_BITS'(hold_credits));
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin

@@ -2,7 +2,10 @@
 // Every column step shifts in the four staged rows with the incoming beat below them, and the first
 // column of a row fills the whole window, which replicates the left edge. Flush steps repeat the
 // newest column for the right edge. In the flush rows the replayed row H-1 stands in for the beat.
-module occ_window (
+// The axis of the centre's motion is found here from the entry that becomes the centre, one copy for each candidate.
+module occ_window #(
+  parameter int AXIS_COPIES = occ_pkg::NUM_CANDIDATES
+) (
   input  logic             core_clk,
   input  logic             core_rst_n_sync,
   input  logic             test_enable,
@@ -19,14 +22,20 @@ module occ_window (
 
   output logic             window_valid,
   output occ_pkg::vector_t window [0:24],
+  output logic [3:0]       window_axis [AXIS_COPIES],
   output logic [7:0]       window_row,
   output logic [7:0]       window_col
 );
 
   localparam int SIZE = 5;
+  localparam int CENTER = 12;
 
   logic             shift;
+  logic             load_column;
+  logic             fill;
   logic             window_clk;
+  logic             column_clk;
+  logic [3:0]       axis_next;
   occ_pkg::vector_t column [0:SIZE-1];
   occ_pkg::vector_t window_next [0:SIZE*SIZE-1];
 
@@ -38,24 +47,26 @@ module occ_window (
     column[SIZE-1] = step_vector ? beat : staged_rows[SIZE-2];
   end
 
+  // A shift at column 0 is always a column step, because a frame is at least 8 blocks wide. So the
+  // fill select needs only the column count, and the newest column loads by a clock gate of its own.
+  assign fill = step_col == 8'd0;
+
   always_comb begin
     for (int r = 0; r < SIZE; r++) begin
-      for (int c = 0; c < SIZE; c++) begin
-        if (step_column && step_col == 8'd0) begin
-          window_next[r*SIZE+c] = column[r];
-        end else if (c < SIZE - 1) begin
-          window_next[r*SIZE+c] = window[r*SIZE+c+1];
-        end else if (step_column) begin
-          window_next[r*SIZE+c] = column[r];
-        end else begin
-          window_next[r*SIZE+c] = window[r*SIZE+c];
-        end
+      for (int c = 0; c < SIZE - 1; c++) begin
+        window_next[r*SIZE+c] = fill ? column[r] : window[r*SIZE+c+1];
       end
+      window_next[r*SIZE+SIZE-1] = column[r];
     end
   end
 
+  // Axis of the next centre
+  assign axis_next = fill ? occ_pkg::motion_axis(staged_rows[2].fx, staged_rows[2].fy)
+                          : occ_pkg::motion_axis(window[CENTER+1].fx, window[CENTER+1].fy);
+
   // Window, block position and valid
   assign shift = step_advance && (step_column || step_flush);
+  assign load_column = step_advance && step_column;
 
   occ_clock_gate u_window_gate (
     .clk(core_clk),
@@ -64,12 +75,40 @@ module occ_window (
     .gated_clk(window_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    for (int p = 0; p < SIZE * SIZE; p++) begin
-      window[p] <= window_next[p];
+  occ_clock_gate u_column_gate (
+    .clk(core_clk),
+    .enable(load_column),
+    .test_enable(test_enable),
+    .gated_clk(column_clk)
+  );
+
+  for (genvar p = 0; p < SIZE * SIZE; p++) begin : g_entry
+    if (p % SIZE == SIZE - 1) begin : g_newest
+      always_ff @(posedge column_clk) begin
+        window[p] <= window_next[p];
+      end
+    end else begin : g_shifted
+      always_ff @(posedge window_clk) begin
+        window[p] <= window_next[p];
+      end
     end
+  end
+
+  always_ff @(posedge window_clk) begin
     window_row <= step_row - 8'd2;
     window_col <= step_col - 8'd2;
+  end
+
+  // Each copy drives the selects of one candidate, and keep stops synthesis from merging the copies
+  for (genvar k = 0; k < AXIS_COPIES; k++) begin : g_axis
+    logic [3:0] axis;
+
+    (* keep *)
+    always_ff @(posedge window_clk) begin
+      axis <= axis_next;
+    end
+
+    assign window_axis[k] = axis;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
