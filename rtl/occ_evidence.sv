@@ -78,8 +78,8 @@ module occ_evidence
       best_along = 0;
       best_across = 0;
       for (int entry = 0; entry < WINDOW_ENTRIES; entry++) begin
-        along = (entry % 5 - 2) * unit_x + (entry / 5 - 2) * unit_y;
-        across = (entry % 5 - 2) * unit_y - (entry / 5 - 2) * unit_x;
+        along = (int'(entry % 5) - 2) * unit_x + (entry / 5 - 2) * unit_y;
+        across = (int'(entry % 5) - 2) * unit_y - (entry / 5 - 2) * unit_x;
         along = (along < 0) ? -along : along;
         across = (across < 0) ? -across : across;
         if (!taken[entry]) begin
@@ -99,6 +99,8 @@ module occ_evidence
   localparam order_t [3:0] CANDIDATE_ORDER = {axis_order(AXIS_RISING), axis_order(AXIS_FALLING), axis_order(AXIS_VERTICAL), axis_order(AXIS_HORIZONTAL)};
 
   // Axes on which candidate 'rank' has this column (or row) offset
+  // The int casts on the remainders work round read_slang, which takes a signed remainder in a constant
+  // function as unsigned and would build wrong step masks.
   function automatic logic [3:0] offset_mask(input int rank, input bit vertical, input int offset);
     logic [3:0] mask;
     int entry;
@@ -107,7 +109,7 @@ module occ_evidence
       if (vertical) begin
         mask[axis] = (entry / 5 - 2) == offset;
       end else begin
-        mask[axis] = (entry % 5 - 2) == offset;
+        mask[axis] = (int'(entry % 5) - 2) == offset;
       end
     end
     return mask;

@@ -781,9 +781,41 @@ module occ_tb;
     return make_beat(extreme_x(), extreme_y(), extreme_x(), extreme_y(), conf);
   endfunction
 
+  // Equal forward and backward fields give equal cover and uncover sums, so every block is clear
+  // unless the two datapaths differ. At full scale the terms reach the top bits of the products.
+  function automatic logic [45:0] mirrored_beat(bit full_scale);
+    int fx;
+    int fy;
+    int conf;
+    if (full_scale) begin
+      fx = $urandom_range(1) ? 1023 - $urandom_range(1) : -1024 + $urandom_range(1);
+      fy = $urandom_range(1) ? 255 - $urandom_range(1) : -256 + $urandom_range(1);
+      conf = $urandom_range(63, 48);
+    end else begin
+      fx = extreme_x();
+      fy = extreme_y();
+      conf = $urandom_range(1) ? 63 : $urandom_range(63);
+    end
+    return make_beat(fx, fy, fx, fy, conf);
+  endfunction
+
+  // Vectors on a grid of 4 quarter pixels and low confidences give equal and near-equal scores, and
+  // the candidates' backward vectors point into different blocks of the prior map.
+  function automatic logic [45:0] grid_beat(bit still);
+    int fx;
+    int fy;
+    fx = still ? 0 : 4 * ($urandom_range(24) - 12);
+    fy = still ? 0 : 4 * ($urandom_range(24) - 12);
+    return make_beat(fx, fy, 4 * ($urandom_range(24) - 12), 4 * ($urandom_range(24) - 12), $urandom_range(3, 1));
+  endfunction
+
   localparam int SCENE_OBJECTS = 0;
   localparam int SCENE_RANDOM = 1;
   localparam int SCENE_EXTREME = 2;
+  localparam int SCENE_MIRRORED = 3;
+  localparam int SCENE_MIRRORED_FULL = 4;
+  localparam int SCENE_GRID = 5;
+  localparam int SCENE_GRID_STILL = 6;
 
   function automatic void fill_vectors(frame_model model, int kind);
     model.vectors = new[model.setup.width * model.setup.height];
@@ -792,6 +824,10 @@ module occ_tb;
         case (kind)
           SCENE_OBJECTS: model.vectors[row * model.setup.width + col] = object_beat(row, col);
           SCENE_RANDOM: model.vectors[row * model.setup.width + col] = {$urandom, $urandom};
+          SCENE_MIRRORED: model.vectors[row * model.setup.width + col] = mirrored_beat(1'b0);
+          SCENE_MIRRORED_FULL: model.vectors[row * model.setup.width + col] = mirrored_beat(1'b1);
+          SCENE_GRID: model.vectors[row * model.setup.width + col] = grid_beat(1'b0);
+          SCENE_GRID_STILL: model.vectors[row * model.setup.width + col] = grid_beat(1'b1);
           default: model.vectors[row * model.setup.width + col] = extreme_beat();
         endcase
       end
@@ -1079,6 +1115,33 @@ module occ_tb;
     wait_frames();
     check_statistics(1);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after a frame");
+
+    // Test mode bypasses the synchronizer, so a reset pulse between two edges clears the core at once
+    new_scene(16, 8);
+    record = queue_frame("lost-in-test-mode-reset", SCENE_OBJECTS);
+    pulse_start();
+    while (beats_taken < record.beats / 2 || vec_in_ready !== 1'b1) @(negedge core_clk);
+    test_mode = 1'b1;
+    #1.0;
+    core_in_reset = 1'b1;
+    core_rst_n = 1'b0;
+    #0.5;
+    if (vec_in_ready !== 1'b0) fail("vec_in_ready stays high through a core reset in test mode");
+    if (irq !== 1'b0) fail("irq stays high through a core reset in test mode");
+    #0.5;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    reset_entered = 1'b1;
+    core_cycles(2);
+    test_mode = 1'b0;
+    if (!record.lost) fail("bench lost track of the frame in the test-mode reset");
+    core_cycles(12 + int'(12.0 * fab_period / core_period) + 2);
+    new_scene(16, 8);
+    last_model = null;
+    void'(queue_frame("after-test-mode-reset", SCENE_OBJECTS));
+    pulse_start();
+    wait_frames();
+    check_statistics(1);
   endtask
 
   // Fabric reset alone in mid-traffic, and during configuration transfers
@@ -1397,6 +1460,28 @@ module occ_tb;
     end
   endtask
 
+  // Score arithmetic and the choice of background vector
+  task automatic test_scores();
+    for (int i = 0; i < 3; i++) begin
+      write_config(32'h0, i == 2 ? 32'h0000_0A1E : 32'h0000_0C08, 32'h0, 32'h0, 32'h0, 32'h0);
+      wait_config_landed();
+      void'(queue_frame($sformatf("mirrored-%0d", i), i == 1 ? SCENE_MIRRORED : SCENE_MIRRORED_FULL));
+      pulse_start();
+      wait_frames();
+    end
+    check_statistics(3);
+
+    // Flip limit 3 keeps the prior label in most blocks, so the fetch position shows in the map
+    for (int i = 0; i < 4; i++) begin
+      write_config(32'h1, 32'h0000_0C08, 32'(i * 16), 32'(i * 16), 32'h1, 32'h3);
+      wait_config_landed();
+      last_model = null;
+      void'(queue_frame($sformatf("grid-%0d", i), i % 2 == 0 ? SCENE_GRID : SCENE_GRID_STILL));
+      pulse_start();
+      wait_frames();
+    end
+  endtask
+
   // Register access types, reset values and error responses
   task automatic access_expect(ahb_op_t op, bit expect_error, logic [31:0] expected, string what);
     ahb_ops.push_back(op);
@@ -1545,6 +1630,7 @@ module occ_tb;
       "interrupts": test_interrupts();
       "edges": test_edges();
       "registers": test_registers();
+      "scores": test_scores();
       default: fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(20);
