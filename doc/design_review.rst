@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, by reading it against the requirements. The review worked concrete cases through the
 plan, recomputed its budgets and kept only faults that it could show with a failing case. A second review of the revised plan found
 five more faults (A to E), also by reading alone. The plan and *Interface* carry every fix below. Bench runs are named by their
-plusargs, and nothing in this table has run yet.
+plusargs. "Passes" means that the run passed in ``signoff run signoff/occ.toml --only bench`` on the RTL of this revision.
 
 First review
 ------------
@@ -23,44 +23,43 @@ First review
        so the last block of every row misses 13.
      - high
      - Pipeline at most 11 edges deep, with the column going straight into the window at E1. The labels land at E11 to E13.
-     - ``test=workload`` (``label_latency`` over label rows 0 to 132), not yet run
+     - ``test=workload`` (``label_latency`` over label rows 0 to 132), passes with 13
    * - R2
      - Rows 133 and 134 have the same last window vector as row 132 but can only follow it in raster order, so their latency is 254
        to 499 cycles.
      - high
      - None possible with raster output at one label per clock. The conflict is stated in the specification and README and measured
        separately.
-     - ``test=workload`` (``bottom_label_latency``), not yet run
+     - ``test=workload`` (``bottom_label_latency``), measures 499
    * - R3
      - The flush steps at each row end and the two flush rows produce labels with no input beat, so with ``map_out_ready`` low for
        100 cycles in the first flush row about 9 words are lost.
      - high
      - One credit of output-queue space for every window, from a vector or a flush step. Taking column W-1 takes three credits.
-     - ``test=backpressure``, not yet run
+     - ``test=backpressure``, passes
    * - R4
      - Behind a two-flop synchronizer the register file is still in reset at the first edges after ``fab_rst_n`` rises, yet answers
        OKAY, so the first write is lost.
      - high
      - ``fab_rst_n`` is HRESETn, released on a ``fab_clk`` edge, and used directly. Its release is timed with the 5.0 ns AHB budget.
-     - ``test=fabric_reset`` (write and read-back in the first cycle after release), placed timing, not yet run
+     - ``test=fabric_reset`` (write and read-back in the first cycle after release), passes. Timing of the release not yet run
    * - R5
      - An asynchronous ``core_rst_n`` reaches the pipeline through a tree, so ``vec_in_ready`` can still be high at the next edge
        while the data behind it is cleared, and hub pins change between edges.
      - medium
      - Two-flop synchronizer. The core enters and leaves reset on clock edges and holds ready and valid low until the end of reset.
-     - ``test=core_reset`` (reset in mid-traffic on all three streams, beat and ``frame_start`` at the first edge after it), not yet
-       run
+     - ``test=core_reset`` (reset in mid-traffic on all three streams, beat and ``frame_start`` at the first edge after it), passes
    * - R6
      - With the interrupt status in the fabric and ``irq`` in the core, a clear carried by the frame-start configuration latch leaves
        ``irq`` high for up to a frame.
      - medium
      - Pending bits and the ``irq`` flop in the core, with clears by a handshake of their own. The enables were moved back by D.
-     - ``test=interrupts``, not yet run
+     - ``test=interrupts``, passes
    * - R7
      - Two bank pairs and the slot span 1,506 um, which does not fit low in the east half, and the address paths are up to 480 um.
      - medium
      - Coordinates given, with the slot at about x = 1,620 to 1,720. The one-cycle address path is budgeted for 480 um.
-     - floorplan script, placed timing of the E7 to bank address paths, not yet run
+     - floorplan script and placed timing of the E7 to bank address paths: the bank address paths meet timing at placement (runs/first_placement.rst and later runs)
    * - R8
      - Fourteen SRAM clock pins hung on leaves of eight flops give a fanout of nine, which fails the kit's limit on clock nets.
      - medium
@@ -75,9 +74,9 @@ First review
    * - R10
      - The cell limit of 62,000 lets synthesis reach twice the planned 31,000 cells.
      - medium
-     - None. The limit is a ceiling, because synthesis settings alone move the count by half. ``NUM_CANDIDATES`` steers the count
-       and our own script measures it.
-     - cell count at synthesis and placement in ``runs/``, not yet run
+     - None in the limit, which is locked. It stands as a pending item, ``NUM_CANDIDATES`` is set to 12 to come nearest the plan,
+       and the flow measures the placed count.
+     - cell counts in ``runs/trial_synthesis.rst`` and the run table: 31,153 at synthesis (area mapping) and 46,614 placed
 
 The first review also worked through the row-buffer ring, the map-bank addressing, the SRAM read path and address setup, the port
 budgets, the pin counts on every edge and both utilizations, and found them sound. It accepted a row of 242 cycles, which C shows to be
@@ -102,19 +101,19 @@ Second review
      - high
      - ``map_out_ready`` drives the map-out register enable directly. Both input streams keep room for the one beat that a
        registered ready cannot stop.
-     - ``test=backpressure`` (``map_out_ready`` toggling, inputs offered every cycle), not yet run
+     - ``test=backpressure`` (``map_out_ready`` toggling, inputs offered every cycle), passes, with assertions on the map-out handshake
    * - B
      - An asynchronous fabric reset during a configuration transfer changes the data while the core captures it, so a frame starts
        with a mixture of old and reset values.
      - high
      - Shadow register without reset, loaded only while the handshake is idle and after a settle delay following reset. The request
        flop is reset by ``fab_rst_n``. The core takes the whole set or nothing.
-     - ``test=fabric_reset`` (reset in mid-transfer), sign-off crossing check, not yet run
+     - ``test=fabric_reset`` (four resets in mid-transfer), passes. Zero-delay simulation cannot show metastability, so the settle delay rests on its argument in ``occ_cfg_sync``. Sign-off crossing check not yet run
    * - C
      - In a 242-cycle row the row buffer that takes column W-1 at an edge must be read at the same edge for the next row's column 0.
      - high
      - One idle step a row, 243 cycles, within the 260 allowed.
-     - ``test=workload`` (``row_cycles``, every word against the model), not yet run
+     - ``test=workload`` (``row_cycles`` 243, every word against the model), passes, and an RTL assertion fails if a row buffer is read and written at one edge
    * - D
      - Interrupt enables in the core domain are cleared by a core reset and missed by a fabric reset, so neither reset alone gives
        the reset values that the register map states.
@@ -122,10 +121,10 @@ Second review
      - Enables stay in the fabric register file and reach the core as levels through synchronizers. Pending bits are cleared by a
        core reset and held clear while the fabric is in reset. A clear during a core reset has no lasting effect and never stalls
        the bus.
-     - ``test=interrupts``, ``test=core_reset``, ``test=fabric_reset``, not yet run
+     - ``test=interrupts``, ``test=core_reset``, ``test=fabric_reset``, pass
    * - E
      - The plan said nothing of ``frame_start`` on a busy block.
      - medium
      - One start is remembered and a second is dropped with ``OVERRUN``. Ready is low between a frame's last input beat and the
        next start.
-     - ``test=interrupts`` (starts while busy, and a start in the cycle of the last word's move), not yet run
+     - ``test=interrupts`` (starts while busy, and a start in the cycle of the last word's move), passes

@@ -1,0 +1,58 @@
+# FINIAL-OCC occlusion classifier
+
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with about 31,000 planned standard cells and ten SRAMs.
+
+![Placement of the base outline](doc/occ_placement.png)
+
+*Placement of the base outline (run place-2): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
+
+**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench passes on the RTL. Placed timing does not meet the clock yet, and no routed database, GDS or sign-off run exists. The open items are listed below.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 7.27 ns at the slow corner, 5% OCV | WNS -4.22 ns after placement | place-2 |
+| Row time | at most 260 cycles | 243 cycles | bench, test=workload |
+| Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
+| Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
+| Standard cells as placed | about 31,000 | 46,614 | place-2 |
+| Utilization, base outline | 43% | 44.2% at placement (trial outline 2,600 x 1,300 um) | place-2 |
+| Utilization, narrow outline | at most 48% | not run | |
+| Static IR drop | 3% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Every figure names a run in `runs/runs.rst` or a run of the testbench. Figures rest on the kit's SRAM Liberty views.
+
+## Using the repository
+
+Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit at `$PDK_ROOT`. `.ci/run` installs the few Debian packages that the scripts use.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. |
+| `make synth`, `make floorplan`, `make place` | The flow stage by stage, in `build/occ/base/`. A stage reruns only when the content of its inputs changes. |
+| `make check-place` | The floorplan and scan check on the placed database. |
+| `signoff run signoff/occ.toml` | The full sign-off. Only SIGNOFF PASS is signed off. |
+
+`build/` holds every result and is not committed. The flow pins its thread count (`NUM_CORES`, default 8), so a run repeats exactly.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/` | the self-checking testbench and the reference model, written from the interface specification |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | the Tcl flow: `flow/lib/` for every block, `flow/occ/` for this block's setup, floorplan, pins, grid, clock and scan |
+| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `doc/` | the specification, the interface, the design review and the integration notes |
+| `runs/` | the run table and a record of each run that decided something |
+| `scripts/` | the project's own checks |
+
+## Open items
+
+- Placed timing misses the core clock. The long paths are being pipelined in the RTL within the eleven edges of the plan.
+- The placed cell count is half again the planned 31,000 at the smallest candidate count that the architects accept (12). The delay-oriented mapping costs about 1.2 times the cells of the area mapping.
+- The locked limit `cells = 62000` is twice the planned size, so sign-off's size check allows 93,000 cells. It stands in `signoff/pending` as `locked_cells_limit`, and the placed count is measured by the flow instead.
+- Clock tree, routing, GDS, the full sign-off run, the narrow revision and the hand-off views are not done.
