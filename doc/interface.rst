@@ -124,13 +124,13 @@ South pins run west to east in the order of the table. Within each stream the or
      - 1
      - 
      - east
-     - test mode: bypasses the core reset synchronizer, opens clock gates
+     - test mode: bypasses the core reset synchronizer
    * - ``scan_en``
      - in
      - 1
      - 
      - east
-     - scan shift enable
+     - scan shift enable, also opens every clock gate
    * - ``scan_in``
      - in
      - 8

@@ -154,15 +154,16 @@ window. Edges are counted from E0, the edge that takes the window's last vector 
    * - E0
      - vector taken into the port register
    * - E1
-     - staged rows and the incoming vector shifted into the window (the window enters the pipeline), vector written to its SRAM
+     - staged rows and the incoming vector shifted into the window (the window enters the pipeline), vector written to its SRAM,
+       axis of the new centre registered with one copy for each candidate and field
    * - E2
-     - ``N`` candidates selected from the window by the centre's own motion
+     - ``N`` candidates selected from the window by the centre's own motion, their closing speeds along the axis and their weights
    * - E3, E4
      - projections of each candidate against the centre, weighted by confidence
    * - E5
-     - cover and uncover sums, threshold compare
+     - cover and uncover sums as a low half with its carry and a high half for either carry, group winners
    * - E6
-     - evidence label, foreground and background vectors
+     - sums completed and compared with the thresholds, evidence label, foreground and background vectors
    * - E7
      - background vector registered beside the map banks
    * - E8

@@ -6,6 +6,7 @@
 module occ_evidence
   import occ_pkg::SUM_BITS, occ_pkg::WINDOW_ENTRIES, occ_pkg::vector_t;
   import occ_pkg::AXIS_HORIZONTAL, occ_pkg::AXIS_VERTICAL, occ_pkg::AXIS_FALLING, occ_pkg::AXIS_RISING;
+  import occ_pkg::axis_copies_t;
 #(
   parameter int NUM_CANDIDATES = occ_pkg::NUM_CANDIDATES
 ) (
@@ -19,7 +20,7 @@ module occ_evidence
 
   input  logic window_valid,
   input  vector_t window [0:WINDOW_ENTRIES-1],
-  input  logic [3:0] window_axis [NUM_CANDIDATES],
+  input  axis_copies_t window_axis [NUM_CANDIDATES],
   input  logic [7:0] window_row,
   input  logic [7:0] window_col,
 
@@ -32,24 +33,28 @@ module occ_evidence
 );
 
   localparam int CENTER = 12;
-  localparam int CLOSING_X_BITS = 12;
-  localparam int CLOSING_Y_BITS = 10;
+  localparam int CLOSING_X_BITS = 13;
+  localparam int CLOSING_Y_BITS = 11;
   localparam int PROJECTION_BITS = 13;
   localparam int PRODUCT_BITS = 19;
   localparam int GROUP_SIZE = 4;
   localparam int GROUPS = (NUM_CANDIDATES + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int ARGMAX_ITEMS = (GROUPS > GROUP_SIZE) ? GROUPS : GROUP_SIZE;
   localparam int MOTION_BITS = 20;
+  localparam int LOW_BITS = SUM_BITS / 2;
+  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+
+  // Axis copy for each group of fields
+  localparam int FIELD_FX = 0;
+  localparam int FIELD_FY = 1;
+  localparam int FIELD_BX = 2;
+  localparam int FIELD_BY = 3;
+  localparam int FIELD_CONF = 4;
 
   typedef struct packed {
     logic signed [8:0] y;
     logic signed [10:0] x;
   } motion_t;
-
-  typedef struct packed {
-    logic one;
-    logic two;
-  } step_t;
 
   typedef struct packed {
     logic signed [CLOSING_Y_BITS-1:0] y;
@@ -59,6 +64,8 @@ module occ_evidence
   typedef logic [WINDOW_ENTRIES-2:0][4:0] order_t;
 
   // Neighbours of one axis in candidate order, by the ordering rule of the specification
+  // The int casts on the remainders work round read_slang, which takes a signed remainder in a constant
+  // function as unsigned.
   function automatic order_t axis_order(input int axis);
     order_t order;
     int unit_x;
@@ -98,23 +105,6 @@ module occ_evidence
 
   localparam order_t [3:0] CANDIDATE_ORDER = {axis_order(AXIS_RISING), axis_order(AXIS_FALLING), axis_order(AXIS_VERTICAL), axis_order(AXIS_HORIZONTAL)};
 
-  // Axes on which candidate 'rank' has this column (or row) offset
-  // The int casts on the remainders work round read_slang, which takes a signed remainder in a constant
-  // function as unsigned and would build wrong step masks.
-  function automatic logic [3:0] offset_mask(input int rank, input bit vertical, input int offset);
-    logic [3:0] mask;
-    int entry;
-    for (int axis = 0; axis < 4; axis++) begin
-      entry = int'(CANDIDATE_ORDER[axis][rank]);
-      if (vertical) begin
-        mask[axis] = (entry / 5 - 2) == offset;
-      end else begin
-        mask[axis] = (int'(entry % 5) - 2) == offset;
-      end
-    end
-    return mask;
-  endfunction
-
   // One level of a carry-save adder
   function automatic logic [SUM_BITS-1:0] carry_save_sum(
     input logic [SUM_BITS-1:0] a,
@@ -150,36 +140,17 @@ module occ_evidence
     return levels;
   endfunction
 
-  // Step times the closing speed of centre and neighbour along one component
-  function automatic logic signed [13:0] scaled(input logic signed [CLOSING_X_BITS-1:0] value, input step_t step);
-    logic signed [13:0] wide;
-    wide = 14'(value);
-    if (step.two) begin
-      return wide <<< 1;
-    end
-    if (step.one) begin
-      return wide;
-    end
-    return '0;
+  // One operand of a closing speed, times the step of the offset along its component
+  function automatic logic signed [CLOSING_X_BITS-1:0] stepped(input logic signed [10:0] value, input int step);
+    logic signed [CLOSING_X_BITS-1:0] wide;
+    wide = CLOSING_X_BITS'(value);
+    return (step == 2) ? (wide <<< 1) : ((step == 1) ? wide : '0);
   endfunction
 
-  // Closing speed along one component, the entry ahead less the entry behind
-  function automatic logic signed [CLOSING_X_BITS-1:0] closing(
-    input logic signed [10:0] center,
-    input logic signed [10:0] neighbor,
-    input logic negative
-  );
-    logic signed [CLOSING_X_BITS-1:0] ahead;
-    logic signed [CLOSING_X_BITS-1:0] behind;
-    ahead = CLOSING_X_BITS'(negative ? neighbor : center);
-    behind = CLOSING_X_BITS'(negative ? center : neighbor);
-    return ahead - behind;
-  endfunction
-
-  // max(0, -(d . (neighbour - centre))) from the closing speeds
-  function automatic logic [PROJECTION_BITS-1:0] convergence(input closing_t speed, input step_t step_x, input step_t step_y);
+  // max(0, -(d . (neighbour - centre))) from the stepped closing speeds
+  function automatic logic [PROJECTION_BITS-1:0] convergence(input closing_t speed);
     logic signed [13:0] total;
-    total = scaled(speed.x, step_x) + scaled(CLOSING_X_BITS'(speed.y), step_y);
+    total = 14'(speed.x) + 14'(speed.y);
     return total[13] ? '0 : total[PROJECTION_BITS-1:0];
   endfunction
 
@@ -229,14 +200,12 @@ module occ_evidence
     return wins;
   endfunction
 
-  // E2 candidate selection by the axis, closing speeds and weights
+  // E2 candidate selection by the axis, stepped closing speeds and weights
 
   logic clk_e2;
   logic e2_valid;
   closing_t e2_forward [NUM_CANDIDATES];
   closing_t e2_backward [NUM_CANDIDATES];
-  step_t e2_step_x [NUM_CANDIDATES];
-  step_t e2_step_y [NUM_CANDIDATES];
   logic [5:0] e2_weight [NUM_CANDIDATES];
   motion_t e2_motion [NUM_CANDIDATES];
   motion_t e2_center_backward;
@@ -246,49 +215,68 @@ module occ_evidence
   vector_t center;
   closing_t forward_speed [NUM_CANDIDATES];
   closing_t backward_speed [NUM_CANDIDATES];
-  step_t step_x [NUM_CANDIDATES];
-  step_t step_y [NUM_CANDIDATES];
   logic [5:0] weight [NUM_CANDIDATES];
   motion_t motion [NUM_CANDIDATES];
 
   assign center = window[CENTER];
 
+  // The offset of each axis is fixed for a candidate, so its step and the order of the two operands are
+  // wired into the select, and only the subtract follows it.
   for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_select
-    localparam int ENTRY_HORIZONTAL = int'(CANDIDATE_ORDER[AXIS_HORIZONTAL][k]);
-    localparam int ENTRY_VERTICAL = int'(CANDIDATE_ORDER[AXIS_VERTICAL][k]);
-    localparam int ENTRY_FALLING = int'(CANDIDATE_ORDER[AXIS_FALLING][k]);
-    localparam int ENTRY_RISING = int'(CANDIDATE_ORDER[AXIS_RISING][k]);
-    localparam logic [3:0] X_NEGATIVE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, -2);
-    localparam logic [3:0] X_ONE = offset_mask(k, 1'b0, -1) | offset_mask(k, 1'b0, 1);
-    localparam logic [3:0] X_TWO = offset_mask(k, 1'b0, -2) | offset_mask(k, 1'b0, 2);
-    localparam logic [3:0] Y_NEGATIVE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, -2);
-    localparam logic [3:0] Y_ONE = offset_mask(k, 1'b1, -1) | offset_mask(k, 1'b1, 1);
-    localparam logic [3:0] Y_TWO = offset_mask(k, 1'b1, -2) | offset_mask(k, 1'b1, 2);
-    logic [3:0] axis;
-    logic x_negative;
-    logic y_negative;
-    vector_t selected;
+    closing_t forward_ahead [4];
+    closing_t forward_behind [4];
+    closing_t backward_ahead [4];
+    closing_t backward_behind [4];
+    logic [5:0] conf [4];
+    motion_t neighbor_motion [4];
+    logic [5:0] selected_conf;
 
-    assign axis = window_axis[k];
-    assign selected = ({$bits(vector_t){axis[AXIS_HORIZONTAL]}} & window[ENTRY_HORIZONTAL])
-                    | ({$bits(vector_t){axis[AXIS_VERTICAL]}} & window[ENTRY_VERTICAL])
-                    | ({$bits(vector_t){axis[AXIS_FALLING]}} & window[ENTRY_FALLING])
-                    | ({$bits(vector_t){axis[AXIS_RISING]}} & window[ENTRY_RISING]);
+    for (genvar axis = 0; axis < 4; axis++) begin : g_axis
+      localparam int ENTRY = int'(CANDIDATE_ORDER[axis][k]);
+      localparam int OFFSET_X = ENTRY % 5 - 2;
+      localparam int OFFSET_Y = ENTRY / 5 - 2;
+      localparam int STEP_X = (OFFSET_X < 0) ? -OFFSET_X : OFFSET_X;
+      localparam int STEP_Y = (OFFSET_Y < 0) ? -OFFSET_Y : OFFSET_Y;
+      localparam bit X_NEGATIVE = OFFSET_X < 0;
+      localparam bit Y_NEGATIVE = OFFSET_Y < 0;
+      vector_t neighbor;
+      logic [3:0] axis_fx;
+      logic [3:0] axis_fy;
+      logic [3:0] axis_bx;
+      logic [3:0] axis_by;
+      logic [3:0] axis_conf;
 
-    assign x_negative = |(axis & X_NEGATIVE);
-    assign y_negative = |(axis & Y_NEGATIVE);
-    assign step_x[k].one = |(axis & X_ONE);
-    assign step_x[k].two = |(axis & X_TWO);
-    assign step_y[k].one = |(axis & Y_ONE);
-    assign step_y[k].two = |(axis & Y_TWO);
+      assign neighbor = window[ENTRY];
+      assign axis_fx = window_axis[k][FIELD_FX];
+      assign axis_fy = window_axis[k][FIELD_FY];
+      assign axis_bx = window_axis[k][FIELD_BX];
+      assign axis_by = window_axis[k][FIELD_BY];
+      assign axis_conf = window_axis[k][FIELD_CONF];
 
-    assign forward_speed[k].x = closing(center.fx, selected.fx, x_negative);
-    assign forward_speed[k].y = CLOSING_Y_BITS'(closing(11'(center.fy), 11'(selected.fy), y_negative));
-    assign backward_speed[k].x = closing(center.bx, selected.bx, x_negative);
-    assign backward_speed[k].y = CLOSING_Y_BITS'(closing(11'(center.by), 11'(selected.by), y_negative));
-    assign weight[k] = (selected.conf >= conf_min) ? selected.conf : '0;
-    assign motion[k].x = selected.bx;
-    assign motion[k].y = selected.by;
+      assign forward_ahead[axis].x = {CLOSING_X_BITS{axis_fx[axis]}} & stepped(X_NEGATIVE ? neighbor.fx : center.fx, STEP_X);
+      assign forward_behind[axis].x = {CLOSING_X_BITS{axis_fx[axis]}} & stepped(X_NEGATIVE ? center.fx : neighbor.fx, STEP_X);
+      assign forward_ahead[axis].y = {CLOSING_Y_BITS{axis_fy[axis]}} & CLOSING_Y_BITS'(stepped(11'(Y_NEGATIVE ? neighbor.fy : center.fy), STEP_Y));
+      assign forward_behind[axis].y = {CLOSING_Y_BITS{axis_fy[axis]}} & CLOSING_Y_BITS'(stepped(11'(Y_NEGATIVE ? center.fy : neighbor.fy), STEP_Y));
+      assign backward_ahead[axis].x = {CLOSING_X_BITS{axis_bx[axis]}} & stepped(X_NEGATIVE ? neighbor.bx : center.bx, STEP_X);
+      assign backward_behind[axis].x = {CLOSING_X_BITS{axis_bx[axis]}} & stepped(X_NEGATIVE ? center.bx : neighbor.bx, STEP_X);
+      assign backward_ahead[axis].y = {CLOSING_Y_BITS{axis_by[axis]}} & CLOSING_Y_BITS'(stepped(11'(Y_NEGATIVE ? neighbor.by : center.by), STEP_Y));
+      assign backward_behind[axis].y = {CLOSING_Y_BITS{axis_by[axis]}} & CLOSING_Y_BITS'(stepped(11'(Y_NEGATIVE ? center.by : neighbor.by), STEP_Y));
+      assign conf[axis] = {6{axis_conf[axis]}} & neighbor.conf;
+      assign neighbor_motion[axis].x = {11{axis_conf[axis]}} & neighbor.bx;
+      assign neighbor_motion[axis].y = {9{axis_conf[axis]}} & neighbor.by;
+    end
+
+    assign forward_speed[k].x = (forward_ahead[0].x | forward_ahead[1].x | forward_ahead[2].x | forward_ahead[3].x)
+                              - (forward_behind[0].x | forward_behind[1].x | forward_behind[2].x | forward_behind[3].x);
+    assign forward_speed[k].y = (forward_ahead[0].y | forward_ahead[1].y | forward_ahead[2].y | forward_ahead[3].y)
+                              - (forward_behind[0].y | forward_behind[1].y | forward_behind[2].y | forward_behind[3].y);
+    assign backward_speed[k].x = (backward_ahead[0].x | backward_ahead[1].x | backward_ahead[2].x | backward_ahead[3].x)
+                               - (backward_behind[0].x | backward_behind[1].x | backward_behind[2].x | backward_behind[3].x);
+    assign backward_speed[k].y = (backward_ahead[0].y | backward_ahead[1].y | backward_ahead[2].y | backward_ahead[3].y)
+                               - (backward_behind[0].y | backward_behind[1].y | backward_behind[2].y | backward_behind[3].y);
+    assign selected_conf = conf[0] | conf[1] | conf[2] | conf[3];
+    assign weight[k] = (selected_conf >= conf_min) ? selected_conf : '0;
+    assign motion[k] = neighbor_motion[0] | neighbor_motion[1] | neighbor_motion[2] | neighbor_motion[3];
   end
 
   occ_clock_gate u_gate_e2 (
@@ -301,8 +289,6 @@ module occ_evidence
   always_ff @(posedge clk_e2) begin
     e2_forward <= forward_speed;
     e2_backward <= backward_speed;
-    e2_step_x <= step_x;
-    e2_step_y <= step_y;
     e2_weight <= weight;
     e2_motion <= motion;
     e2_center_backward.x <= center.bx;
@@ -328,8 +314,8 @@ module occ_evidence
   logic [PROJECTION_BITS-1:0] backward [NUM_CANDIDATES];
 
   for (genvar k = 0; k < NUM_CANDIDATES; k++) begin : g_project
-    assign forward[k] = convergence(e2_forward[k], e2_step_x[k], e2_step_y[k]);
-    assign backward[k] = convergence(e2_backward[k], e2_step_x[k], e2_step_y[k]);
+    assign forward[k] = convergence(e2_forward[k]);
+    assign backward[k] = convergence(e2_backward[k]);
   end
 
   occ_clock_gate u_gate_e3 (
@@ -408,8 +394,10 @@ module occ_evidence
 
   logic clk_e5;
   logic e5_valid;
-  logic [SUM_BITS-1:0] e5_cover_sum;
-  logic [SUM_BITS-1:0] e5_uncover_sum;
+  logic [LOW_BITS:0] e5_cover_low;
+  logic [LOW_BITS:0] e5_uncover_low;
+  logic [HIGH_BITS-1:0] e5_cover_high [2];
+  logic [HIGH_BITS-1:0] e5_uncover_high [2];
   logic [PRODUCT_BITS-1:0] e5_cover_best [GROUPS];
   logic [PRODUCT_BITS-1:0] e5_uncover_best [GROUPS];
   motion_t e5_cover_motion [GROUPS];
@@ -418,8 +406,12 @@ module occ_evidence
   logic [7:0] e5_row;
   logic [7:0] e5_col;
 
-  logic [SUM_BITS-1:0] cover_sum;
-  logic [SUM_BITS-1:0] uncover_sum;
+  logic [SUM_BITS-1:0] cover_rows [2];
+  logic [SUM_BITS-1:0] uncover_rows [2];
+  logic [LOW_BITS:0] cover_low;
+  logic [LOW_BITS:0] uncover_low;
+  logic [HIGH_BITS-1:0] cover_high [2];
+  logic [HIGH_BITS-1:0] uncover_high [2];
   logic [PRODUCT_BITS-1:0] group_cover_best [GROUPS];
   logic [PRODUCT_BITS-1:0] group_uncover_best [GROUPS];
   motion_t group_cover_motion [GROUPS];
@@ -451,8 +443,23 @@ module occ_evidence
     end
   end
 
-  assign cover_sum = g_tree[TREE_LEVELS].cover_rows[0] + g_tree[TREE_LEVELS].cover_rows[1];
-  assign uncover_sum = g_tree[TREE_LEVELS].uncover_rows[0] + g_tree[TREE_LEVELS].uncover_rows[1];
+  // Final add split at the E5 register
+  // The low half and both versions of the high half are registered, and E6 picks the high half by the
+  // carry. Synthesis would otherwise fold a one-stage adder into a carry chain across the whole width.
+  assign cover_rows = g_tree[TREE_LEVELS].cover_rows;
+  assign uncover_rows = g_tree[TREE_LEVELS].uncover_rows;
+  assign cover_low = {1'b0, cover_rows[0][LOW_BITS-1:0]} + {1'b0, cover_rows[1][LOW_BITS-1:0]};
+  assign uncover_low = {1'b0, uncover_rows[0][LOW_BITS-1:0]} + {1'b0, uncover_rows[1][LOW_BITS-1:0]};
+
+  for (genvar carry = 0; carry < 2; carry++) begin : g_high
+    logic [HIGH_BITS+1:0] cover_total;
+    logic [HIGH_BITS+1:0] uncover_total;
+
+    assign cover_total = {1'b0, cover_rows[0][SUM_BITS-1:LOW_BITS], 1'(carry)} + {1'b0, cover_rows[1][SUM_BITS-1:LOW_BITS], 1'(carry)};
+    assign uncover_total = {1'b0, uncover_rows[0][SUM_BITS-1:LOW_BITS], 1'(carry)} + {1'b0, uncover_rows[1][SUM_BITS-1:LOW_BITS], 1'(carry)};
+    assign cover_high[carry] = cover_total[HIGH_BITS:1];
+    assign uncover_high[carry] = uncover_total[HIGH_BITS:1];
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_SIZE;
@@ -497,8 +504,10 @@ module occ_evidence
   );
 
   always_ff @(posedge clk_e5) begin
-    e5_cover_sum <= cover_sum;
-    e5_uncover_sum <= uncover_sum;
+    e5_cover_low <= cover_low;
+    e5_uncover_low <= uncover_low;
+    e5_cover_high <= cover_high;
+    e5_uncover_high <= uncover_high;
     e5_cover_best <= group_cover_best;
     e5_uncover_best <= group_uncover_best;
     e5_cover_motion <= group_cover_motion;
@@ -511,6 +520,8 @@ module occ_evidence
   // E6 label, and the fetch vector from the best candidate of the winning kind
 
   logic clk_e6;
+  logic [SUM_BITS-1:0] cover_sum;
+  logic [SUM_BITS-1:0] uncover_sum;
   logic [ARGMAX_ITEMS-1:0][PRODUCT_BITS-1:0] cover_finalists;
   logic [ARGMAX_ITEMS-1:0][PRODUCT_BITS-1:0] uncover_finalists;
   logic [ARGMAX_ITEMS-1:0] cover_winner;
@@ -531,8 +542,11 @@ module occ_evidence
   assign cover_winner = first_largest(cover_finalists);
   assign uncover_winner = first_largest(uncover_finalists);
 
-  assign covered = (e5_cover_sum >= cover_threshold) && (e5_cover_sum > e5_uncover_sum);
-  assign uncovered = (e5_uncover_sum >= uncover_threshold) && (e5_uncover_sum > e5_cover_sum);
+  assign cover_sum = {e5_cover_high[e5_cover_low[LOW_BITS]], e5_cover_low[LOW_BITS-1:0]};
+  assign uncover_sum = {e5_uncover_high[e5_uncover_low[LOW_BITS]], e5_uncover_low[LOW_BITS-1:0]};
+
+  assign covered = (cover_sum >= cover_threshold) && (cover_sum > uncover_sum);
+  assign uncovered = (uncover_sum >= uncover_threshold) && (uncover_sum > cover_sum);
 
   // Covered and uncovered never hold together, so the label and the winner meet in one AND-OR
   always_comb begin

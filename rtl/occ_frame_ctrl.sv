@@ -40,6 +40,7 @@ module occ_frame_ctrl (
   output logic             step_issue,
   output logic [7:0]       step_row,
   output logic [7:0]       step_col,
+  output logic             step_first,
 
   output logic             busy,
   output logic             start_pending,
@@ -238,15 +239,18 @@ module occ_frame_ctrl (
     if (!core_rst_n_sync) begin
       step_row <= 8'd0;
       step_col <= 8'd0;
+      step_first <= 1'b1;
       row_need <= 8'd0;
       next_row_need <= 8'd0;
     end else if (step_row_end) begin
       step_row <= at_final_row ? 8'd0 : step_row + 8'd1;
       step_col <= 8'd0;
+      step_first <= 1'b1;
       row_need <= at_final_row ? 8'd0 : next_row_need;
       next_row_need <= at_final_row ? 8'd0 : prior_need(step_row + 8'd2, height);
     end else begin
       step_col <= step_col + 8'd1;
+      step_first <= 1'b0;
     end
   end
 

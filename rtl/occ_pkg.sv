@@ -52,6 +52,11 @@ package occ_pkg;
   localparam int AXIS_FALLING = 2;
   localparam int AXIS_RISING = 3;
 
+  // Copies of the centre's axis for each candidate, one for each group of vector fields that it selects
+  localparam int AXIS_FIELDS = 5;
+
+  typedef logic [AXIS_FIELDS-1:0][3:0] axis_copies_t;
+
   // Axis of a forward vector. The tests 5*|fy| <= 2*|fx| and 5*|fx| <= 2*|fy| are summed from one's
   // complement magnitudes with the sign corrections as one constant, so no negation or multiply comes first.
   function automatic logic [3:0] motion_axis(input logic signed [10:0] fx, input logic signed [8:0] fy);

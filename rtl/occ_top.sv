@@ -85,11 +85,12 @@ module occ_top #(
   logic             step_issue;
   logic [7:0]       step_row;
   logic [7:0]       step_col;
+  logic             step_first;
   occ_pkg::vector_t staged_rows [0:3];
 
   logic             window_valid;
   occ_pkg::vector_t window [0:24];
-  logic [3:0]       window_axis [NUM_CANDIDATES];
+  occ_pkg::axis_copies_t window_axis [NUM_CANDIDATES];
   logic [7:0]       window_row;
   logic [7:0]       window_col;
 
@@ -210,6 +211,7 @@ module occ_top #(
     .step_issue(step_issue),
     .step_row(step_row),
     .step_col(step_col),
+    .step_first(step_first),
     .busy(busy),
     .start_pending(start_pending),
     .irq_pending(irq_pending),
@@ -263,6 +265,7 @@ module occ_top #(
     .step_issue(step_issue),
     .step_row(step_row),
     .step_col(step_col),
+    .step_first(step_first),
     .beat(beat),
     .staged_rows(staged_rows),
     .window_valid(window_valid),

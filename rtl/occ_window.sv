@@ -2,7 +2,8 @@
 // Every column step shifts in the four staged rows with the incoming beat below them, and the first
 // column of a row fills the whole window, which replicates the left edge. Flush steps repeat the
 // newest column for the right edge. In the flush rows the replayed row H-1 stands in for the beat.
-// The axis of the centre's motion is found here from the entry that becomes the centre, one copy for each candidate.
+// The axis of the centre's motion is found here from the entry that becomes the centre, with copies for each
+// candidate and group of fields.
 module occ_window #(
   parameter int AXIS_COPIES = occ_pkg::NUM_CANDIDATES
 ) (
@@ -17,12 +18,13 @@ module occ_window #(
   input  logic             step_issue,
   input  logic [7:0]       step_row,
   input  logic [7:0]       step_col,
+  input  logic             step_first,
   input  occ_pkg::vector_t beat,
   input  occ_pkg::vector_t staged_rows [0:3],
 
   output logic             window_valid,
   output occ_pkg::vector_t window [0:24],
-  output logic [3:0]       window_axis [AXIS_COPIES],
+  output occ_pkg::axis_copies_t window_axis [AXIS_COPIES],
   output logic [7:0]       window_row,
   output logic [7:0]       window_col
 );
@@ -48,8 +50,8 @@ module occ_window #(
   end
 
   // A shift at column 0 is always a column step, because a frame is at least 8 blocks wide. So the
-  // fill select needs only the column count, and the newest column loads by a clock gate of its own.
-  assign fill = step_col == 8'd0;
+  // fill select needs only the first-column flag, and the newest column loads by a clock gate of its own.
+  assign fill = step_first;
 
   always_comb begin
     for (int r = 0; r < SIZE; r++) begin
@@ -99,16 +101,18 @@ module occ_window #(
     window_col <= step_col - 8'd2;
   end
 
-  // Each copy drives the selects of one candidate, and keep stops synthesis from merging the copies
+  // Each copy drives the selects of one candidate's fields, and keep stops synthesis from merging the copies
   for (genvar k = 0; k < AXIS_COPIES; k++) begin : g_axis
-    logic [3:0] axis;
+    for (genvar field = 0; field < occ_pkg::AXIS_FIELDS; field++) begin : g_field
+      logic [3:0] axis;
 
-    (* keep *)
-    always_ff @(posedge window_clk) begin
-      axis <= axis_next;
+      (* keep *)
+      always_ff @(posedge window_clk) begin
+        axis <= axis_next;
+      end
+
+      assign window_axis[k][field] = axis;
     end
-
-    assign window_axis[k] = axis;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
