@@ -39,3 +39,36 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.684
      - 44.2%
      - first_placement.rst
+   * - place-rt_front
+     - placement with setup repair, control paths pipelined
+     - -0.93
+     - -206
+     - not run
+     - not run
+     - not run
+     - about 46,600
+     - not recorded
+     - not recorded
+     - rtl_timing.rst
+   * - place-ab_main
+     - placement, control and first evidence round
+     - -1.46
+     - -727
+     - -0.28 (slow)
+     - not run
+     - not run
+     - 48,227
+     - 0.732
+     - 45.6%
+     - rtl_timing.rst
+   * - place-ab3
+     - placement, second evidence round and first-column flag
+     - -0.54
+     - -37
+     - -0.26 (slow)
+     - not run
+     - not run
+     - 48,387
+     - 0.747
+     - 46.0%
+     - rtl_timing.rst

@@ -1,0 +1,56 @@
+Long paths fixed in the RTL
+===========================
+
+After the first placement (WNS -4.22 ns) the long paths were fixed in the RTL in three rounds, keeping the eleven edges, the function and everything seen at the ports. Each round was judged at placement with setup repair, at the slow corner with placement parasitics, and the bench passed after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (start to end)
+     - place-2
+     - place-ab_main
+     - place-ab3
+   * - ``frame_config`` to ``vec_in_ready``
+     - -4.45
+     - met
+     - met
+   * - ``u_evidence.e2_axis`` to ``e3_forward``
+     - -4.50
+     - removed
+     - removed
+   * - ``u_evidence.window`` to ``e2_candidate``
+     - -4.41
+     - met
+     - met
+   * - ``step_col`` to ``u_evidence.window``
+     - -1.43
+     - -1.46
+     - removed
+   * - ``e4_uncover`` to the E5 sum
+     - -1.66
+     - about -2.6
+     - -0.54
+   * - ``map_out_ready`` to ``frame_count``
+     - -2.48
+     - met
+     - met
+   * - ``frame_config`` to row buffer ``A_ADDR``
+     - -2.21
+     - met
+     - met
+   * - whole design WNS / TNS
+     - -4.22 / -3,233
+     - -1.46 / -727
+     - -0.54 / -37
+
+What changed, in short:
+
+* The ready flop of ``vec_in`` picks between two outcomes worked out from registers, instead of deciding through about 60 gates from the frame's configuration each cycle. The frame's sizes, each row's buffer choice and its prior-row needs are registered ahead.
+* The frame counters and label counts follow the ``frame_done`` flop by one cycle instead of the ``map_out`` handshake itself. Software sees them only through the status path, which may be up to 12 fabric cycles old.
+* The axis of the next centre is computed at E1 and registered once for each candidate and field, so no register drives hundreds of select bits. E2 registers each candidate's closing speeds along the axis, already stepped by its offset, and its weight. E3 is a single add and clamp.
+* E5 registers the low half of each sum with its carry and the high half for both values of the carry. E6 picks the high half and compares.
+* The window's fill select comes from a registered first-column flag instead of a decode of the step column.
+
+Synthesis maps with ABC's area script, which has no delay target, so a hand-written fast adder was folded back into a ripple chain. Only register boundaries held, which is why the sums were split at a register.
+
+The last run is still 0.18 ns short of the target of about -0.36 ns at placement: the worst path is the high half of the uncover sum at E5 (-0.54 ns), and a row-buffer data input is at -0.10 ns. Clock-tree repair and extraction were not run on this RTL yet. Cells grew from 46,614 to 48,387 placed.
