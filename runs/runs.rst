@@ -46,7 +46,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - not run
      - not run
      - not run
-     - about 46,600
+     - not recorded
      - not recorded
      - not recorded
      - rtl_timing.rst
