@@ -4,25 +4,27 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 ![Placement of the base outline](doc/occ_placement.png)
 
-*Placement of the base outline (run place-2): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
+*Placement of the base outline (run place-ab3): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
 
-**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench passes on the RTL. Placed timing does not meet the clock yet, and no routed database, GDS or sign-off run exists. The open items are listed below.
+**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench and its mutants pass on the RTL. Placed timing is 0.54 ns short of the clock, and no routed database, GDS or sign-off run of this RTL exists yet. The open items are listed below.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.27 ns at the slow corner, 5% OCV | WNS -4.22 ns after placement | place-2 |
+| Core clock | 7.27 ns at the slow corner, 5% OCV | WNS -0.54 ns, TNS -37 ns after placement | place-ab3 |
 | Row time | at most 260 cycles | 243 cycles | bench, test=workload |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
-| Standard cells as placed | about 31,000 | 46,614 | place-2 |
-| Utilization, base outline | 43% | 44.2% at placement (trial outline 2,600 x 1,300 um) | place-2 |
+| Standard cells as placed | about 31,000 | 48,387 | place-ab3 |
+| Utilization, base outline | 43% | 46.0% at placement on the trial outline of 2,600 x 1,300 um | place-ab3 |
 | Utilization, narrow outline | at most 48% | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-Every figure names a run in `runs/runs.rst` or a run of the testbench. Figures rest on the kit's SRAM Liberty views.
+Every figure names a run in `runs/runs.rst` or a run of the testbench (`signoff run signoff/occ.toml --only bench`). Timing rests on the kit's SRAM Liberty views and on placement parasitics, so it is an estimate until extraction.
+
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 19 of 20 in control logic. The survivors are carry bits of the weight product that no legal projection reaches, a fetch bit below the block grid, and a counter snapshot that only gets fresher (`tb/` and `runs/` say more).
 
 ## Using the repository
 
@@ -52,7 +54,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open items
 
-- Placed timing misses the core clock. The long paths are being pipelined in the RTL within the eleven edges of the plan.
+- Placed timing misses the core clock by 0.54 ns (the high half of the uncover sum at E5). The earlier misses of up to 4.5 ns were fixed in the RTL within the eleven edges of the plan (`runs/rtl_timing.rst`).
 - The placed cell count is half again the planned 31,000 at the smallest candidate count that the architects accept (12). The delay-oriented mapping costs about 1.2 times the cells of the area mapping.
 - The locked limit `cells = 62000` is twice the planned size, so sign-off's size check allows 93,000 cells. It stands in `signoff/pending` as `locked_cells_limit`, and the placed count is measured by the flow instead.
-- Clock tree, routing, GDS, the full sign-off run, the narrow revision and the hand-off views are not done.
+- The flow has stages for the clock tree, routing and GDS (`make cts route final`), which have run on an earlier RTL only. The full sign-off run, the outline for 43% utilization, the narrow revision and the hand-off views are not done.
+- Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
+- The four-state simulation (`scripts/xcheck.sh`) passes on the synthesized netlist of run place-ab3, but Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures.
