@@ -2,7 +2,8 @@
 
 DESIGN := occ
 VARIANT ?= base
-NUM_CORES ?= 8
+# Every run uses the same thread count, so that its results repeat.
+NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Yosys's abc hangs with a long TMPDIR
@@ -23,8 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
   LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
 
-.PHONY: all synth floorplan place ci-place check-place clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE
+all: final
 
 # Stage inputs
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage's list of
@@ -33,7 +34,10 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(CONFIG) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
   flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
 PLACE_INPUTS := $(CONFIG) flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
-  flow/lib/supplies.tcl
+  flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl
+CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_detach.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl
+ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/antennas.tcl
+FINAL_INPUTS := $(CONFIG)
 
 define input_hashes
 	@mkdir -p $(STAMPS)
@@ -50,10 +54,22 @@ $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.inputs $(FLOORPLAN_INPUTS) FORCE | $
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.inputs $(PLACE_INPUTS) FORCE | $(RESULTS)/2_floorplan.odb
 	$(input_hashes)
 
+$(STAMPS)/cts.inputs: $(STAMPS)/place.inputs $(CTS_INPUTS) FORCE | $(RESULTS)/3_place.odb
+	$(input_hashes)
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.inputs $(ROUTE_INPUTS) FORCE | $(RESULTS)/4_cts.odb
+	$(input_hashes)
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.inputs $(FINAL_INPUTS) FORCE | $(RESULTS)/5_route.odb
+	$(input_hashes)
+
 # Stages
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
@@ -71,6 +87,24 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 	$(ORFS) do-place
 	$(call stage_summary,3_place)
 	$(call stage_image,3_place)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	$(call stage_summary,4_cts)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-route
+	$(call stage_summary,5_route)
+
+# Fill cells go in with routing. The final stage extracts parasitics and streams the GDS.
+$(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	$(call stage_summary,6_final)
+	$(call stage_image,6_final)
 
 # Cells, utilization and slack of a stage's database
 define stage_summary
@@ -95,7 +129,31 @@ check-place: $(RESULTS)/3_place.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed with$$failed"; exit 1; fi
 
+# Continuous integration
+# Every step runs even after one has failed, and the last line counts them. A step that needs the placed
+# database fails when there is none, and never starts the flow again.
+CI_STEPS := ci-sources ci-place ci-early ci-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-sources:
+	signoff run signoff/occ.toml --only lock,design,bench,mutants -j 6 --out build/signoff/occ.ci
+
 ci-place: check-place
+
+ci-early:
+	@test -f $(RESULTS)/3_place.odb || { echo "No placed database at $(RESULTS)/3_place.odb"; exit 1; }
+	signoff run signoff/occ.toml --early $(RESULTS)/3_place.odb
+
+ci-floorplan:
+	@test -f $(RESULTS)/3_place.odb || { echo "No placed database at $(RESULTS)/3_place.odb"; exit 1; }
+	ODB=$(RESULTS)/3_place.odb STAGE=placed FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(WORK)

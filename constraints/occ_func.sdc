@@ -33,9 +33,14 @@ set_load 0.020 $ahb_outputs
 set_load 0.010 $frame_outputs
 set_load 0.010 [concat $core_scan_outputs $fab_scan_outputs]
 
-# Scan shift and the reset bypass are off in functional mode, so every clock gate follows its enable.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Scan controls
+# The flow reads this file with FLOW_SCAN_FREE set and leaves both controls free, so that the shift paths get
+# hold repair and scan_en gets a buffer tree. Sign-off holds them in each mode.
+if { ![info exists ::env(FLOW_SCAN_FREE)] } {
+  # Scan shift and the reset bypass are off in functional mode, so every clock gate follows its enable.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -71,10 +76,21 @@ set_input_delay {*}$fab_outside -min 0.0 $fab_scan_inputs
 set_output_delay {*}$fab_outside -max 2.5 $fab_scan_outputs
 set_output_delay {*}$fab_outside -min 0.0 $fab_scan_outputs
 
-# The core reset pin is asynchronous and reaches only the first stage of its synchronizer. Bound it so that
-# the stage stays near the north pin, and drop hold, which the two stages make meaningless.
+# Core reset
+# The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,
+# so that the bound below starts at the pin.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+
+# The pin reaches only the first stage of its synchronizer. Bound it so that the stage stays near the north
+# pin, and drop hold, which the two stages make meaningless.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 3.0
 set_false_path -hold -from [get_ports core_rst_n]
+
+# With test_mode free the flow also sees the reset bypass, which only shift mode uses, so it keeps the
+# shift bound there.
+if { [info exists ::env(FLOW_SCAN_FREE)] } {
+  set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins */RESET_B] 20.0
+}
 
 # Every path from the core to the fabric ends in a synchronizer or in data held by a handshake. A bound of one
 # core period keeps the data settled before the request clears its second stage, and hold has no meaning here.

@@ -72,8 +72,14 @@ set_input_delay {*}$fab_outside -min 0.0 $fab_scan_inputs
 set_output_delay {*}$fab_outside -max 10.0 $fab_scan_outputs
 set_output_delay {*}$fab_outside -min 0.0 $fab_scan_outputs
 
-# With the synchronizer bypassed the core reset pin drives every core register's reset directly. The tester
-# moves it only while both clocks are stopped, so it is bounded to half a shift period without a removal check.
+# Core reset
+# The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,
+# so that the bound below starts at the pin.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+
+# With the synchronizer bypassed the pin drives every core register's reset directly, and reaches the fabric's
+# status synchronizer as STATUS.CORE_RESET. The tester moves it only while both clocks are stopped, so it is
+# bounded to half a shift period without a removal or hold check.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 20.0
 set_false_path -hold -from [get_ports core_rst_n]
 

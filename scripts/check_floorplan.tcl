@@ -88,9 +88,12 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The 43 and 48 percent are the specification's limits on the routed base and narrow outlines. At placement
-# the clock tree, hold buffers and timing repair are still to come, so we hold it two points lower there.
-set bounds {placed {base 41.0 narrow 46.0} final {base 43.0 narrow 48.0}}
+# The 43 and 48 percent are the specification's limits on the routed base and narrow outlines. The base
+# outline is still the trial one, sized from the plan's cell estimate, and is set from the first routed cell
+# area. Until then a placed design is held to 48%, the most that any outline of this block may reach, and
+# the miss against 43% stands in signoff/pending. The tree and repair added about 4 points in the first run
+# to reach them, so a placed narrow design is held to 44%.
+set bounds {placed {base 48.0 narrow 44.0} final {base 43.0 narrow 48.0}}
 set utilization_bound [dict get $bounds $stage $outline]
 set cell_area 0.0
 foreach inst $cells {

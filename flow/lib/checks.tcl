@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Constraints
-# Every object that the mode's SDC names must exist, and every endpoint must be constrained.
+# Every object that the mode's SDC names must exist, and every endpoint must be constrained. The SDC is read
+# as sign-off reads it, with the scan controls held, and not as the flow reads it.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
 with_output_to_variable sdc_messages { read_sdc $::env(MODE_SDC) }
 foreach line [split $sdc_messages "\n"] {
   if { [regexp {WARNING|ERROR} $line] } {

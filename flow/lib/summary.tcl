@@ -1,7 +1,18 @@
-# Cells, utilization and setup slack of one stage's database
+# Cells, utilization and slack of one stage's database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
-estimate_parasitics -placement
+
+# Parasitics
+# The final stage has extracted ones. Clocks are ideal until the tree is built.
+set spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if { [string index $::env(STAGE) 0] >= 4 } {
+  set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,19 +36,24 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr { [$core dx] * double([$core dy]) / $dbu / $dbu }]
 
-# Setup slack at each corner
+# Setup and hold slack at each corner
 set slacks {}
 foreach corner $::env(CORNERS) {
-  with_output_to_variable paths "report_checks -path_delay max -corner $corner -group_path_count 100000 -format end"
-  set wns 0.0
-  set tns 0.0
-  foreach line [split $paths "\n"] {
-    if { [regexp {(-?[0-9.]+) \(VIOLATED\)$} $line -> slack] } {
-      set tns [expr { $tns + $slack }]
-      set wns [expr { min($wns, $slack) }]
+  foreach {check delay} {setup max hold min} {
+    with_output_to_variable paths "report_checks -path_delay $delay -corner $corner -group_path_count 100000 -format end"
+    set wns 0.0
+    set tns 0.0
+    set count 0
+    foreach line [split $paths "\n"] {
+      if { [regexp {(-?[0-9.]+) \(VIOLATED\)$} $line -> slack] } {
+        set tns [expr { $tns + $slack }]
+        set wns [expr { min($wns, $slack) }]
+        incr count
+      }
     }
+    lappend slacks [format "%s_wns_%s_ns %.3f" $check $corner $wns] [format "%s_tns_%s_ns %.2f" $check $corner $tns] \
+      [format "%s_violations_%s %d" $check $corner $count]
   }
-  lappend slacks [format "setup_wns_%s_ns %.3f" $corner $wns] [format "setup_tns_%s_ns %.2f" $corner $tns]
 }
 
 set report [open $::env(REPORT) w]
@@ -54,7 +70,10 @@ foreach line $slacks {
 close $report
 puts [exec cat $::env(REPORT)]
 
-with_output_to_variable worst { report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 }
+with_output_to_variable worst {
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+}
 set detail [open [file rootname $::env(REPORT)]_worst.txt w]
 puts $detail $worst
 close $detail

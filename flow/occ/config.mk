@@ -8,6 +8,11 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE = constraints/occ_func.sdc
 
+# The flow leaves scan_en and test_mode free (see the SDC), and reads the SDC again after the clock tree,
+# when the flow's own SDC_FILE is no longer set.
+export FLOW_SCAN_FREE = 1
+export FLOW_SDC = $(SDC_FILE)
+
 # SRAM macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -54,8 +59,36 @@ export PDN_TCL = flow/occ/pdn.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/occ/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/occ/fanout_trees.tcl
 export POST_RESIZE_TCL = flow/lib/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too. The SRAM clock pins leave the tree before it is built and
+# join its leaves afterwards, each counted as a leaf's sink. Timing is repaired once the port budgets can
+# count from the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/occ/cts_detach.tcl
+export POST_CTS_TCL = flow/occ/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# Global route
+# Setup repair at global route is slow and can't close what the logic itself misses, so hold is repaired
+# after the tree at both corners and global route only routes. The flow's antenna round has no margin for
+# what detailed routing adds, so our own runs after it.
+export PRE_GLOBAL_ROUTE_TCL = flow/lib/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/lib/antennas.tcl
+
+# Detailed route and fill
+# Signals stay on Metal1 to Metal5, TopMetal1 carries the grid and TopMetal2 belongs to the chip. Decap
+# cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Scan chains by clock
 export SCAN_ENABLE = scan_en
