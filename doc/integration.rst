@@ -41,23 +41,23 @@ each edge.
    * - Edge
      - Pins
      - Layer
-     - Position along the edge (planned)
+     - Position along the edge (trial outline)
    * - South
      - ``vec_in_*`` (48), ``map_in_*`` (34), ``map_out_*`` (34)
      - Metal2
-     - three groups at a 1.92 um pitch, from x = 310, ending at x = 1,630, and from x = 1,730
+     - three groups at a 4.8 um pitch: x = 345.6 to 571.2, 1,533.1 to 1,691.5, and 1,711.2 to 1,869.6
    * - West
      - ``fab_clk``, ``fab_rst_n``, ``ahb_*`` (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - spread over the edge
+     - y = 121.4 to 1,201.6 at a 12 um pitch
    * - North
      - ``core_clk``, ``core_rst_n``
      - Metal2
-     - about x = 1,610
+     - x = 1,599.8 and 1,609.4
    * - East
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - y = 610 to 1,210
+     - y = 700.1 to 903.8
 
 South pins run west to east in the hub's order (vector in, map in, map out), and within each stream valid, ready, then data bit 0
 upward. The pin file gives every position, and the LEF carries the same.

@@ -318,36 +318,37 @@ Macros
      - y (lower edge)
      - Orientation
    * - Row buffers, pair 1
-     - 150
-     - 1,171 and 952
+     - 159.84
+     - 1,192.80 and 973.98
      - R0 above, MX below
    * - Row buffers, pair 2
-     - 150
-     - 824 and 605
+     - 159.84
+     - 855.12 and 636.30
      - R0 above, MX below
    * - Row buffers, pair 3
-     - 150
-     - 476 and 257
+     - 159.84
+     - 517.44 and 298.62
      - R0 above, MX below
    * - Map banks, west pair
-     - 917
-     - 387 and 150
+     - 948.48
+     - 398.16 and 161.28
      - R0 above, MX below
    * - Map banks, east pair
-     - 1,720
-     - 387 and 150
+     - 1,751.04
+     - 398.16 and 161.28
      - R0 above, MX below
 
-The floorplan script snaps these to the placement grid. Every fetch reads all four banks, so any bank may take any place.
+The table gives the lower left corners in die coordinates as the floorplan script placed them on the trial outline (core from
+(10.08, 11.34) to (2,610.24, 1,311.66)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
 
 The row buffers stand in a stack against the north edge, 150 um in from the west edge. The two macros of each pair face each other
-across a 100 um channel, and the pairs stand back to back 10 um apart. The stack is 1,033 um tall against the 1,300 um core height,
-which leaves 257 um below it for the vector port and its path north. The channels open east into the window, which sits at the stack's
+across a 100 um channel, and the pairs stand back to back. The stack is 1,013 um tall against the 1,300 um core height,
+which leaves 287 um below it for the vector port and its path north. The channels open east into the window, which sits at the stack's
 east side at mid-height (about y = 775). The evidence logic fills the middle of the die east of the stack.
 
 The map banks form two facing pairs, each with a 100 um channel, side by side with a 100 um slot between them, 150 um above the south
-edge. Together they span 1,506 um by 374 um. The east pair ends at x = 2,423, 20 um inside the narrow core's east edge, so the slot
-lies at x = 1,620 to 1,720 and the west pair starts 171 um east of the stack. The slot runs north and south. The background vector
+edge. Together they span 1,506 um by 374 um. The east pair ends at the strip line (x = 2,454), the east edge of the narrow core, so
+the slot lies at x = 1,651 to 1,751 and the west pair starts 192 um east of the stack. The slot runs north and south. The background vector
 comes down it from the evidence logic, and the map-in writes come up it from the south edge. The background-vector register sits in
 the slot, and fuse and map-out logic sit in and below it.
 
@@ -392,27 +393,28 @@ Pins
    * - South
      - 116 in three groups: vector in (48), map in (34), map out (34)
      - Metal2
-     - vector in under the stack from x = 300, map in ending at the slot's west side, map out starting at its east side, 1.92 um pitch
+     - 4.8 um pitch: vector in under the stack from x = 345.6 to 571.2, map in from 1,533.1 to 1,691.5 and map out from 1,711.2
+       to 1,869.6, on either side of the slot's centre
      - 2,620 and 2,463 um
    * - West
      - 91: ``fab_clk``, ``fab_rst_n``, AHB-Lite (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - spread along the edge beside the AHB column
+     - y = 121.4 to 1,201.6 at a 12 um pitch, beside the AHB column
      - 1,320 um
    * - North
      - 2: ``core_clk``, ``core_rst_n``
      - Metal2
-     - about x = 1,600, above the evidence logic
+     - x = 1,599.8 and 1,609.4, above the evidence logic
      - 2,620 and 2,463 um
    * - East
      - 18: ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - y = 600 to 1,200, clear of the map banks in both outlines
+     - y = 700.1 to 903.8 at a 12 um pitch, clear of the map banks in both outlines
      - 1,320 um
 
-South pins run west to east in the hub's order, and within each stream valid, ready, then data bit 0 upward. At a 1.92 um pitch the
-three groups take 92, 65 and 65 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
-column between the west edge and the stack. No SRAM and no north or south pin lies in the east strip (x above 2,443), which holds
+South pins run west to east in the hub's order, and within each stream valid, ready, then data bit 0 upward. At a 4.8 um pitch the
+three groups take 226, 158 and 158 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
+column between the west edge and the stack. No SRAM and no north or south pin lies in the east strip (x above 2,454), which holds
 only standard cells. The narrow revision therefore keeps every macro and every north, south and west pin where it is, and only the
 east pins move.
 
