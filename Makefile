@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := $(CONFIG) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/
 PLACE_INPUTS := $(CONFIG) flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
   flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl
 CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_detach.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl
-ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/antennas.tcl
+ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl
 FINAL_INPUTS := $(CONFIG)
 
 define input_hashes

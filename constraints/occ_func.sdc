@@ -86,10 +86,10 @@ set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 3.0
 set_false_path -hold -from [get_ports core_rst_n]
 
-# With test_mode free the flow also sees the reset bypass, which only shift mode uses, so it keeps the
-# shift bound there.
+# With test_mode free the flow also sees the reset bypass, which only shift mode uses, so the flow holds the
+# pin to the shift bound. Sign-off holds the functional one above.
 if { [info exists ::env(FLOW_SCAN_FREE)] } {
-  set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins */RESET_B] 20.0
+  set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 20.0
 }
 
 # Every path from the core to the fabric ends in a synchronizer or in data held by a handshake. A bound of one

@@ -72,3 +72,14 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.747
      - 46.0%
      - rtl_timing.rst
+   * - route-1
+     - GDS, on an intermediate RTL
+     - -6.69 extracted (-0.93 at the tree)
+     - -428
+     - -0.14 slow, -0.04 fast
+     - 0 (50 rounds)
+     - 0 (router)
+     - 50,218
+     - 0.817
+     - 48.1%
+     - first_route.rst

@@ -1,4 +1,4 @@
-# Outlines of the placed design for scripts/layout_image.py: core, macros, cells and pins
+# Outlines of the placed design for scripts/layout_image.py: core, macros, cells without fill, and pins
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(SHAPES) w]
@@ -10,7 +10,7 @@ box $out core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     box $out macro [$inst getBBox]
-  } else {
+  } elseif { [[$inst getMaster] getType] ne "CORE_SPACER" } {
     box $out cell [$inst getBBox]
   }
 }

@@ -75,13 +75,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
-# Setup repair at global route is slow and can't close what the logic itself misses, so hold is repaired
-# after the tree at both corners and global route only routes. The flow's antenna round has no margin for
-# what detailed routing adds, so our own runs after it.
+# Setup repair at global route is slow and can't close what the logic itself misses, so the flow's own
+# repair is skipped and ours repairs slew, capacitance and hold on the routed lengths, at both corners.
+# After the stock 30 congestion rounds one Metal3 edge at the mouth of a row-buffer channel was still over,
+# and 50 rounds cleared it. The flow's antenna round has no margin for what detailed routing adds, so our
+# own runs after the repair.
 export PRE_GLOBAL_ROUTE_TCL = flow/lib/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/lib/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/lib/global_route.tcl
 
 # Detailed route and fill
 # Signals stay on Metal1 to Metal5, TopMetal1 carries the grid and TopMetal2 belongs to the chip. Decap
