@@ -6,7 +6,7 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Placement of the base outline (run place-ab3): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
 
-**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench and its mutants pass on the RTL. Placed timing is 0.54 ns short of the clock, and no routed database, GDS or sign-off run of this RTL exists yet. The open items are listed below.
+**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench and its mutants pass on the RTL. Placed timing is 0.54 ns short of the clock. One run of the flow has reached GDS, on an intermediate RTL, to get the clock-tree, routing and final stages working, and no sign-off run has been made. The open items are listed below.
 
 ## Targets and measured results
 
@@ -17,10 +17,11 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
 | Standard cells as placed | about 31,000 | 48,387 | place-ab3 |
-| Utilization, base outline | 43% | 46.0% at placement on the trial outline of 2,600 x 1,300 um | place-ab3 |
+| Utilization, base outline | 43% | 46.0% at placement on the trial core of 2,600 x 1,300 um, and 48.1% routed on an intermediate RTL | place-ab3, route-1 |
 | Utilization, narrow outline | at most 48% | not run | |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antennas, nothing above Metal5, on an intermediate RTL | route-1 |
+| DRC and LVS (KLayout, Magic) | clean | not run | |
 
 Every figure names a run in `runs/runs.rst` or a run of the testbench (`signoff run signoff/occ.toml --only bench`). Timing rests on the kit's SRAM Liberty views and on placement parasitics, so it is an estimate until extraction.
 
@@ -33,7 +34,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. |
-| `make synth`, `make floorplan`, `make place` | The flow stage by stage, in `build/occ/base/`. A stage reruns only when the content of its inputs changes. |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | The flow stage by stage, in `build/occ/base/`, to the GDS. A stage reruns only when the content of its inputs changes. |
 | `make check-place` | The floorplan and scan check on the placed database. |
 | `signoff run signoff/occ.toml` | The full sign-off. Only SIGNOFF PASS is signed off. |
 
@@ -57,6 +58,6 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 - Placed timing misses the core clock by 0.54 ns (the high half of the uncover sum at E5). The earlier misses of up to 4.5 ns were fixed in the RTL within the eleven edges of the plan (`runs/rtl_timing.rst`).
 - The placed cell count is half again the planned 31,000 at the smallest candidate count that the architects accept (12). The delay-oriented mapping costs about 1.2 times the cells of the area mapping.
 - The locked limit `cells = 62000` is twice the planned size, so sign-off's size check allows 93,000 cells. It stands in `signoff/pending` as `locked_cells_limit`, and the placed count is measured by the flow instead.
-- The flow has stages for the clock tree, routing and GDS (`make cts route final`), which have run on an earlier RTL only. The full sign-off run, the outline for 43% utilization, the narrow revision and the hand-off views are not done.
+- The flow's clock-tree, routing and final stages have run once, on an intermediate RTL (`runs/first_route.rst`). That run skipped the repair at global route, so its extracted timing (-6.69 ns) shows slew misses around the SRAMs, and the repair now in the flow has not run end to end. The full sign-off run, the outline for 43% utilization (about 12% more core area than the trial core), the narrow revision and the hand-off views are not done.
 - Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
 - The four-state simulation (`scripts/xcheck.sh`) passes on the synthesized netlist of run place-ab3, but Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures.
