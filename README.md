@@ -40,6 +40,16 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 `build/` holds every result and is not committed. The flow pins its thread count (`NUM_CORES`, default 8), so a run repeats exactly.
 
+## Checks of our own
+
+`signoff` makes every sign-off check. The project's own scripts cover what it does not measure, and each was seen to fail on a bad input:
+
+| Script | Holds | Seen to fail on |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | utilization, macro places and orientation (R0 or MX), halos, pin edges and order, the east strip, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, and one with a `fab_clk` flop at the head of chain 0 |
+| `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
+| `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | copies with the reset of `error_first` in `occ_ahb_regs` or of `frame_done` removed |
+
 ## Layout of the repository
 
 | Folder | Contents |
