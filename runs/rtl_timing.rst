@@ -53,4 +53,11 @@ What changed, in short:
 
 Synthesis maps with ABC's area script, which has no delay target, so a hand-written fast adder was folded back into a ripple chain. Only register boundaries held, which is why the sums were split at a register.
 
-The last run is still 0.18 ns short of the target of about -0.36 ns at placement: the worst path is the high half of the uncover sum at E5 (-0.54 ns), and a row-buffer data input is at -0.10 ns. Clock-tree repair and extraction were not run on this RTL yet. Cells grew from 46,614 to 48,387 placed.
+Run place-ab3 was still 0.18 ns short of the target of about -0.36 ns at placement. Its worst path, the high half of the uncover sum at E5 (-0.54 ns), has only 19 gates, but a flop with one buffer feeding eight loads, an ``inv_1`` and an ``xnor2_1`` each drive long wires for 0.7 to 0.8 ns::
+
+   0.691  1.240 ^ fanout9343/X (sg13g2_buf_1)
+   0.770  2.009 v _40225_/Y (sg13g2_inv_1)
+   0.785  5.187 ^ _40532_/Y (sg13g2_xnor2_1)
+   -0.537 slack (VIOLATED)
+
+The placement repair ran with ``-repair_tns 0``, which works on the worst path only, and stopped there. With every violating endpoint repaired (run place-ab3-repair, same RTL and floorplan, 74 s of repair, 202 cells upsized and 64 buffers added) placed WNS is -0.05 ns and TNS -0.09 ns, with three endpoints left: ``fetch_x`` from the E5 low sum (-0.05 ns) and a row-buffer data input (-0.10 ns). Clock-tree repair and extraction were not run on this RTL yet. Cells grew from 46,614 to 48,417 placed.

@@ -83,3 +83,14 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.817
      - 48.1%
      - first_route.rst
+   * - place-ab3-repair
+     - placement, final RTL, setup repair on every violating endpoint
+     - -0.05 (SRAM data input -0.10)
+     - -0.09
+     - -0.26 (slow, before the tree)
+     - not run
+     - not run
+     - 48,417
+     - 0.748
+     - 46.1%
+     - rtl_timing.rst

@@ -4,19 +4,19 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 ![Placement of the base outline](doc/occ_placement.png)
 
-*Placement of the base outline (run place-ab3): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
+*Placement of the base outline (run place-ab3-repair): six row-buffer SRAMs stacked in facing pairs at the north-west, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn by `scripts/layout_image.py`.*
 
-**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench and its mutants pass on the RTL. Placed timing is 0.54 ns short of the clock. One run of the flow has reached GDS, on an intermediate RTL, to get the clock-tree, routing and final stages working, and no sign-off run has been made. The open items are listed below.
+**Status: not signed off.** The full design is placed at 7.27 ns on the planned floorplan, and the testbench and its mutants pass on the RTL. Placed timing is within 0.10 ns of the clock (TNS -0.09 ns). One run of the flow has reached GDS, on an intermediate RTL, to get the clock-tree, routing and final stages working, and no sign-off run has been made. The open items are listed below.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.27 ns at the slow corner, 5% OCV | WNS -0.54 ns, TNS -37 ns after placement | place-ab3 |
+| Core clock | 7.27 ns at the slow corner, 5% OCV | WNS -0.05 ns (SRAM data input -0.10 ns), TNS -0.09 ns after placement | place-ab3-repair |
 | Row time | at most 260 cycles | 243 cycles | bench, test=workload |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
-| Standard cells as placed | about 31,000 | 48,387 | place-ab3 |
+| Standard cells as placed | about 31,000 | 48,417 | place-ab3-repair |
 | Utilization, base outline | 43% | 46.0% at placement on the trial core of 2,600 x 1,300 um, and 48.1% routed on an intermediate RTL | place-ab3, route-1 |
 | Utilization, narrow outline | at most 48% | not run | |
 | Static IR drop | 3% per rail | not run | |
@@ -65,7 +65,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open items
 
-- Placed timing misses the core clock by 0.54 ns (the high half of the uncover sum at E5). The earlier misses of up to 4.5 ns were fixed in the RTL within the eleven edges of the plan (`runs/rtl_timing.rst`).
+- Placed timing misses the core clock by 0.10 ns at three endpoints. The earlier misses of up to 4.5 ns were fixed in the RTL within the eleven edges of the plan, and the rest by repairing every violating endpoint at placement (`runs/rtl_timing.rst`).
 - The placed cell count is half again the planned 31,000 at the smallest candidate count that the architects accept (12). The delay-oriented mapping costs about 1.2 times the cells of the area mapping.
 - The locked limit `cells = 62000` is twice the planned size, so sign-off's size check allows 93,000 cells. It stands in `signoff/pending` as `locked_cells_limit`, and the placed count is measured by the flow instead.
 - The flow's clock-tree, routing and final stages have run once, on an intermediate RTL (`runs/first_route.rst`). That run skipped the repair at global route, so its extracted timing (-6.69 ns) shows slew misses around the SRAMs, and the repair now in the flow has not run end to end. The full sign-off run, the outline for 43% utilization (about 12% more core area than the trial core), the narrow revision and the hand-off views are not done.
