@@ -17,7 +17,7 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
 | Standard cells as placed | about 31,000 | 48,417 | place-ab3-repair |
-| Utilization, base outline | 43% | 46.0% at placement on the trial core of 2,600 x 1,300 um, and 48.1% routed on an intermediate RTL | place-ab3, route-1 |
+| Utilization, base outline | 43% | 46.1% at placement on the trial core of 2,600 x 1,300 um, and 48.1% routed on an intermediate RTL | place-ab3-repair, route-1 |
 | Utilization, narrow outline | at most 48% | not run | |
 | Static IR drop | 3% per rail | not run | |
 | Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antennas, nothing above Metal5, on an intermediate RTL | route-1 |
