@@ -61,3 +61,5 @@ Run place-ab3 was still 0.18 ns short of the target of about -0.36 ns at placeme
    -0.537 slack (VIOLATED)
 
 The placement repair ran with ``-repair_tns 0``, which works on the worst path only, and stopped there. With every violating endpoint repaired (run place-ab3-repair, same RTL and floorplan, 74 s of repair, 202 cells upsized and 64 buffers added) placed WNS is -0.05 ns and TNS -0.09 ns, with three endpoints left: ``fetch_x`` from the E5 low sum (-0.05 ns) and a row-buffer data input (-0.10 ns). Clock-tree repair and extraction were not run on this RTL yet. Cells grew from 46,614 to 48,417 placed.
+
+The placement in ``make ci`` on a clean checkout of commit ca4f2b9 (eight threads) repeated run place-ab3-repair exactly: the same cell count, WNS and TNS. The whole ``make ci`` took about 29 minutes, of which the bench took 9 and the mutants 12.

@@ -94,3 +94,14 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.748
      - 46.1%
      - rtl_timing.rst
+   * - ci-ca4f2b9
+     - placement in make ci on a clean checkout of commit ca4f2b9
+     - -0.05
+     - -0.09
+     - -0.26 (slow, before the tree)
+     - not run
+     - not run
+     - 48,417
+     - 0.748
+     - 46.1%
+     - rtl_timing.rst
