@@ -11,6 +11,8 @@ export TMPDIR := /tmp
 
 export VERILOG_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONFIG := flow/$(DESIGN)/config.mk
+OUTLINE ?= flow/$(DESIGN)/outline_base.mk
+export OUTLINE
 SDC := constraints/$(DESIGN)_func.sdc
 MODE_SDCS := $(wildcard constraints/$(DESIGN)_*.sdc)
 
@@ -24,14 +26,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
   LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
 
-.PHONY: all synth floorplan place cts route final ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE
+.PHONY: all synth floorplan place cts route final ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE \
+  signoff signoff-floorplan signoff-measure signoff-scan signoff-xcheck
 all: final
 
 # Stage inputs
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage's list of
 # input hashes sits beside its output, and the next stage's list takes it in.
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
-FLOORPLAN_INPUTS := $(CONFIG) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
+FLOORPLAN_INPUTS := $(CONFIG) $(OUTLINE) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
   flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
 PLACE_INPUTS := $(CONFIG) flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
   flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl
@@ -142,7 +145,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-sources:
-	signoff run signoff/occ.toml --only lock,design,bench,mutants -j 6 --out build/signoff/occ.ci
+	signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/occ.ci
 
 ci-place: check-place
 
@@ -154,6 +157,37 @@ ci-floorplan:
 	@test -f $(RESULTS)/3_place.odb || { echo "No placed database at $(RESULTS)/3_place.odb"; exit 1; }
 	ODB=$(RESULTS)/3_place.odb STAGE=placed FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl
+
+# Sign-off
+# The flow to GDS from a clean checkout, the project's own checks on the final database and netlist, and the
+# sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
+# failed, and the last line counts them.
+SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
+signoff: final
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
+	done; \
+	signoff run signoff/occ.toml --record -j $(NUM_CORES) || failed=$$((failed + 1)); \
+	echo "$$passed of the project's checks passed, $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-floorplan:
+	ODB=$(RESULTS)/6_final.odb STAGE=final FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl
+
+# Utilization, placed cells, port-register skew and clock arrivals of the final database
+signoff-measure:
+	rm -f $(REPORTS)/6_final_measure.txt
+	$(ORFS) run RUN_SCRIPT=scripts/measure.tcl RUN_LOG_NAME_STEM=6_final_measure ODB=$(RESULTS)/6_final.odb SDC=$(SDC) \
+	  SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/6_final_measure.txt
+	@tail -n 1 $(REPORTS)/6_final_measure.txt | grep -q '^MEASURE PASS'
+
+signoff-scan:
+	scripts/scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(WORK)/scan_shift
+
+signoff-xcheck:
+	scripts/xcheck.sh --netlist $(RESULTS)/6_final.v --out $(WORK)/xcheck
 
 clean:
 	rm -rf $(WORK)

@@ -82,9 +82,10 @@ proc build_fanout_tree { net_name max_fanout leaf_cell upper_cell } {
     set next {}
     set index 0
     foreach group [split_by_location $loads $max_fanout] {
+      # Verilog keeps instances and nets in one name space, so the two names differ
       set name "${net_name}_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm X] connect $output
       set x_sum 0
       set y_sum 0

@@ -40,11 +40,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7270
 export SYNTH_SCRIPT = flow/lib/synth.tcl
 
 # Floorplan
-# The strip line lies at 94% of the base core width. The narrow outline ends there, so macros and pins
-# are placed from it and not from the current east edge.
-export STRIP_X = 2454.24
-export DIE_AREA = 0 0 2620.32 1323.0
-export CORE_AREA = 10.08 11.34 2610.24 1311.66
+# Outline: die, core and the strip line, in a file of their own so that a new outline reuses the synthesized
+# netlist
+export OUTLINE ?= flow/occ/outline_base.mk
+include $(OUTLINE)
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/fastroute.tcl
@@ -56,8 +55,13 @@ export TAPCELL_TCL = flow/lib/rows.tcl
 export PDN_TCL = flow/occ/pdn.tcl
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
+# Timing-driven placement keeps a register next to the logic that feeds it. Without it, the E6 fetch registers sat
+# 500 um from their drivers, halfway to the map banks, and missed the core clock by 1.2 ns after the tree.
+export GPL_TIMING_DRIVEN = 1
+# At a density of 0.60 the logic filled a third of the core and global routing overflowed where the row-buffer
+# channels meet the window (read and write data of six SRAMs through three 100 um mouths), and 150 rounds did
+# not clear it. At 0.45 it cleared within ten.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/occ/scan_stitch.tcl
 export PRE_RESIZE_TCL = flow/occ/fanout_trees.tcl
 export POST_RESIZE_TCL = flow/lib/repair_timing.tcl

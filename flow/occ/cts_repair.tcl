@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners
-repair_timing -setup -skip_last_gasp -max_passes 200 -repair_tns 0
+# Every violating endpoint, as at placement: the worst path alone left undersized drivers elsewhere.
+repair_timing -setup -max_passes 1000 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
