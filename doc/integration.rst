@@ -93,8 +93,9 @@ Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
-block. Both nets come out as TopMetal1 straps running north and south over the full core height, 10 um wide, with ``VDD`` at
-x = 35 + 100k um and ``VSS`` at x = 85 + 100k um in die coordinates. The whole length of every strap is pin.
+block. Both nets come out as TopMetal1 straps running north and south over the full core height, 4 um wide, with ``VSS`` centred
+at x = 23.68 + 75.6k um and ``VDD`` at x = 61.48 + 75.6k um in die coordinates, 37 straps of each net on the base outline. The whole
+length of every strap is pin.
 
 The chip feeds the block only where its own TopMetal2 straps cross ours, by TopVia2 arrays at the crossings of equal nets. Its
 ``VDD`` and ``VSS`` straps must cross the block at most 300 um apart for each net, at least 10 um wide, with the outermost strap of each
@@ -103,7 +104,8 @@ net within 150 um of the north and of the south core edge.
 The static IR-drop limit of 3% (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds
 to the chip grid's. We split it evenly. The block keeps within 18 mV from the crossings to its cells and SRAMs, and the chip keeps
 within 18 mV from its supply to the crossings. The block's own figure is taken with the crossings at the pitch above as its only feed
-points.
+points, with the chip's ``VDD`` straps at y = 110 + 300k um and its ``VSS`` straps at y = 160 + 300k um (k = 0 to 4) in die
+coordinates. Sign-off's IR-drop check takes each such crossing as a feed point (``scripts/power_sources.tcl`` lists them).
 
 The pitch follows from this estimate *(estimate)*:
 
@@ -111,11 +113,11 @@ The pitch follows from this estimate *(estimate)*:
   row-buffer reads and one write, 4 x 37.8 + 48.4 pJ, and four bank reads, 4 x 26.0 pJ, each cycle at 137.5 MHz), and logic and
   clock about 20 mW. That is 50 mA a rail, or 15 mA/mm2 on average, and up to about 50 mA/mm2 over the row-buffer stack.
 * A TopMetal1 strap (0.021 ohm/sq) fed at crossings p apart drops J x s x (0.021 / w) x p\ :sup:`2` / 8 at mid-span, with current
-  density J, strap spacing s = 100 um and width w = 10 um. At 50 mA/mm2 that is 0.1 mV for p = 300 um and 2.2 mV for p = 1,300 um,
-  so our own straps do not set the pitch.
+  density J, spacing s = 75.6 um between straps of one net and width w = 4 um. At 50 mA/mm2 that is 0.2 mV for p = 300 um and
+  4.2 mV for p = 1,300 um, so our own straps do not set the pitch.
 * A chip TopMetal2 strap (0.0145 ohm/sq, width 10 um) crossing the block carries the current of a band p high over the block's width
-  L = 2,620 um. Fed from both ends it drops J x p x (0.0145 / 10) x L\ :sup:`2` / 8, which at 15 mA/mm2 is 5.6 mV for p = 300 um.
-  That leaves two thirds of the chip's 18 mV for its path to the block's edges.
+  L = 2,820 um. Fed from both ends it drops J x p x (0.0145 / 10) x L\ :sup:`2` / 8, which at 15 mA/mm2 is 6.5 mV for p = 300 um.
+  That leaves nearly two thirds of the chip's 18 mV for its path to the block's edges.
 
 On the narrow outline L is 6% shorter and the drop over the block smaller.
 

@@ -10,6 +10,7 @@ styles = {
     "macro": ("#3060c0", 1, True),
     "cell": ("#e08020", 1, True),
     "pin": ("#d00000", 3, True),
+    "congestion": ("#c00060", 1, True),
 }
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(styles)}
 pin_boxes = []

@@ -120,3 +120,85 @@ reason = "enables pass as levels, and each clear as a toggle that the core turns
 [[goal]]
 figure = "utilisation_pct"
 max = 43
+
+# Supply feed points, where the chip's TopMetal2 straps cross ours (the integration notes, Power)
+# Written by scripts/power_sources.tcl from the floorplan of the base outline.
+[power]
+sources.VDD = [
+  ["TopMetal1", 61.48, 110.0], ["TopMetal1", 61.48, 410.0], ["TopMetal1", 61.48, 710.0], ["TopMetal1", 61.48, 1010.0], ["TopMetal1", 61.48, 1310.0],
+  ["TopMetal1", 137.08, 110.0], ["TopMetal1", 137.08, 410.0], ["TopMetal1", 137.08, 710.0], ["TopMetal1", 137.08, 1010.0], ["TopMetal1", 137.08, 1310.0],
+  ["TopMetal1", 212.68, 110.0], ["TopMetal1", 212.68, 410.0], ["TopMetal1", 212.68, 710.0], ["TopMetal1", 212.68, 1010.0], ["TopMetal1", 212.68, 1310.0],
+  ["TopMetal1", 288.28, 110.0], ["TopMetal1", 288.28, 410.0], ["TopMetal1", 288.28, 710.0], ["TopMetal1", 288.28, 1010.0], ["TopMetal1", 288.28, 1310.0],
+  ["TopMetal1", 363.88, 110.0], ["TopMetal1", 363.88, 410.0], ["TopMetal1", 363.88, 710.0], ["TopMetal1", 363.88, 1010.0], ["TopMetal1", 363.88, 1310.0],
+  ["TopMetal1", 439.48, 110.0], ["TopMetal1", 439.48, 410.0], ["TopMetal1", 439.48, 710.0], ["TopMetal1", 439.48, 1010.0], ["TopMetal1", 439.48, 1310.0],
+  ["TopMetal1", 515.08, 110.0], ["TopMetal1", 515.08, 410.0], ["TopMetal1", 515.08, 710.0], ["TopMetal1", 515.08, 1010.0], ["TopMetal1", 515.08, 1310.0],
+  ["TopMetal1", 590.68, 110.0], ["TopMetal1", 590.68, 410.0], ["TopMetal1", 590.68, 710.0], ["TopMetal1", 590.68, 1010.0], ["TopMetal1", 590.68, 1310.0],
+  ["TopMetal1", 666.28, 110.0], ["TopMetal1", 666.28, 410.0], ["TopMetal1", 666.28, 710.0], ["TopMetal1", 666.28, 1010.0], ["TopMetal1", 666.28, 1310.0],
+  ["TopMetal1", 741.88, 110.0], ["TopMetal1", 741.88, 410.0], ["TopMetal1", 741.88, 710.0], ["TopMetal1", 741.88, 1010.0], ["TopMetal1", 741.88, 1310.0],
+  ["TopMetal1", 817.48, 110.0], ["TopMetal1", 817.48, 410.0], ["TopMetal1", 817.48, 710.0], ["TopMetal1", 817.48, 1010.0], ["TopMetal1", 817.48, 1310.0],
+  ["TopMetal1", 893.08, 110.0], ["TopMetal1", 893.08, 410.0], ["TopMetal1", 893.08, 710.0], ["TopMetal1", 893.08, 1010.0], ["TopMetal1", 893.08, 1310.0],
+  ["TopMetal1", 968.68, 110.0], ["TopMetal1", 968.68, 410.0], ["TopMetal1", 968.68, 710.0], ["TopMetal1", 968.68, 1010.0], ["TopMetal1", 968.68, 1310.0],
+  ["TopMetal1", 1044.28, 110.0], ["TopMetal1", 1044.28, 410.0], ["TopMetal1", 1044.28, 710.0], ["TopMetal1", 1044.28, 1010.0], ["TopMetal1", 1044.28, 1310.0],
+  ["TopMetal1", 1119.88, 110.0], ["TopMetal1", 1119.88, 410.0], ["TopMetal1", 1119.88, 710.0], ["TopMetal1", 1119.88, 1010.0], ["TopMetal1", 1119.88, 1310.0],
+  ["TopMetal1", 1195.48, 110.0], ["TopMetal1", 1195.48, 410.0], ["TopMetal1", 1195.48, 710.0], ["TopMetal1", 1195.48, 1010.0], ["TopMetal1", 1195.48, 1310.0],
+  ["TopMetal1", 1271.08, 110.0], ["TopMetal1", 1271.08, 410.0], ["TopMetal1", 1271.08, 710.0], ["TopMetal1", 1271.08, 1010.0], ["TopMetal1", 1271.08, 1310.0],
+  ["TopMetal1", 1346.68, 110.0], ["TopMetal1", 1346.68, 410.0], ["TopMetal1", 1346.68, 710.0], ["TopMetal1", 1346.68, 1010.0], ["TopMetal1", 1346.68, 1310.0],
+  ["TopMetal1", 1422.28, 110.0], ["TopMetal1", 1422.28, 410.0], ["TopMetal1", 1422.28, 710.0], ["TopMetal1", 1422.28, 1010.0], ["TopMetal1", 1422.28, 1310.0],
+  ["TopMetal1", 1497.88, 110.0], ["TopMetal1", 1497.88, 410.0], ["TopMetal1", 1497.88, 710.0], ["TopMetal1", 1497.88, 1010.0], ["TopMetal1", 1497.88, 1310.0],
+  ["TopMetal1", 1573.48, 110.0], ["TopMetal1", 1573.48, 410.0], ["TopMetal1", 1573.48, 710.0], ["TopMetal1", 1573.48, 1010.0], ["TopMetal1", 1573.48, 1310.0],
+  ["TopMetal1", 1649.08, 110.0], ["TopMetal1", 1649.08, 410.0], ["TopMetal1", 1649.08, 710.0], ["TopMetal1", 1649.08, 1010.0], ["TopMetal1", 1649.08, 1310.0],
+  ["TopMetal1", 1724.68, 110.0], ["TopMetal1", 1724.68, 410.0], ["TopMetal1", 1724.68, 710.0], ["TopMetal1", 1724.68, 1010.0], ["TopMetal1", 1724.68, 1310.0],
+  ["TopMetal1", 1800.28, 110.0], ["TopMetal1", 1800.28, 410.0], ["TopMetal1", 1800.28, 710.0], ["TopMetal1", 1800.28, 1010.0], ["TopMetal1", 1800.28, 1310.0],
+  ["TopMetal1", 1875.88, 110.0], ["TopMetal1", 1875.88, 410.0], ["TopMetal1", 1875.88, 710.0], ["TopMetal1", 1875.88, 1010.0], ["TopMetal1", 1875.88, 1310.0],
+  ["TopMetal1", 1951.48, 110.0], ["TopMetal1", 1951.48, 410.0], ["TopMetal1", 1951.48, 710.0], ["TopMetal1", 1951.48, 1010.0], ["TopMetal1", 1951.48, 1310.0],
+  ["TopMetal1", 2027.08, 110.0], ["TopMetal1", 2027.08, 410.0], ["TopMetal1", 2027.08, 710.0], ["TopMetal1", 2027.08, 1010.0], ["TopMetal1", 2027.08, 1310.0],
+  ["TopMetal1", 2102.68, 110.0], ["TopMetal1", 2102.68, 410.0], ["TopMetal1", 2102.68, 710.0], ["TopMetal1", 2102.68, 1010.0], ["TopMetal1", 2102.68, 1310.0],
+  ["TopMetal1", 2178.28, 110.0], ["TopMetal1", 2178.28, 410.0], ["TopMetal1", 2178.28, 710.0], ["TopMetal1", 2178.28, 1010.0], ["TopMetal1", 2178.28, 1310.0],
+  ["TopMetal1", 2253.88, 110.0], ["TopMetal1", 2253.88, 410.0], ["TopMetal1", 2253.88, 710.0], ["TopMetal1", 2253.88, 1010.0], ["TopMetal1", 2253.88, 1310.0],
+  ["TopMetal1", 2329.48, 110.0], ["TopMetal1", 2329.48, 410.0], ["TopMetal1", 2329.48, 710.0], ["TopMetal1", 2329.48, 1010.0], ["TopMetal1", 2329.48, 1310.0],
+  ["TopMetal1", 2405.08, 110.0], ["TopMetal1", 2405.08, 410.0], ["TopMetal1", 2405.08, 710.0], ["TopMetal1", 2405.08, 1010.0], ["TopMetal1", 2405.08, 1310.0],
+  ["TopMetal1", 2480.68, 110.0], ["TopMetal1", 2480.68, 410.0], ["TopMetal1", 2480.68, 710.0], ["TopMetal1", 2480.68, 1010.0], ["TopMetal1", 2480.68, 1310.0],
+  ["TopMetal1", 2556.28, 110.0], ["TopMetal1", 2556.28, 410.0], ["TopMetal1", 2556.28, 710.0], ["TopMetal1", 2556.28, 1010.0], ["TopMetal1", 2556.28, 1310.0],
+  ["TopMetal1", 2631.88, 110.0], ["TopMetal1", 2631.88, 410.0], ["TopMetal1", 2631.88, 710.0], ["TopMetal1", 2631.88, 1010.0], ["TopMetal1", 2631.88, 1310.0],
+  ["TopMetal1", 2707.48, 110.0], ["TopMetal1", 2707.48, 410.0], ["TopMetal1", 2707.48, 710.0], ["TopMetal1", 2707.48, 1010.0], ["TopMetal1", 2707.48, 1310.0],
+  ["TopMetal1", 2783.08, 110.0], ["TopMetal1", 2783.08, 410.0], ["TopMetal1", 2783.08, 710.0], ["TopMetal1", 2783.08, 1010.0], ["TopMetal1", 2783.08, 1310.0],
+]
+sources.VSS = [
+  ["TopMetal1", 23.68, 160.0], ["TopMetal1", 23.68, 460.0], ["TopMetal1", 23.68, 760.0], ["TopMetal1", 23.68, 1060.0], ["TopMetal1", 23.68, 1360.0],
+  ["TopMetal1", 99.28, 160.0], ["TopMetal1", 99.28, 460.0], ["TopMetal1", 99.28, 760.0], ["TopMetal1", 99.28, 1060.0], ["TopMetal1", 99.28, 1360.0],
+  ["TopMetal1", 174.88, 160.0], ["TopMetal1", 174.88, 460.0], ["TopMetal1", 174.88, 760.0], ["TopMetal1", 174.88, 1060.0], ["TopMetal1", 174.88, 1360.0],
+  ["TopMetal1", 250.48, 160.0], ["TopMetal1", 250.48, 460.0], ["TopMetal1", 250.48, 760.0], ["TopMetal1", 250.48, 1060.0], ["TopMetal1", 250.48, 1360.0],
+  ["TopMetal1", 326.08, 160.0], ["TopMetal1", 326.08, 460.0], ["TopMetal1", 326.08, 760.0], ["TopMetal1", 326.08, 1060.0], ["TopMetal1", 326.08, 1360.0],
+  ["TopMetal1", 401.68, 160.0], ["TopMetal1", 401.68, 460.0], ["TopMetal1", 401.68, 760.0], ["TopMetal1", 401.68, 1060.0], ["TopMetal1", 401.68, 1360.0],
+  ["TopMetal1", 477.28, 160.0], ["TopMetal1", 477.28, 460.0], ["TopMetal1", 477.28, 760.0], ["TopMetal1", 477.28, 1060.0], ["TopMetal1", 477.28, 1360.0],
+  ["TopMetal1", 552.88, 160.0], ["TopMetal1", 552.88, 460.0], ["TopMetal1", 552.88, 760.0], ["TopMetal1", 552.88, 1060.0], ["TopMetal1", 552.88, 1360.0],
+  ["TopMetal1", 628.48, 160.0], ["TopMetal1", 628.48, 460.0], ["TopMetal1", 628.48, 760.0], ["TopMetal1", 628.48, 1060.0], ["TopMetal1", 628.48, 1360.0],
+  ["TopMetal1", 704.08, 160.0], ["TopMetal1", 704.08, 460.0], ["TopMetal1", 704.08, 760.0], ["TopMetal1", 704.08, 1060.0], ["TopMetal1", 704.08, 1360.0],
+  ["TopMetal1", 779.68, 160.0], ["TopMetal1", 779.68, 460.0], ["TopMetal1", 779.68, 760.0], ["TopMetal1", 779.68, 1060.0], ["TopMetal1", 779.68, 1360.0],
+  ["TopMetal1", 855.28, 160.0], ["TopMetal1", 855.28, 460.0], ["TopMetal1", 855.28, 760.0], ["TopMetal1", 855.28, 1060.0], ["TopMetal1", 855.28, 1360.0],
+  ["TopMetal1", 930.88, 160.0], ["TopMetal1", 930.88, 460.0], ["TopMetal1", 930.88, 760.0], ["TopMetal1", 930.88, 1060.0], ["TopMetal1", 930.88, 1360.0],
+  ["TopMetal1", 1006.48, 160.0], ["TopMetal1", 1006.48, 460.0], ["TopMetal1", 1006.48, 760.0], ["TopMetal1", 1006.48, 1060.0], ["TopMetal1", 1006.48, 1360.0],
+  ["TopMetal1", 1082.08, 160.0], ["TopMetal1", 1082.08, 460.0], ["TopMetal1", 1082.08, 760.0], ["TopMetal1", 1082.08, 1060.0], ["TopMetal1", 1082.08, 1360.0],
+  ["TopMetal1", 1157.68, 160.0], ["TopMetal1", 1157.68, 460.0], ["TopMetal1", 1157.68, 760.0], ["TopMetal1", 1157.68, 1060.0], ["TopMetal1", 1157.68, 1360.0],
+  ["TopMetal1", 1233.28, 160.0], ["TopMetal1", 1233.28, 460.0], ["TopMetal1", 1233.28, 760.0], ["TopMetal1", 1233.28, 1060.0], ["TopMetal1", 1233.28, 1360.0],
+  ["TopMetal1", 1308.88, 160.0], ["TopMetal1", 1308.88, 460.0], ["TopMetal1", 1308.88, 760.0], ["TopMetal1", 1308.88, 1060.0], ["TopMetal1", 1308.88, 1360.0],
+  ["TopMetal1", 1384.48, 160.0], ["TopMetal1", 1384.48, 460.0], ["TopMetal1", 1384.48, 760.0], ["TopMetal1", 1384.48, 1060.0], ["TopMetal1", 1384.48, 1360.0],
+  ["TopMetal1", 1460.08, 160.0], ["TopMetal1", 1460.08, 460.0], ["TopMetal1", 1460.08, 760.0], ["TopMetal1", 1460.08, 1060.0], ["TopMetal1", 1460.08, 1360.0],
+  ["TopMetal1", 1535.68, 160.0], ["TopMetal1", 1535.68, 460.0], ["TopMetal1", 1535.68, 760.0], ["TopMetal1", 1535.68, 1060.0], ["TopMetal1", 1535.68, 1360.0],
+  ["TopMetal1", 1611.28, 160.0], ["TopMetal1", 1611.28, 460.0], ["TopMetal1", 1611.28, 760.0], ["TopMetal1", 1611.28, 1060.0], ["TopMetal1", 1611.28, 1360.0],
+  ["TopMetal1", 1686.88, 160.0], ["TopMetal1", 1686.88, 460.0], ["TopMetal1", 1686.88, 760.0], ["TopMetal1", 1686.88, 1060.0], ["TopMetal1", 1686.88, 1360.0],
+  ["TopMetal1", 1762.48, 160.0], ["TopMetal1", 1762.48, 460.0], ["TopMetal1", 1762.48, 760.0], ["TopMetal1", 1762.48, 1060.0], ["TopMetal1", 1762.48, 1360.0],
+  ["TopMetal1", 1838.08, 160.0], ["TopMetal1", 1838.08, 460.0], ["TopMetal1", 1838.08, 760.0], ["TopMetal1", 1838.08, 1060.0], ["TopMetal1", 1838.08, 1360.0],
+  ["TopMetal1", 1913.68, 160.0], ["TopMetal1", 1913.68, 460.0], ["TopMetal1", 1913.68, 760.0], ["TopMetal1", 1913.68, 1060.0], ["TopMetal1", 1913.68, 1360.0],
+  ["TopMetal1", 1989.28, 160.0], ["TopMetal1", 1989.28, 460.0], ["TopMetal1", 1989.28, 760.0], ["TopMetal1", 1989.28, 1060.0], ["TopMetal1", 1989.28, 1360.0],
+  ["TopMetal1", 2064.88, 160.0], ["TopMetal1", 2064.88, 460.0], ["TopMetal1", 2064.88, 760.0], ["TopMetal1", 2064.88, 1060.0], ["TopMetal1", 2064.88, 1360.0],
+  ["TopMetal1", 2140.48, 160.0], ["TopMetal1", 2140.48, 460.0], ["TopMetal1", 2140.48, 760.0], ["TopMetal1", 2140.48, 1060.0], ["TopMetal1", 2140.48, 1360.0],
+  ["TopMetal1", 2216.08, 160.0], ["TopMetal1", 2216.08, 460.0], ["TopMetal1", 2216.08, 760.0], ["TopMetal1", 2216.08, 1060.0], ["TopMetal1", 2216.08, 1360.0],
+  ["TopMetal1", 2291.68, 160.0], ["TopMetal1", 2291.68, 460.0], ["TopMetal1", 2291.68, 760.0], ["TopMetal1", 2291.68, 1060.0], ["TopMetal1", 2291.68, 1360.0],
+  ["TopMetal1", 2367.28, 160.0], ["TopMetal1", 2367.28, 460.0], ["TopMetal1", 2367.28, 760.0], ["TopMetal1", 2367.28, 1060.0], ["TopMetal1", 2367.28, 1360.0],
+  ["TopMetal1", 2442.88, 160.0], ["TopMetal1", 2442.88, 460.0], ["TopMetal1", 2442.88, 760.0], ["TopMetal1", 2442.88, 1060.0], ["TopMetal1", 2442.88, 1360.0],
+  ["TopMetal1", 2518.48, 160.0], ["TopMetal1", 2518.48, 460.0], ["TopMetal1", 2518.48, 760.0], ["TopMetal1", 2518.48, 1060.0], ["TopMetal1", 2518.48, 1360.0],
+  ["TopMetal1", 2594.08, 160.0], ["TopMetal1", 2594.08, 460.0], ["TopMetal1", 2594.08, 760.0], ["TopMetal1", 2594.08, 1060.0], ["TopMetal1", 2594.08, 1360.0],
+  ["TopMetal1", 2669.68, 160.0], ["TopMetal1", 2669.68, 460.0], ["TopMetal1", 2669.68, 760.0], ["TopMetal1", 2669.68, 1060.0], ["TopMetal1", 2669.68, 1360.0],
+  ["TopMetal1", 2745.28, 160.0], ["TopMetal1", 2745.28, 460.0], ["TopMetal1", 2745.28, 760.0], ["TopMetal1", 2745.28, 1060.0], ["TopMetal1", 2745.28, 1360.0],
+]

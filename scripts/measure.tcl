@@ -1,0 +1,321 @@
+# Utilization, cell count and clock arrivals of a placed or routed database, against the specification and the plan
+
+set report_path [expr { [info exists ::env(REPORT)] ? $::env(REPORT) : "" }]
+if { $report_path ne "" } {
+  file delete -force $report_path
+}
+set lines {}
+set failed {}
+set over {}
+
+proc line { text } {
+  global lines
+  puts $text
+  lappend lines $text
+}
+
+proc write_report { } {
+  global report_path lines
+  set file [open $report_path w]
+  puts $file [join $lines "\n"]
+  close $file
+}
+
+proc stop { reason } {
+  global report_path
+  line "MEASURE FAIL ($reason)"
+  if { $report_path ne "" } {
+    write_report
+  }
+  exit 1
+}
+
+proc figure { name value limit verdict { detail "" } } {
+  global failed
+  if { $verdict eq "FAIL" } {
+    lappend failed $name
+  }
+  line [format "%-36s %-22s %-8s %-4s %s" $name $value $limit $verdict $detail]
+}
+
+proc ns { seconds } {
+  return [expr { $seconds * 1e9 }]
+}
+
+# Inputs
+if { $report_path eq "" } {
+  stop "REPORT names no output file"
+}
+foreach name {ODB SDC} {
+  if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
+    stop "$name names no readable file"
+  }
+}
+
+# Under the flow's make, OUTLINE is the outline's settings file, which is named after the outline.
+if { ![info exists ::env(OUTLINE)] || ![regexp {(?:^|_)(base|narrow)(?:\.mk)?$} [file tail $::env(OUTLINE)] -> outline] } {
+  stop "OUTLINE is base or narrow"
+}
+
+set spefs {}
+foreach corner {slow fast} {
+  set name SPEF_[string toupper $corner]
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    if { ![file readable $::env($name)] } {
+      stop "$name names no readable file: $::env($name)"
+    }
+    dict set spefs $corner $::env($name)
+  }
+}
+if { [dict size $spefs] == 1 } {
+  stop "SPEF_SLOW and SPEF_FAST are given together or not at all"
+}
+
+foreach name {SCRIPTS_DIR PLATFORM_DIR REPORTS_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES} {
+  if { ![info exists ::env($name)] } {
+    stop "the flow's environment gives no $name, so run this through the flow's run target"
+  }
+}
+if { "slow" ni $::env(CORNERS) || "fast" ni $::env(CORNERS) } {
+  stop "CORNERS is '$::env(CORNERS)', without slow and fast"
+}
+
+# Design
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+line "database $::env(ODB), $outline outline, constraints $::env(SDC)"
+
+# Areas and cell count
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set unplaced 0
+set cell_area 0.0
+set sram_area 0.0
+set srams 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [$master isBlock] } {
+    incr srams
+    set sram_area [expr { $sram_area + $area }]
+  } elseif { [$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]] } {
+    continue
+  } elseif { [$inst isPlaced] } {
+    incr cells
+    set cell_area [expr { $cell_area + $area }]
+  } else {
+    incr unplaced
+  }
+}
+if { $unplaced > 0 } {
+  stop "$unplaced standard cells are not placed"
+}
+if { $srams == 0 } {
+  stop "the database holds no SRAM"
+}
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
+
+# Utilization
+# The specification's limits hold on the routed database of each outline.
+set utilization [expr { 100.0 * ($cell_area + $sram_area) / $core_area }]
+set utilization_limit [dict get {base 43.0 narrow 48.0} $outline]
+figure utilization_pct [format %.2f $utilization] $utilization_limit [expr { $utilization <= $utilization_limit ? "PASS" : "FAIL" }] \
+  "standard cells without fill and decap, and SRAMs, over the core"
+figure cell_area_mm2 [format %.4f [expr { $cell_area / 1e6 }]] - INFO "$cells standard cells"
+figure sram_area_mm2 [format %.4f [expr { $sram_area / 1e6 }]] - INFO "$srams SRAMs"
+figure core_area_mm2 [format %.4f [expr { $core_area / 1e6 }]] - INFO \
+  [format "%.1f by %.1f um" [expr { [$core dx] / double($dbu) }] [expr { [$core dy] / double($dbu) }]]
+
+# Placed cells against the plan
+set cell_estimate 31000
+set cell_ratio [expr { double($cells) / $cell_estimate }]
+if { $cells > $cell_estimate } {
+  lappend over placed_cells
+}
+figure placed_cells $cells $cell_estimate INFO [format "%.2f times the plan's estimate" $cell_ratio]
+
+# Parasitics
+if { [dict size $spefs] } {
+  dict for { corner path } $spefs {
+    read_spef -corner $corner $path
+  }
+  figure parasitics extracted - INFO "slow [dict get $spefs slow], fast [dict get $spefs fast]"
+} else {
+  estimate_parasitics -placement
+  figure parasitics estimated - INFO "from placement, as no SPEF was given"
+}
+
+# Constraints
+# The SDC is read after the parasitics, as sign-off reads it, so that the port budgets count from the mean
+# arrival on this layout. Its output loads then come after the SPEF and time the output nets wrongly, but
+# no figure here depends on them. The scan controls are held as in sign-off, not left free as in the flow.
+set ::clock_tree_built 1
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+read_sdc $::env(SDC)
+source /opt/signoff/sdc.tcl
+
+# Clock nets without parasitics
+# The report lists each driver with one space of indent. The tree's dummy loads drive no net and are left out.
+if { [dict size $spefs] } {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set bare {}
+  foreach text [split $annotation "\n"] {
+    if { ![regexp {^ (\S+)$} $text -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      stop "the annotation report names $name, which is no pin of the design"
+    }
+    if { [sta::is_clock $pin] && [$pin net] ne "NULL" } {
+      lappend bare $name
+    }
+  }
+  if { [llength $bare] } {
+    stop "clock nets lack parasitics in the SPEF, [llength $bare] in all, first at [lindex $bare 0]"
+  }
+}
+
+# Registers on port paths
+# Timed paths from the data inputs end at the registers that the inputs reach through logic, and the fan-in
+# of the outputs starts at the registers that reach them. Paths under set_max_delay (the core reset and the
+# crossings) are timed without clock latency, so their registers are left out, as sign-off leaves them.
+set port_registers {}
+foreach end [sta::find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 10000000] {
+  if { ![$end is_path_delay] && ([$end is_check] || [$end is_latch_check]) } {
+    dict set port_registers [sta::get_full_name [[$end target_clk_path] pin]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  if { ![$pin is_top_level_port] } {
+    dict set port_registers [sta::get_full_name $pin] 1
+  }
+}
+
+# SRAM clock pins
+set sram_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict size $arrivals] } {
+    stop "no clock reaches [sta::get_full_name $pin]"
+  }
+  dict for { clock corners } $arrivals {
+    dict set sram_arrivals $clock [sta::get_full_name $pin] $corners
+  }
+}
+if { ![dict size $sram_arrivals] } {
+  stop "no clock reaches an SRAM"
+}
+
+# Clock arrivals
+# The layout holds SRAMs, so sign-off holds port registers within 3% of the period or 500 ps of the mean,
+# whichever is larger, and not within the 2% or 300 ps of a block without macros. The plan's SRAM budgets
+# take 0.10 ns between the clock at an SRAM and at its registers.
+set clocks {}
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    lappend clocks [get_name $clock]
+  }
+}
+if { ![llength $clocks] } {
+  stop "the SDC creates no clock"
+}
+set share 0.03
+set least 0.5
+set sram_offset_limit 0.10
+foreach clock $clocks {
+  lassign [::clock_arrival::measure $clock] clock pins means
+  if { ![dict size $pins] } {
+    stop "$clock reaches no register through a built tree"
+  }
+  set arrivals {}
+  set at_ports {}
+  dict for { pin corners } $pins {
+    set name [sta::get_full_name $pin]
+    dict set arrivals $name $corners
+    if { [dict exists $port_registers $name] } {
+      lappend at_ports $name
+    }
+  }
+  set period [get_property [get_clocks $clock] period]
+  set bound [expr { max($share * $period, $least) }]
+  if { ![llength $at_ports] } {
+    stop "no port path reaches a register of $clock"
+  }
+
+  foreach corner {slow fast} {
+    if { ![dict exists $means $corner] } {
+      stop "$clock has no arrival at the $corner corner"
+    }
+    set mean [ns [dict get $means $corner]]
+    set times [lmap name [dict keys $arrivals] { ns [dict get $arrivals $name $corner] }]
+    figure clock_arrival_${clock}_${corner}_ns \
+      [format "%.3f/%.3f/%.3f" [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]] - INFO \
+      "least, mean and most at [llength $times] registers; port budgets count from the mean"
+
+    set worst 0.0
+    set worst_name ""
+    set outside 0
+    foreach name $at_ports {
+      set offset [expr { abs([ns [dict get $arrivals $name $corner]] - $mean) }]
+      if { $offset > $bound } {
+        incr outside
+      }
+      if { $offset >= $worst } {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    figure port_skew_${clock}_${corner}_ns [format %.3f $worst] [format %.3f $bound] \
+      [expr { $worst <= $bound ? "PASS" : "FAIL" }] \
+      [format "%s; %d of %d port registers beyond %.0f%% of the period or %.0f ps" $worst_name $outside \
+        [llength $at_ports] [expr { 100 * $share }] [expr { 1000 * $least }]]
+
+    if { ![dict exists $sram_arrivals $clock] } {
+      continue
+    }
+    set sram_pins [dict get $sram_arrivals $clock]
+    set times {}
+    set worst 0.0
+    set worst_name ""
+    dict for { name corners } $sram_pins {
+      set time [ns [dict get $corners $corner]]
+      lappend times $time
+      if { abs($time - $mean) >= abs($worst) } {
+        set worst [expr { $time - $mean }]
+        set worst_name $name
+      }
+    }
+    figure sram_clock_arrival_${clock}_${corner}_ns \
+      [format "%.3f/%.3f/%.3f" [tcl::mathfunc::min {*}$times] \
+        [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] [tcl::mathfunc::max {*}$times]] - INFO \
+      "least, mean and most at [llength $times] SRAM clock pins"
+    if { abs($worst) > $sram_offset_limit } {
+      lappend over sram_clock_offset_${clock}_${corner}_ns
+    }
+    figure sram_clock_offset_${clock}_${corner}_ns [format %+.3f $worst] [format %.2f $sram_offset_limit] INFO \
+      "$worst_name against the register mean; the plan's estimate"
+  }
+}
+
+# Verdict
+set notes {}
+if { [llength $failed] } {
+  lappend notes "[join $failed ", "] failed"
+}
+if { [llength $over] } {
+  lappend notes "over the plan's estimates: [join $over ", "]"
+}
+set verdict [expr { [llength $failed] ? "MEASURE FAIL" : "MEASURE PASS" }]
+line [expr { [llength $notes] ? "$verdict ([join $notes "; "])" : $verdict }]
+write_report
+if { [llength $failed] } {
+  exit 1
+}
