@@ -1,10 +1,14 @@
 include = "signoff/occ.limits.toml"
 design = "design.json"
 
+# The flow's variant, so that a trial run can be judged beside the base one
+[vars]
+variant = "base"
+
 [files]
-synth = "build/occ/base/results/1_2_yosys.v"
-odb = "build/occ/base/results/6_final.odb"
-gds = "build/occ/base/results/6_final.gds"
+synth = "build/occ/$variant/results/1_2_yosys.v"
+odb = "build/occ/$variant/results/6_final.odb"
+gds = "build/occ/$variant/results/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,7 +1,9 @@
 # Global routing capacity
-# Metal2 is kept emptiest, because the detailed router spends most of its time there on this kit.
+# Metal2 is kept emptiest, because the detailed router spends most of its time there on this kit. Metal3 keeps
+# more: with half of it, the row-buffer channel mouths overflowed horizontally at eight threads and only just
+# cleared at four.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
