@@ -2,7 +2,9 @@
 
 set database $::env(ODB)
 set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "placed" }]
+# Under make, OUTLINE is the outline's settings file, which is named after the outline.
 set outline [expr { [info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base" }]
+regexp {^(?:.*/)?outline_(base|narrow)\.mk$} $outline -> outline
 set flow_config [expr { [info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/occ/config.mk" }]
 if { $stage ni {placed final} || $outline ni {base narrow} } {
   error "STAGE is placed or final, and OUTLINE is base or narrow"
