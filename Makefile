@@ -26,9 +26,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
   LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
 
-.PHONY: all synth floorplan place cts route final ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE \
+.PHONY: all synth floorplan place cts route final eco ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE \
   signoff signoff-floorplan signoff-measure signoff-scan signoff-xcheck
-all: final
+all: eco
 
 # Stage inputs
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage's list of
@@ -109,6 +109,34 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 	$(call stage_summary,6_final)
 	$(call stage_image,6_final)
 
+# ECO
+# The last setup, hold, slew and capacitance misses are repaired on the routed database, with the final stage's
+# extracted parasitics. Extraction in the ECO's own session would drop the router's patches, so it reads the final
+# stage's database and parasitics and writes 6_1_fill.odb in a variant of its own, on which the final stage's
+# report and GDS steps then run.
+ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
+ECO_RESULTS := $(ECO_WORK)/results
+ECO_REPORTS := $(ECO_WORK)/reports
+ECO_INPUTS := $(CONFIG) flow/lib/eco.tcl flow/lib/fastroute.tcl
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
+  REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco.inputs: $(STAMPS)/final.inputs $(ECO_INPUTS) FORCE | $(RESULTS)/6_final.gds
+	$(input_hashes)
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.inputs
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/summary.tcl RUN_LOG_NAME_STEM=6_final_summary STAGE=6_final \
+	  REPORT=$(ECO_REPORTS)/6_final_summary.txt
+	ODB=$(ECO_RESULTS)/6_final.odb SHAPES=$(ECO_REPORTS)/6_final_shapes.txt openroad -no_init -no_splash -exit flow/lib/image.tcl > /dev/null
+	klayout -zz -r scripts/layout_image.py -rd shapes=$(ECO_REPORTS)/6_final_shapes.txt -rd image=$(ECO_REPORTS)/6_final.png
+
 # Cells, utilization and slack of a stage's database
 define stage_summary
 	$(ORFS) run RUN_SCRIPT=flow/lib/summary.tcl RUN_LOG_NAME_STEM=$(1)_summary STAGE=$(1) \
@@ -159,11 +187,11 @@ ci-floorplan:
 	  scripts/check_floorplan.tcl
 
 # Sign-off
-# The flow to GDS from a clean checkout, the project's own checks on the final database and netlist, and the
+# The flow and the ECO to GDS from a clean checkout, the project's own checks on the final database and netlist, and the
 # sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
 # failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
-signoff: final
+signoff: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
@@ -173,21 +201,21 @@ signoff: final
 	[ $$failed -eq 0 ]
 
 signoff-floorplan:
-	ODB=$(RESULTS)/6_final.odb STAGE=final FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
+	ODB=$(ECO_RESULTS)/6_final.odb STAGE=final FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl
 
 # Utilization, placed cells, port-register skew and clock arrivals of the final database
 signoff-measure:
-	rm -f $(REPORTS)/6_final_measure.txt
-	$(ORFS) run RUN_SCRIPT=scripts/measure.tcl RUN_LOG_NAME_STEM=6_final_measure ODB=$(RESULTS)/6_final.odb SDC=$(SDC) \
-	  SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/6_final_measure.txt
-	@tail -n 1 $(REPORTS)/6_final_measure.txt | grep -q '^MEASURE PASS'
+	rm -f $(ECO_REPORTS)/6_final_measure.txt
+	$(ORFS) run RUN_SCRIPT=scripts/measure.tcl RUN_LOG_NAME_STEM=6_final_measure ODB=$(ECO_RESULTS)/6_final.odb SDC=$(SDC) \
+	  SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef REPORT=$(ECO_REPORTS)/6_final_measure.txt
+	@tail -n 1 $(ECO_REPORTS)/6_final_measure.txt | grep -q '^MEASURE PASS'
 
 signoff-scan:
-	scripts/scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(WORK)/scan_shift
+	scripts/scan_shift.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.txt --out $(ECO_WORK)/scan_shift
 
 signoff-xcheck:
-	scripts/xcheck.sh --netlist $(RESULTS)/6_final.v --out $(WORK)/xcheck
+	scripts/xcheck.sh --netlist $(ECO_RESULTS)/6_final.v --out $(ECO_WORK)/xcheck
 
 clean:
-	rm -rf $(WORK)
+	rm -rf $(WORK) $(ECO_WORK)

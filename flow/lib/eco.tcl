@@ -1,0 +1,147 @@
+# Timing ECO on the final database
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# Parasitics at both corners
+# The flow extracts nominal parasitics, while sign-off scales their capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one. Each corner here reads a copy whose capacitance unit carries that factor.
+proc read_corner_parasitics { spef } {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  foreach { corner scale } { slow 1.12 fast 0.88 } {
+    set copy $::env(OBJECTS_DIR)/eco_$corner.spef
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled
+    set channel [open $copy w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $copy
+  }
+}
+
+# Slack and limits
+proc report_eco_slack { when } {
+  foreach corner { slow fast } {
+    puts [format "ECO %s, %s corner: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $when $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts [format "ECO %s: %d setup and %d hold endpoints violated, %d slew and %d capacitance limits broken" \
+    $when [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# Slack before the ECO
+# The final stage extracted these parasitics after writing the database. Extraction rewrites every wire
+# and drops the router's patches, so this session extracts only once its own database is written.
+read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+report_eco_slack before
+
+# Cells and connections before repair
+proc net_pins { net } {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+remove_fillers
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+# Repair
+# Without a parasitics source the resizer times the nets it changes with no wire at all. The placement
+# source gives those nets Steiner estimates and leaves the extracted ones as they are.
+source [file join [file dirname [info script]] fastroute.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+est::set_parasitics_src placement
+global_route -start_incremental
+log_cmd repair_design
+
+# Removing a buffer merges the global routes of two nets, which this session doesn't hold for the routed
+# nets (GRT-0703). Setup repair therefore keeps every buffer.
+log_cmd repair_timing -setup -skip_buffer_removal -max_passes 1000 -repair_tns 100
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalization
+# Only new and resized cells move. The others are locked around the placer and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![info exists cells($name)] || $cells($name) ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr { ![info exists pins($name)] || $pins($name) ne [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed [[$iterm getInst] getName]] } {
+      set touched 1
+    }
+  }
+  if { $touched && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $changed] new, resized or moved cells, $rerouted nets to route again"
+
+# Routing
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+log_cmd detailed_route {*}$route_arguments
+
+# Antennas
+set rounds 0
+while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  log_cmd detailed_route {*}$route_arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
+report_eco_slack after
