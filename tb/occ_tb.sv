@@ -182,6 +182,10 @@ module occ_tb;
   int rise_edges = 0;
   bit reset_seen = 1'b0;
   bit core_in_reset = 1'b0;
+
+  // Until the core has been in reset its registers hold what they powered up with, and the core reset reaches them
+  // only two edges after core_rst_n falls, so no handshake at the ports is judged before then
+  bit outputs_judged = 1'b0;
   bit reset_entered = 1'b0;
   int reset_end_edge = 0;
 
@@ -258,18 +262,18 @@ module occ_tb;
     frame_record record;
 
     // Handshake rules at map_out
-    if (map_out_waiting && !core_in_reset) begin
+    if (map_out_waiting && !core_in_reset && outputs_judged) begin
       map_out_steady: assert (map_out_valid === 1'b1 && map_out_data === map_out_word)
         else fail($sformatf("map_out word %h changed to valid %b data %h before it moved", map_out_word, map_out_valid, map_out_data));
     end
-    if (!core_in_reset) begin
+    if (!core_in_reset && outputs_judged) begin
       frame_done_single: assert (!(done_last_cycle && frame_done === 1'b1))
         else fail("frame_done is high for more than one cycle");
     end
     done_last_cycle = frame_done === 1'b1;
 
     // Beats that moved at the last edge
-    if (vec_moving) begin
+    if (outputs_judged && vec_moving) begin
       void'(vec_queue.pop_front());
       if (input_frame < frames.size()) begin
         record = frames[input_frame];
@@ -281,12 +285,12 @@ module occ_tb;
         end
       end
     end
-    if (map_in_moving) begin
+    if (outputs_judged && map_in_moving) begin
       void'(map_in_queue.pop_front());
       prior_taken++;
     end
-    if (map_out_moving) map_out_moved();
-    else if (frame_done && reset_seen) fail("frame_done pulses with no map word moving at that edge");
+    if (outputs_judged && map_out_moving) map_out_moved();
+    else if (outputs_judged && frame_done) fail("frame_done pulses with no map word moving at that edge");
 
     // A frame in flight is lost once the core has entered reset
     if (reset_entered) begin
@@ -301,6 +305,7 @@ module occ_tb;
       if (map_out_valid !== 1'b0) fail("map_out_valid is not low in core reset");
       if (frame_done !== 1'b0) fail("frame_done is not low in core reset");
       if (irq !== 1'b0) fail("irq is not low in core reset");
+      outputs_judged = 1'b1;
     end else if (reset_seen) begin
       check_ready_outside_frame();
     end
