@@ -1,14 +1,15 @@
 include = "signoff/occ.limits.toml"
 design = "design.json"
 
-# The flow's variant, so that a trial run can be judged beside the base one
+# The flow's variant, so that a trial run can be judged beside the base one. The layout is the ECO's, which
+# make writes as the variant's -eco twin.
 [vars]
 variant = "base"
 
 [files]
 synth = "build/occ/$variant/results/1_2_yosys.v"
-odb = "build/occ/$variant/results/6_final.odb"
-gds = "build/occ/$variant/results/6_final.gds"
+odb = "build/occ/$variant-eco/results/6_final.odb"
+gds = "build/occ/$variant-eco/results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -206,3 +207,9 @@ sources.VSS = [
   ["TopMetal1", 2669.68, 160.0], ["TopMetal1", 2669.68, 460.0], ["TopMetal1", 2669.68, 760.0], ["TopMetal1", 2669.68, 1060.0], ["TopMetal1", 2669.68, 1360.0],
   ["TopMetal1", 2745.28, 160.0], ["TopMetal1", 2745.28, 460.0], ["TopMetal1", 2745.28, 760.0], ["TopMetal1", 2745.28, 1060.0], ["TopMetal1", 2745.28, 1360.0],
 ]
+
+# Layout decks
+# The kit's extra rules take over an hour on this die, and a release of over 10,000 cells leaves them out. The main
+# rules run in full.
+[decks]
+extra_rules = false
