@@ -67,11 +67,14 @@ source [file join [file dirname [info script]] fastroute.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 global_route -start_incremental
-log_cmd repair_design
+# The nets changed here are timed on estimates that miss the detours of routing. In the first ECO on the base
+# outline they came out 0.46 ns worse after routing than estimated, and 79 slew limits were still broken, so
+# limits and setup are repaired with a margin.
+log_cmd repair_design -slew_margin 20 -cap_margin 20
 
 # Removing a buffer merges the global routes of two nets, which this session doesn't hold for the routed
 # nets (GRT-0703). Setup repair therefore keeps every buffer.
-log_cmd repair_timing -setup -skip_buffer_removal -max_passes 1000 -repair_tns 100
+log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0.2 -max_passes 1000 -repair_tns 100
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalization
