@@ -17,14 +17,14 @@ Outline and pins
      - Base
      - Narrow
    * - Die (planned)
-     - 2,620 x 1,320 um
-     - 2,463 x 1,320 um
+     - 2,820 x 1,421 um
+     - 2,651 x 1,421 um
    * - Core (planned)
-     - 2,600 x 1,300 um
-     - 2,443 x 1,300 um
+     - 2,800 x 1,399 um
+     - 2,631 x 1,399 um
    * - Utilization (planned)
      - 43%
-     - 46%, at most 48%
+     - 45% *(estimate)*, at most 48%
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -32,8 +32,9 @@ Outline and pins
      - Metal1, Metal5, TopMetal1
      - Metal1, Metal5, TopMetal1
 
-TopMetal2 is left free for the chip over the whole block. The die origin is the lower left corner, and the core sits 10 um inside
-each edge.
+TopMetal2 is left free for the chip over the whole block. The die origin is the lower left corner, and the core sits 10.08 um
+inside the west and east edges and 11.34 um inside the south and north edges. The narrow outline gives up 6% of the base die width
+(0.06 x 2,820.48 = 169.2 um) from both the die and the core.
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +42,15 @@ each edge.
    * - Edge
      - Pins
      - Layer
-     - Position along the edge (trial outline)
+     - Position along the edge (base outline)
    * - South
      - ``vec_in_*`` (48), ``map_in_*`` (34), ``map_out_*`` (34)
      - Metal2
-     - three groups at a 4.8 um pitch: x = 345.6 to 571.2, 1,533.1 to 1,691.5, and 1,711.2 to 1,869.6
+     - three groups at a 4.8 um pitch: x = 345.6 to 571.2, 1,721.3 to 1,879.7, and 1,899.4 to 2,057.8
    * - West
      - ``fab_clk``, ``fab_rst_n``, ``ahb_*`` (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - y = 121.4 to 1,201.6 at a 12 um pitch
+     - y = 170.5 to 1,250.8 at a 12 um pitch
    * - North
      - ``core_clk``, ``core_rst_n``
      - Metal2
@@ -57,7 +58,7 @@ each edge.
    * - East
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - y = 700.1 to 903.8
+     - y = 700.1 to 903.8 at a 12 um pitch
 
 South pins run west to east in the hub's order (vector in, map in, map out), and within each stream valid, ready, then data bit 0
 upward. The pin file gives every position, and the LEF carries the same.
@@ -209,7 +210,7 @@ Each revision is handed over with the same set of views.
 Narrow revision
 ---------------
 
-The narrow revision gives up a strip 6% of the die width (157 um) along the east edge, for the interpolator's line-buffer bank. It
+The narrow revision gives up a strip 6% of the die width (169 um) along the east edge, for the interpolator's line-buffer bank. It
 starts from the base's synthesized netlist with the same RTL and targets, and its final netlist is proven equivalent to that one. Every macro and every north, south and
 west pin keeps its exact position, which a script of ours checks against the base pin file. The east pins move to the new east edge
 at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone, and the rest keep their positions, so

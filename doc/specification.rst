@@ -273,9 +273,10 @@ SRAM input is repaired at both corners. That is about 560 SRAM inputs, each need
 Floorplan
 ---------
 
-Coordinates are in micrometres from the lower left corner of the core, on the base outline. The die adds a 10 um margin on each
-side (planned). SRAMs are placed only at R0 or MX (pins down or pins up) and never rotated. Their pins are all on one long edge on
-Metal2 and Metal3, they block Metal1 to Metal4, and Metal5 is the only horizontal signal layer that crosses them.
+Coordinates are in micrometres from the lower left corner of the die, on the base outline. The core lies 10.08 um inside the west
+and east edges and 11.34 um inside the south and north edges. SRAMs are placed only at R0 or MX (pins down or pins up) and never
+rotated. Their pins are all on one long edge on Metal2 and Metal3, they block Metal1 to Metal4, and Metal5 is the only horizontal
+signal layer that crosses them.
 
 Outline
 ~~~~~~~
@@ -292,20 +293,21 @@ Utilization means standard cells (without fill and decap) plus SRAMs, over the c
      - 6 x 596.48 x 118.78 + 4 x 702.83 x 136.97 um2
      - 0.810 mm2
    * - Cell area after the tree and repair
-     - 31,000 placed cells, about 5,200 of them scan flops of 69 um2 and the rest averaging 11 um2 *(estimate)*
-     - 0.65 mm2
+     - 0.748 mm2 placed on the final RTL, plus 14% for the clock tree and repair as in the first routed run *(estimate)*
+     - 0.85 mm2
    * - Base core at 43%
-     - (0.810 + 0.65) / 0.43 = 3.40 mm2 at 2:1
-     - 2,600 x 1,300 um (43.2%)
+     - 5,834 sites by 370 rows at 2:1, 3.917 mm2, which holds 0.87 mm2 of cells at 43%
+     - 2,800 x 1,399 um, 42.5% *(estimate)*
    * - Narrow core
-     - width less 6% of the die width, 2,443 x 1,300 um
-     - 46.0% *(estimate)*
+     - width less 6% of the die width (0.06 x 2,820.48 = 169.2 um), 2,631 x 1,399 um, 3.680 mm2
+     - 45.2% *(estimate)*
    * - Cell area at 48% on the narrow core
-     - 0.48 x 3.176 - 0.810
-     - 0.714 mm2, 10% above the estimate
+     - 0.48 x 3.680 - 0.810
+     - 0.956 mm2, 12% above the estimate
 
-The base outline is fixed at RTL freeze from the first routed cell area, with the same 2:1 shape, and every coordinate below scales
-with it. The narrow outline then takes whatever utilization results, and 48% is its limit.
+The base outline is 2,800 x 1,399 um of core, sized from the cell growth of the first routed run, 14% after placement, on the
+0.748 mm2 that the final RTL places. That comes to about 0.85 mm2 routed, an estimate until the routed run of this outline reports,
+and the core holds 0.87 mm2 at 43%. The narrow outline then takes whatever utilization results, and 48% is its limit.
 
 Macros
 ~~~~~~
@@ -319,36 +321,37 @@ Macros
      - Orientation
    * - Row buffers, pair 1
      - 159.84
-     - 1,192.80 and 973.98
+     - 1,291.08 and 1,072.26
      - R0 above, MX below
    * - Row buffers, pair 2
      - 159.84
-     - 855.12 and 636.30
+     - 953.40 and 734.58
      - R0 above, MX below
    * - Row buffers, pair 3
      - 159.84
-     - 517.44 and 298.62
+     - 615.72 and 396.90
      - R0 above, MX below
    * - Map banks, west pair
-     - 948.48
+     - 1,136.64
      - 398.16 and 161.28
      - R0 above, MX below
    * - Map banks, east pair
-     - 1,751.04
+     - 1,939.20
      - 398.16 and 161.28
      - R0 above, MX below
 
-The table gives the lower left corners in die coordinates as the floorplan script placed them on the trial outline (core from
-(10.08, 11.34) to (2,610.24, 1,311.66)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
+The table gives the lower left corners in die coordinates as the floorplan script placed them on the base outline (core from
+(10.08, 11.34) to (2,810.40, 1,409.94)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
 
 The row buffers stand in a stack against the north edge, 150 um in from the west edge. The two macros of each pair face each other
-across a 100 um channel, and the pairs stand back to back. The stack is 1,013 um tall against the 1,300 um core height,
-which leaves 287 um below it for the vector port and its path north. The channels open east into the window, which sits at the stack's
-east side at mid-height (about y = 775). The evidence logic fills the middle of the die east of the stack.
+across a 100 um channel, and the pairs stand back to back. The stack is 1,013 um tall against the 1,399 um core height,
+which leaves 386 um below it for the vector port and its path north. The channels open east into the window, which sits at the
+stack's east side at mid-height (about y = 903, the centre of the middle channel). The evidence logic fills the middle of the die
+east of the stack.
 
 The map banks form two facing pairs, each with a 100 um channel, side by side with a 100 um slot between them, 150 um above the south
-edge. Together they span 1,506 um by 374 um. The east pair ends at the strip line (x = 2,454), the east edge of the narrow core, so
-the slot lies at x = 1,651 to 1,751 and the west pair starts 192 um east of the stack. The slot runs north and south. The background vector
+edge. Together they span 1,505 um by 374 um. The east pair ends at x = 2,642.0, against the strip line (x = 2,642.4), so the slot
+lies at x = 1,839.5 to 1,939.2 and the west pair starts 380 um east of the stack. The slot runs north and south. The background vector
 comes down it from the evidence logic, and the map-in writes come up it from the south edge. The background-vector register sits in
 the slot, and fuse and map-out logic sit in and below it.
 
@@ -388,42 +391,46 @@ Pins
    * - Edge
      - Pins
      - Layer
-     - Position (planned)
+     - Position on the base outline
      - Edge length, base and narrow die
    * - South
      - 116 in three groups: vector in (48), map in (34), map out (34)
      - Metal2
-     - 4.8 um pitch: vector in under the stack from x = 345.6 to 571.2, map in from 1,533.1 to 1,691.5 and map out from 1,711.2
-       to 1,869.6, on either side of the slot's centre
-     - 2,620 and 2,463 um
+     - 4.8 um pitch: vector in under the stack from x = 345.6 to 571.2, map in from 1,721.3 to 1,879.7 and map out from 1,899.4
+       to 2,057.8, on either side of the slot's centre
+     - 2,820 and 2,651 um
    * - West
      - 91: ``fab_clk``, ``fab_rst_n``, AHB-Lite (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - y = 121.4 to 1,201.6 at a 12 um pitch, beside the AHB column
-     - 1,320 um
+     - y = 170.5 to 1,250.8 at a 12 um pitch (11.76 or 12.18 um on the Metal3 tracks), beside the AHB column
+     - 1,421 um
    * - North
      - 2: ``core_clk``, ``core_rst_n``
      - Metal2
      - x = 1,599.8 and 1,609.4, above the evidence logic
-     - 2,620 and 2,463 um
+     - 2,820 and 2,651 um
    * - East
      - 18: ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - y = 700.1 to 903.8 at a 12 um pitch, clear of the map banks in both outlines
-     - 1,320 um
+     - y = 700.1 to 903.8 at a 12 um pitch (11.76 or 12.18 um on the Metal3 tracks), clear of the map banks in both outlines
+     - 1,421 um
 
 South pins run west to east in the hub's order, and within each stream valid, ready, then data bit 0 upward. At a 4.8 um pitch the
 three groups take 226, 158 and 158 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
-column between the west edge and the stack. No SRAM and no north or south pin lies in the east strip (x above 2,454), which holds
-only standard cells. The narrow revision therefore keeps every macro and every north, south and west pin where it is, and only the
-east pins move.
+column between the west edge and the stack. No SRAM and no north or south pin lies east of the strip line (x = 2,642.4), and the
+strip holds only standard cells. The narrow revision therefore keeps every macro and every north, south and west pin where it is, and
+only the east pins move.
+
+Note that the flow sets the strip line at 94% of the core width, while the narrow core in the outline table gives up 6% of the die
+width and ends at x = 2,641.2, 0.9 um inside the east map-bank pair. The two must be brought to one rule before the narrow floorplan
+is built.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 rails along the cell rows, Metal5 straps over each SRAM that cross its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) with at least two straps over each pin segment, and TopMetal1 straps running north and south over the
-whole block. The TopMetal1 straps are the block's supply pins (10 um wide, VDD and VSS alternating every 50 um, planned). There is no
+whole block. The TopMetal1 straps are the block's supply pins (4 um wide, ``VSS`` and ``VDD`` alternating every 37.8 um). There is no
 ring and no TopMetal2. ``VDDARRAY!`` joins ``VDD``. The block is fed only where the chip's TopMetal2 straps cross ours, and the
 crossing pitch and the split of the IR-drop limit between the block and the chip grid are derived in *Integration notes*.
 

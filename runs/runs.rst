@@ -105,3 +105,47 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.748
      - 46.1%
      - rtl_timing.rst
+   * - base-r2
+     - clock tree on the base outline, density 0.60, placement not timing-driven; global route did not converge
+     - -1.25 (tree)
+     - -21.15
+     - 0 (tree)
+     - stopped with about 830 overflowed gcells
+     - not run
+     - 51,985
+     - 0.865
+     - 42.8%
+     - base_outline.rst
+   * - d45
+     - timing-driven placement at density 0.45, four threads, to detailed routing
+     - 0.00 (tree)
+     - 0.00
+     - 0 (tree)
+     - 0
+     - 0 (router)
+     - 51,574 (tree)
+     - 0.856 (tree)
+     - 42.5% (tree)
+     - base_outline.rst
+   * - base-r4
+     - as d45 at eight threads, Metal3 derated 0.3; routed, filled, extracted, GDS
+     - -1.17 (flow's extraction); sign-off -0.62
+     - -39.76
+     - -0.04 fast (flow); sign-off +0.41
+     - 0
+     - 0 (router); sign-off routing passed
+     - 52,045
+     - 0.859
+     - 42.6%
+     - base_outline.rst
+   * - base-r4 with ECO
+     - make eco and make signoff on base-r4
+     - -0.41 (sign-off)
+     - -0.81
+     - +0.026 fast (sign-off)
+     - 0
+     - 0 (router); DRC 3,417 markers at the row-buffer abutments
+     - 52,162
+     - 0.861
+     - 42.67%
+     - first_signoff.rst
