@@ -9,14 +9,11 @@ module occ_map_out
   input  logic rst_n,
   input  logic scan_enable,
 
-  input  logic [4:0] width_words,
-  input  logic [7:0] height_rows,
-
   input  logic label_valid,
   input  logic [1:0] label,
   input  logic [1:0] counter,
-  input  logic [7:0] label_row,
-  input  logic [7:0] label_col,
+  input  logic [2:0] label_block,
+  input  logic label_last,
 
   output logic map_out_valid,
   input  logic map_out_ready,
@@ -45,7 +42,7 @@ module occ_map_out
   );
 
   always_ff @(posedge clk_word) begin
-    word[label_col[2:0]] <= {counter, label};
+    word[label_block] <= {counter, label};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,8 +50,8 @@ module occ_map_out
       word_full <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      word_full <= label_valid && (label_col[2:0] == 3'd7);
-      word_last <= label_valid && (label_col == {width_words - 5'd1, 3'b111}) && (label_row == height_rows - 8'd1);
+      word_full <= label_valid && (label_block == 3'd7);
+      word_last <= label_valid && label_last;
     end
   end
 

@@ -31,8 +31,8 @@ module occ_prior_map
   output logic [1:0] pick_evidence_label,
   output logic [1:0] pick_prior_label,
   output logic [1:0] pick_prior_counter,
-  output logic [7:0] pick_row,
-  output logic [7:0] pick_col
+  output logic [2:0] pick_block,
+  output logic pick_last
 );
 
   localparam int BANKS = 4;
@@ -76,21 +76,25 @@ module occ_prior_map
   logic row_end;
   logic frame_end;
 
-  // Last word and row of the frame, registered because the configuration stays for the frame
+  // Last word, row and column of the frame, registered because the configuration stays for the frame
   logic [4:0] last_word;
   logic [7:0] last_row;
+  logic [7:0] last_col;
+  logic single_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_word <= '0;
       last_row <= '0;
+      single_word <= 1'b0;
     end else begin
       last_word <= width_words - 5'd1;
       last_row <= height_rows - 8'd1;
+      single_word <= width_words == 5'd1;
     end
   end
 
-  assign row_end = load_word == last_word;
+  assign last_col = {last_word, 3'b111};
   assign frame_end = row_end && (load_row == last_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,23 +142,31 @@ module occ_prior_map
 
   // Ready for the next beat
   // The beat in the port register and a beat that may move at this edge are counted as taken, so
-  // ready falls early enough for the one beat that it cannot stop.
+  // ready falls early enough for the one beat that it cannot stop. The next beat is then zero, one or
+  // two words past the load position. Flags registered a cycle ahead say in which row each of these
+  // words falls and whether that row may load, so ready only picks among flops. row_end_close means
+  // that two more beats reach the next row, and rows_open[i] that row load_row + i is in the frame
+  // and within the fetch limit.
   logic [7:0] fetch_limit;
-  logic [1:0] words_ahead;
-  logic [5:0] word_ahead;
-  logic [1:0] rows_ahead;
-  logic [8:0] row_ahead;
+  logic row_end_close;
+  logic [2:0] rows_open;
+  logic next_beat_open;
 
-  assign words_ahead = 2'(in_beat) + 2'(map_in_ready);
-  assign word_ahead = 6'(load_word) + 6'(words_ahead);
-  assign rows_ahead = 2'(word_ahead >= 6'(width_words)) + 2'(word_ahead >= {width_words, 1'b0});
-  assign row_ahead = 9'(load_row) + 9'(rows_ahead);
+  always_comb begin
+    if (in_beat && map_in_ready) begin
+      next_beat_open = single_word ? rows_open[2] : (row_end_close ? rows_open[1] : rows_open[0]);
+    end else if (in_beat || map_in_ready) begin
+      next_beat_open = row_end ? rows_open[1] : rows_open[0];
+    end else begin
+      next_beat_open = rows_open[0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_in_ready <= 1'b0;
     end else begin
-      map_in_ready <= loading && !frame_begin && (row_ahead < 9'(height_rows)) && (row_ahead <= 9'(fetch_limit));
+      map_in_ready <= loading && !frame_begin && next_beat_open;
     end
   end
 
@@ -184,14 +196,12 @@ module occ_prior_map
   logic [5:0] e7_cols_right;
   logic [SLOTS-1:0][3:0] e7_slots;
 
-  logic [7:0] last_col;
   logic [7:0] rows_below;
   logic [7:0] cols_right;
   logic [3:0] row_pair_slot;
   logic [SLOTS-1:0][3:0] slots;
 
-  assign rows_below = height_rows - 8'd1 - evidence_row;
-  assign last_col = {width_words - 5'd1, 3'b111};
+  assign rows_below = last_row - evidence_row;
   assign cols_right = last_col - evidence_col;
   // Bank slot of the block's row pair, from a table because a divider by nine is too slow here
   function automatic logic [127:0][3:0] pair_slot_table();
@@ -419,8 +429,8 @@ module occ_prior_map
     pick_evidence_label <= e9_label;
     pick_prior_label <= (prior_en && picked[1:0] != 2'd3) ? picked[1:0] : 2'd0;
     pick_prior_counter <= prior_en ? picked[3:2] : 2'd0;
-    pick_row <= e9_row;
-    pick_col <= e9_col;
+    pick_block <= e9_col[2:0];
+    pick_last <= (e9_row == last_row) && (e9_col == last_col);
   end
 
   // Stage valid bits and the fetch position
@@ -439,13 +449,66 @@ module occ_prior_map
   end
 
   // The row being loaded may run up to nine rows ahead of the last label row fetched
+  logic [7:0] fetch_limit_next;
+
+  always_comb begin
+    fetch_limit_next = fetch_limit;
+    if (frame_begin) begin
+      fetch_limit_next = 8'(PRIOR_REACH);
+    end else if (e7_valid) begin
+      fetch_limit_next = e7_row + 8'(PRIOR_REACH + 1);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_limit <= 8'(PRIOR_REACH);
+    end else begin
+      fetch_limit <= fetch_limit_next;
+    end
+  end
+
+  // Flags of the load position, set from the position after this edge
+  // Both outcomes of a row step are worked out from the registers, and the beat in the port register
+  // picks one. A new frame starts at word 0 of row 0 with its own width, and its first three rows are
+  // always open because a frame has at least three rows and the fetch limit starts at row 8.
+  logic [4:0] load_word_next;
+  logic [3:0] rows_fit;
+
+  assign load_word_next = !in_beat ? load_word : (row_end ? 5'd0 : load_word + 5'd1);
+
+  for (genvar step = 0; step < 4; step++) begin : g_row_fit
+    logic [8:0] row;
+
+    assign row = 9'(load_row) + 9'(step);
+    assign rows_fit[step] = (row <= 9'(last_row)) && (row <= 9'(fetch_limit_next));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_end <= 1'b0;
+      row_end_close <= 1'b0;
+      rows_open <= '0;
     end else if (frame_begin) begin
-      fetch_limit <= 8'(PRIOR_REACH);
-    end else if (e7_valid) begin
-      fetch_limit <= e7_row + 8'(PRIOR_REACH + 1);
+      row_end <= width_words == 5'd1;
+      row_end_close <= width_words <= 5'd2;
+      rows_open <= '1;
+    end else begin
+      row_end <= load_word_next == last_word;
+      row_end_close <= 6'(load_word_next) + 6'd1 >= 6'(last_word);
+      rows_open <= (in_beat && row_end) ? rows_fit[3:1] : rows_fit[2:0];
+    end
+  end
+
+  // While a frame loads, the flags match the position they stand for
+  always_ff @(posedge clk) begin
+    if (rst_n && loading && !frame_begin) begin
+      assert (row_end == (load_word == last_word));
+      assert (row_end_close == (6'(load_word) + 6'd2 > 6'(last_word)));
+      assert (single_word == (last_word == 5'd0));
+      for (int step = 0; step < 3; step++) begin
+        assert (rows_open[step] == ((9'(load_row) + 9'(step) <= 9'(last_row)) && (9'(load_row) + 9'(step) <= 9'(fetch_limit))));
+      end
     end
   end
 

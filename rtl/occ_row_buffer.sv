@@ -23,6 +23,8 @@ module occ_row_buffer (
   localparam int BUFFERS = 6;
   localparam int SLOTS = 4;
   localparam int READ_AHEAD = 3;
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS = (occ_pkg::VEC_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
 
   logic [7:0]             width;
   logic [7:0]             end_col;
@@ -40,7 +42,6 @@ module occ_row_buffer (
   logic [SLOTS-1:0][BUFFERS-1:0] slot_buffer;
   logic [SLOTS-1:0][BUFFERS-1:0] next_slot_buffer;
   logic [BUFFERS-1:0]     read_slots [0:SLOTS-1];
-  logic [BUFFERS-1:0]     held_slots [0:SLOTS-1];
   logic [BUFFERS-1:0]     read_enable;
   logic [BUFFERS-1:0]     write_enable;
   logic [47:0]            read_data [0:BUFFERS-1];
@@ -216,12 +217,10 @@ module occ_row_buffer (
     if (!core_rst_n_sync) begin
       for (int k = 0; k < SLOTS; k++) begin
         read_slots[k] <= BUFFERS'(1);
-        held_slots[k] <= BUFFERS'(1);
       end
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
         read_slots[k] <= slot_buffer[k];
-        held_slots[k] <= read_slots[k];
       end
     end
   end
@@ -242,12 +241,33 @@ module occ_row_buffer (
     .gated_clk(staging_clk)
   );
 
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      staged_next[k] = '0;
-      for (int b = 0; b < BUFFERS; b++) begin
-        staged_next[k] = staged_next[k] | ({occ_pkg::VEC_BITS{held_slots[k][b]}} & read_word[b]);
+  // Slot selects, one step after read_slots. A single select would drive 46 data bits across the
+  // stack, so each slot keeps a copy for every group of 12 bits, and keep stops synthesis from
+  // merging the copies.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
+      localparam int LOW = copy * COPY_BITS;
+      localparam int WIDTH = (occ_pkg::VEC_BITS - LOW < COPY_BITS) ? occ_pkg::VEC_BITS - LOW : COPY_BITS;
+      logic [BUFFERS-1:0] held_slot;
+      logic [WIDTH-1:0] picked;
+
+      (* keep *)
+      always_ff @(posedge read_clk or negedge core_rst_n_sync) begin
+        if (!core_rst_n_sync) begin
+          held_slot <= BUFFERS'(1);
+        end else begin
+          held_slot <= read_slots[k];
+        end
       end
+
+      always_comb begin
+        picked = '0;
+        for (int b = 0; b < BUFFERS; b++) begin
+          picked = picked | ({WIDTH{held_slot[b]}} & read_word[b][LOW +: WIDTH]);
+        end
+      end
+
+      assign staged_next[k][LOW +: WIDTH] = picked;
     end
   end
 

@@ -105,8 +105,8 @@ module occ_top #(
   logic [1:0]       pick_evidence_label;
   logic [1:0]       pick_prior_label;
   logic [1:0]       pick_prior_counter;
-  logic [7:0]       pick_row;
-  logic [7:0]       pick_col;
+  logic [2:0]       pick_block;
+  logic             pick_last;
   logic [1:0]       fused_label;
   logic [1:0]       fused_counter;
   logic             credit_return;
@@ -320,8 +320,8 @@ module occ_top #(
     .pick_evidence_label(pick_evidence_label),
     .pick_prior_label(pick_prior_label),
     .pick_prior_counter(pick_prior_counter),
-    .pick_row(pick_row),
-    .pick_col(pick_col)
+    .pick_block(pick_block),
+    .pick_last(pick_last)
   );
 
   occ_fuse u_fuse (
@@ -337,13 +337,11 @@ module occ_top #(
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
     .scan_enable(scan_en),
-    .width_words(frame_config.width_words),
-    .height_rows(frame_config.height_rows),
     .label_valid(pick_valid),
     .label(fused_label),
     .counter(fused_counter),
-    .label_row(pick_row),
-    .label_col(pick_col),
+    .label_block(pick_block),
+    .label_last(pick_last),
     .map_out_valid(map_out_valid),
     .map_out_ready(map_out_ready),
     .map_out_data(map_out_data),
