@@ -7,7 +7,7 @@ one block per core clock. What the block shows at its ports and registers is spe
 it is built.
 
 We implement it flat in IHP SG13G2 as one level named ``occ`` with top module ``occ_top``, signed off by ``signoff/occ.toml``. At
-about 31,000 cells and ten SRAMs a hardened partition buys nothing, and a flat block turns the late outline change into a re-place of
+about 52,000 placed cells and ten SRAMs a hardened partition buys nothing, and a flat block turns the late outline change into a re-place of
 the same netlist. Flat timing is then the sign-off timing itself.
 
 Figures marked *(estimate)* rest on the kit's SRAM Liberty and LEF abstracts or on our own estimates of cell area and wire delay.
@@ -222,8 +222,77 @@ H-3.
 Candidates
 ~~~~~~~~~~
 
-``NUM_CANDIDATES`` (``N``) sets the area of ``occ_evidence`` and nothing else. It is planned at 16 within 12 to 24, and set after
-the first synthesis so that the placed design comes nearest to 31,000 cells. Throughput and latency do not depend on it.
+``NUM_CANDIDATES`` (``N``) sets the area of ``occ_evidence`` and nothing else. Throughput and latency do not depend on it. It was
+planned at 16 within 12 to 24 and set after the first synthesis, which gave 31,153 cells at 12 and 37,039 at 16 (*Trial synthesis
+and the candidate count*). It stands at 12, the smallest value that the architects accept.
+
+Size
+~~~~
+
+The requirements estimate about 31,000 placed cells. The frozen RTL, pipelined for its clock, synthesizes at ``N`` = 12 to 47,929
+standard cells, of which 10,468 are buffers and 2 are ties, and places and routes to 52,162 standard cells without fill and decap.
+The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate. Both counts come from
+``make signoff`` on run base-r4 with the ECO, the first from sign-off's size check on the synthesized netlist and the second from
+``scripts/measure.tcl`` on the final database. The limit ``cells`` = 62,000 is the ceiling on the synthesized count, twice the
+estimate, and sign-off's size check passes with 37,459 cells besides buffers and ties.
+
+The flow removes every synthesis buffer before placement, and the later stages add their own. ``scripts/measure.tcl`` puts every
+placed cell into one class by its master, and buffers by the instance name that the flow's tool gave them. A cell that fits no class
+fails the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Recognized by
+     - Cells
+     - Contents
+   * - Logic
+     - combinational masters (``inv``, ``nand``, ``nor``, ``and``, ``or``, ``xor``, ``xnor``, ``a21o``, ``a21oi``, ``a22oi``,
+       ``a221oi``, ``o21ai``, ``mux``)
+     - 31,490
+     - 26,631 gates, 4,859 inverters
+   * - Flip-flops
+     - ``sg13g2_dfrbp*`` and ``sg13g2_sdf*``
+     - 5,930
+     - scan flip-flops, 5,707 on ``core_clk`` and 223 on ``fab_clk``
+   * - Clock gates
+     - ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``
+     - 25
+     - the cells of ``occ_clock_gate``
+   * - Synthesis buffers
+     - buffers named by Yosys (``_N_``, or ``sg13g2_buf_N`` after the net's name)
+     - 0
+     - all 10,468 removed at the floorplan
+   * - Repair buffers
+     - buffers named by the resizer (``input``, ``output``, ``place``, ``wire``, ``fanout``, ``load_slew``, ``max_cap``,
+       ``max_length``, ``rebuffer``, ``split``)
+     - 2,774
+     - 2,364 kept from timing-driven global placement, 183 port buffers, 227 from design and setup repair
+   * - Tree buffers
+     - ``clkbuf_``, ``delaybuf_`` and ``clkload`` from clock tree synthesis, ``NET_tree_LEVEL_INDEX`` from our reset and
+       scan-enable trees
+     - 3,673
+     - 1,925 clock tree buffers, 795 dummy loads, 953 reset and scan-enable tree buffers
+   * - Hold cells
+     - ``hold`` from hold repair
+     - 739
+     - 730 ``sg13g2_dlygate4sd3_1``, 9 buffers
+   * - Ties
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo``
+     - 7,236
+     - 5,251 on the reset pins of flip-flops without a reset, 1,976 on SRAM BIST and delay pins, 9 others
+   * - Antenna diodes
+     - ``sg13g2_antennanp``
+     - 295
+     - from antenna repair
+   * - Total
+     -
+     - 52,162
+     -
+
+Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high, and the flow
+gives every tied pin a tie cell of its own. That is why ties are the second largest class.
 
 Memories
 --------
@@ -431,8 +500,9 @@ Power grid
 The grid has Metal1 rails along the cell rows, Metal5 straps over each SRAM that cross its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) with at least two straps over each pin segment, and TopMetal1 straps running north and south over the
 whole block. The TopMetal1 straps are the block's supply pins (4 um wide, ``VSS`` and ``VDD`` alternating every 37.8 um). There is no
-ring and no TopMetal2. ``VDDARRAY!`` joins ``VDD``. The block is fed only where the chip's TopMetal2 straps cross ours, and the
-crossing pitch and the split of the IR-drop limit between the block and the chip grid are derived in *Integration notes*.
+ring and no TopMetal2. ``VDDARRAY!`` joins ``VDD``. The block is fed only where the chip's TopMetal2 straps cross ours, at the
+pitch derived in *Integration notes*, Power. The static IR drop is held to 3% on each rail. Fed at those crossings, the block's own
+drop is 2.55 mV (0.21%) on ``VDD`` and 1.70 mV (0.14%) on ``VSS`` in ``make signoff`` on run base-r4 with the ECO.
 
 Clock tree
 ~~~~~~~~~~

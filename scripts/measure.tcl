@@ -1,4 +1,4 @@
-# Utilization, cell count and clock arrivals of a placed or routed database, against the specification and the plan
+# Utilization, placed cells by class and clock arrivals of a placed or routed database
 
 set report_path [expr { [info exists ::env(REPORT)] ? $::env(REPORT) : "" }]
 if { $report_path ne "" } {
@@ -87,6 +87,58 @@ read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 line "database $::env(ODB), $outline outline, constraints $::env(SDC)"
 
+# Cell classes
+# Buffers and inverters are told apart by the instance names that the flow's tools give them. Synthesis names
+# its cells _N_ or NET\MASTER, and the flow removes its buffers before placement, so that class is normally
+# empty. A cell that fits no class fails the count, so a new tool or master can't hide in the logic.
+proc cell_class { master name } {
+  # By master
+  if { $master eq "sg13g2_antennanp" } {
+    return [list antenna_diodes $master]
+  }
+  if { [regexp {^sg13g2_tie(hi|lo)$} $master] } {
+    return [list ties $master]
+  }
+  if { [regexp {^sg13g2_s?df} $master] } {
+    return [list flip_flops [regsub {_[0-9]+$} $master ""]]
+  }
+  if { [regexp {^sg13g2_s?lgcp_} $master] } {
+    return [list clock_gates $master]
+  }
+  if { [regexp {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$} $master -> kind] } {
+    # Hold repair
+    if { [regexp {^hold[0-9]+$} $name] } {
+      return [list hold_cells "hold* $kind"]
+    }
+    # Clock tree synthesis, and our reset and scan-enable trees
+    if { [regexp {^(clkbuf_|clkload|delaybuf_)} $name -> prefix] } {
+      return [list tree_buffers "$prefix*"]
+    }
+    if { [regexp {_tree_[0-9]+_[0-9]+$} $name] } {
+      return [list tree_buffers "NET_tree_*"]
+    }
+    # Resizer: ports, timing-driven placement, design and setup repair
+    if { $kind eq "buf" && [regexp {^(input|output|place|wire|fanout|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$} $name -> prefix] } {
+      return [list repair_buffers "$prefix*"]
+    }
+    # Our drivers at the row-buffer inputs, and the scan ports' buffers
+    if { $kind eq "buf" && [regexp {^(sram_input_driver_|scan_in_buffer_|scan_out_buffer_)[0-9]+$} $name -> prefix] } {
+      return [list repair_buffers "$prefix*"]
+    }
+    # Yosys
+    if { $kind eq "buf" && [regexp {^_[0-9]+_$|\\sg13g2_buf_[0-9]+$} $name] } {
+      return [list synthesis_buffers $master]
+    }
+  }
+  # Logic by master
+  if { [regexp {^sg13g2_(inv|and[234]|nand[234]b?|or[234]|nor[234]b?|xor2|xnor2|a21oi?|a221oi|a22oi|o21ai|mux[24])_[0-9]+$} $master -> kind] } {
+    return [list logic [expr { $kind eq "inv" ? "inverters" : "gates" }]]
+  }
+  return {}
+}
+
+set classes {logic flip_flops clock_gates synthesis_buffers repair_buffers tree_buffers hold_cells ties antenna_diodes}
+
 # Areas and cell count
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -95,20 +147,30 @@ set unplaced 0
 set cell_area 0.0
 set sram_area 0.0
 set srams 0
+set class_counts {}
+set unclassified {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   if { [$master isBlock] } {
     incr srams
     set sram_area [expr { $sram_area + $area }]
+    continue
   } elseif { [$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]] } {
     continue
-  } elseif { [$inst isPlaced] } {
-    incr cells
-    set cell_area [expr { $cell_area + $area }]
-  } else {
+  } elseif { ![$inst isPlaced] } {
     incr unplaced
+    continue
   }
+  incr cells
+  set cell_area [expr { $cell_area + $area }]
+  set class [cell_class [$master getName] [$inst getName]]
+  if { ![llength $class] } {
+    lappend unclassified "[$inst getName] ([$master getName])"
+    continue
+  }
+  set count [expr { [dict exists $class_counts {*}$class] ? [dict get $class_counts {*}$class] : 0 }]
+  dict set class_counts {*}$class [incr count]
 }
 if { $unplaced > 0 } {
   stop "$unplaced standard cells are not placed"
@@ -130,13 +192,34 @@ figure sram_area_mm2 [format %.4f [expr { $sram_area / 1e6 }]] - INFO "$srams SR
 figure core_area_mm2 [format %.4f [expr { $core_area / 1e6 }]] - INFO \
   [format "%.1f by %.1f um" [expr { [$core dx] / double($dbu) }] [expr { [$core dy] / double($dbu) }]]
 
-# Placed cells against the plan
-set cell_estimate 31000
-set cell_ratio [expr { double($cells) / $cell_estimate }]
-if { $cells > $cell_estimate } {
-  lappend over placed_cells
+# Placed cells by class
+# The planned size is the measured count itself, so the total is reported and only its classes are judged.
+set class_total 0
+foreach class $classes {
+  set count 0
+  set parts {}
+  if { [dict exists $class_counts $class] } {
+    foreach key [lsort [dict keys [dict get $class_counts $class]]] {
+      set number [dict get $class_counts $class $key]
+      incr count $number
+      lappend parts "$key $number"
+    }
+  }
+  incr class_total $count
+  dict set class_figures $class [list $count [expr { [llength $parts] ? [join $parts ", "] : "none" }]]
 }
-figure placed_cells $cells $cell_estimate INFO [format "%.2f times the plan's estimate" $cell_ratio]
+if { [llength $unclassified] } {
+  figure placed_cells $cells - FAIL \
+    "no class for [llength $unclassified] of them, first [join [lrange $unclassified 0 4] ", "]"
+} elseif { $class_total != $cells } {
+  figure placed_cells $cells - FAIL "the classes add up to $class_total"
+} else {
+  figure placed_cells $cells - PASS "standard cells without fill and decap, each in one class below"
+}
+foreach class $classes {
+  lassign [dict get $class_figures $class] count detail
+  figure placed_$class $count - INFO $detail
+}
 
 # Parasitics
 if { [dict size $spefs] } {

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling at twice that
+# a ceiling on the synthesized count: twice the first estimate of 31,000 placed cells
 cells = 62000
 
 [limits]
@@ -78,3 +78,9 @@ max = 260
 [[goal]]
 figure = "bench_label_latency"
 max = 13
+
+# base outline: 43% utilization of the routed design at RTL freeze gives a die of 2,820.48 x 1,421.28 um;
+# no outline of this block may be larger
+[[goal]]
+figure = "die_area_um2"
+max = 4008700

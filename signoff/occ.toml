@@ -61,6 +61,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement, and scan_out is tied low in the RTL"
 
+# Register port bits outside the register map
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "No register has a field above bit 23, and the ID value 0x0CC0_0100 has 0 in bits 24, 25 and 28 to 31, so these read 0 at every address (Interface, Register port). Bits 26 and 27 are the ID's ones and are not constant."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "Every register is a word at a word-aligned address, and a transfer whose size is not a word gets the ERROR response. AHB-Lite requires a word transfer to be aligned, so these bits are 0 in every transfer that is taken, and the map ignores them (Interface, Register port)."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE. The port has no wait states and keeps no burst state, so it takes SEQ and NONSEQ alike on HTRANS[1] and answers IDLE and BUSY alike with a zero-wait OKAY."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "No writable field lies above bit 23 (the two thresholds are the widest, bits 23:0), and bits outside the fields ignore writes (Interface, Register port)."
+
 # Core reset
 [[crossing]]
 scheme = "reset"
