@@ -74,6 +74,28 @@ set core_width [expr { [$core dx] / double($dbu) }]
 set core_height [expr { [$core dy] / double($dbu) }]
 puts [format "database %s, %s stage, %s outline, core %.1f by %.1f um" $database $stage $outline $core_width $core_height]
 
+# Outlines
+# The narrow die is 94% of the base die's width, rounded down to the site grid, with the base's core
+# margins. Its core edge is the strip line of both outlines.
+proc microns { values } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value $values { format %.2f [expr { $value / double($dbu) }] }]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set base_die [lmap value {0 0 2820.48 1421.28} { expr { round($value * $dbu) } }]
+set base_core [lmap value {10.08 11.34 2810.40 1409.94} { expr { round($value * $dbu) } }]
+set narrow_die_x1 [expr { int(floor(0.94 * [lindex $base_die 2] / $site_width)) * $site_width }]
+set strip_x [expr { $narrow_die_x1 - ([lindex $base_die 2] - [lindex $base_core 2]) }]
+set outlines [dict create \
+  base [list $base_die $base_core] \
+  narrow [list [lreplace $base_die 2 2 $narrow_die_x1] [lreplace $base_core 2 2 $strip_x]]]
+lassign [dict get $outlines $outline] wanted_die wanted_core
+set die_now [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_now [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+judge [expr { $die_now == $wanted_die && $core_now == $wanted_core }] outline \
+  "die {[microns $die_now]}, core {[microns $core_now]}; wanted die {[microns $wanted_die]}, core {[microns $wanted_core]}"
+
 # Instances by kind
 set macros {}
 set cells {}
@@ -160,21 +182,6 @@ foreach inst $macros {
 judge [expr { ![llength $outside] && ![llength $overlaps] }] macros/inside \
   "[llength $outside] outside the core, [llength $overlaps] overlapping[some [concat $outside $overlaps]]"
 
-# East strip
-# The narrow revision gives up the east 6% of the base core, so on the base outline it holds standard
-# cells only and no north or south pin.
-set strip_x [expr { [$core xMin] + round(0.94 * [$core dx]) }]
-if { $outline eq "base" } {
-  set in_strip {}
-  foreach inst $macros {
-    if { [[$inst getBBox] xMax] > $strip_x } {
-      lappend in_strip [$inst getName]
-    }
-  }
-  judge [expr { ![llength $in_strip] }] macros/east_strip \
-    [format "[llength $in_strip] east of x = %.2f um%s" [expr { $strip_x / double($dbu) }] [some $in_strip]]
-}
-
 # Halos
 # Rows stop MACRO_ROW_HALO short of every macro, so no standard cell and no row may come nearer.
 set halo [expr { round([dict get $settings MACRO_ROW_HALO] * $dbu) }]
@@ -201,6 +208,80 @@ foreach inst $macros {
 judge [expr { $halo > 0 && ![llength $near] }] macros/halo [format \
   "%.1f um all round, [llength $near] cells or rows inside%s" [expr { $halo / double($dbu) }] [some $near]]
 
+# East strip
+# The narrow revision gives up the east 6% of the base die, so on both outlines every macro with its halo
+# stays west of the strip line.
+set in_strip {}
+foreach inst $macros {
+  set reach [expr { [[$inst getBBox] xMax] + $halo }]
+  if { $reach > $strip_x } {
+    lappend in_strip [format "%s to x = %.2f" [$inst getName] [expr { $reach / double($dbu) }]]
+  }
+}
+judge [expr { ![llength $in_strip] }] macros/east_strip [format \
+  "[llength $in_strip] reach east of x = %.2f um with the halo%s" [expr { $strip_x / double($dbu) }] [some $in_strip]]
+
+# Row-buffer stack
+# Back to back, the SRAMs' edge shapes break the N-well spacing (1.8 um, rule NW.b1) and the Metal2 and
+# Metal4 spacing rules, so every two neighbours in the stack stand at least 1.8 um apart. A gap that no
+# SRAM's pins face holds no rows.
+set stack_gap [expr { round(1.8 * $dbu) }]
+proc pins_face_up { inst } {
+  set above 0
+  set below 0
+  set box [$inst getBBox]
+  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { [$pin yMin] + [$pin yMax] > 2 * $middle } {
+      incr above
+    } else {
+      incr below
+    }
+  }
+  return [expr { $above > $below }]
+}
+
+set stack {}
+foreach inst $macros {
+  if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist" } {
+    lappend stack [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set stack [lmap entry [lsort -integer -index 0 $stack] { lindex $entry 1 }]
+set gaps {}
+set narrow_gaps {}
+set filled_gaps {}
+foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+  set low [$lower getBBox]
+  set high [$upper getBBox]
+  set x0 [expr { max([$low xMin], [$high xMin]) }]
+  set x1 [expr { min([$low xMax], [$high xMax]) }]
+  if { $x0 >= $x1 } {
+    continue
+  }
+  set gap [expr { [$high yMin] - [$low yMax] }]
+  set back_to_back [expr { ![pins_face_up $lower] && [pins_face_up $upper] }]
+  set pair "[$lower getName] and [$upper getName]"
+  lappend gaps [format "%.2f%s" [expr { $gap / double($dbu) }] [expr { $back_to_back ? " back to back" : "" }]]
+  if { $gap < $stack_gap } {
+    lappend narrow_gaps [format "%s %.2f um apart" $pair [expr { $gap / double($dbu) }]]
+  }
+  if { $back_to_back } {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > [$low yMax] && [$box yMin] < [$high yMin] } {
+        lappend filled_gaps "row [$row getName] between $pair"
+      }
+    }
+  }
+}
+judge [expr { [llength $stack] == 6 && ![llength $narrow_gaps] && ![llength $filled_gaps] }] macros/stack_gaps \
+  "gaps {[join $gaps ", "]} um; [llength $narrow_gaps] under 1.8 um, [llength $filled_gaps] rows in a back-to-back gap[some [concat $narrow_gaps $filled_gaps]]"
+
 # Pins
 set hub [concat vec_in_valid vec_in_ready [bus vec_in_data 46] map_in_valid map_in_ready [bus map_in_data 32] \
   map_out_valid map_out_ready [bus map_out_data 32]]
@@ -220,6 +301,7 @@ set misplaced {}
 set high_pins {}
 set supply_pins {}
 set position {}
+set east_end {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] in {POWER GROUND} } {
@@ -255,6 +337,7 @@ foreach bterm [$block getBTerms] {
     set edge east
   }
   dict set position $name [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  dict set east_end $name [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
   if { ![dict exists $wanted_edge $name] } {
     lappend misplaced "$name is no port of the pin sheet"
   } elseif { $edge ne [dict get $wanted_edge $name] } {
@@ -292,15 +375,16 @@ foreach name $hub {
 }
 judge [expr { ![llength $out_of_order] }] pins/south_order "[llength $hub] hub pins; [llength $out_of_order] out of order[some $out_of_order]"
 
-if { $outline eq "base" } {
-  set in_strip {}
-  foreach name [concat $hub $north] {
-    if { [dict exists $position $name] && [lindex [dict get $position $name] 0] > $strip_x } {
-      lappend in_strip $name
-    }
+# North and south pins stay west of the strip line by the halo on both outlines
+set in_strip {}
+foreach name [concat $hub $north] {
+  if { [dict exists $east_end $name] && [dict get $east_end $name] + $halo > $strip_x } {
+    lappend in_strip [format "%s to x = %.2f" $name [expr { [dict get $east_end $name] / double($dbu) }]]
   }
-  judge [expr { ![llength $in_strip] }] pins/east_strip "[llength $in_strip] north or south pins in the strip[some $in_strip]"
 }
+judge [expr { ![llength $in_strip] }] pins/east_strip [format \
+  "[llength $in_strip] north or south pins less than %.1f um west of x = %.2f um%s" \
+  [expr { $halo / double($dbu) }] [expr { $strip_x / double($dbu) }] [some $in_strip]]
 
 # East pins keep clear of the map banks' height in both outlines
 set over_banks {}

@@ -172,6 +172,38 @@ proc order_chains { flops count band_um } {
   return $chains
 }
 
+# Chains from an earlier run's report, which must hold every scan flop exactly once
+proc read_chain_order { path flops_of } {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set chains {}
+  set seen {}
+  set index ""
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^chain ([0-9]+) clock \S+ length [0-9]+$} $line -> index] } {
+      dict set chains $index {}
+    } elseif { [regexp {^  (\S+)$} $line -> name] && $index ne "" } {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        error "scan order $path names $name, which is not in the design"
+      }
+      dict lappend chains $index $inst
+      dict set seen $name 1
+    } elseif { [string trim $line] ne "" } {
+      error "scan order $path: cannot read '$line'"
+    }
+  }
+  close $file
+  set total 0
+  dict for { clock flops } $flops_of {
+    incr total [llength $flops]
+  }
+  if { [dict size $seen] != $total } {
+    error "scan order $path holds [dict size $seen] flops, the design $total"
+  }
+  return $chains
+}
+
 # Remove what drove a port before the chain took it over, a tie cell and any port buffer
 proc remove_dead_drivers { net } {
   while { $net ne "NULL" } {
@@ -218,9 +250,22 @@ proc scan_stitch { chains_by_clock in_port out_port report_file } {
     }
   }
 
+  # A revision of the outline keeps the chains of the design it revises, flop for flop
+  set given {}
+  if { [info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "" } {
+    set given [read_chain_order $::env(SCAN_ORDER) $flops_of]
+  }
+
   set report [open $report_file w]
   dict for { clock indices } $chains_by_clock {
-    set chains [order_chains [dict get $flops_of $clock] [llength $indices] 40.0]
+    if { [dict size $given] } {
+      set chains {}
+      foreach index $indices {
+        lappend chains [dict get $given $index]
+      }
+    } else {
+      set chains [order_chains [dict get $flops_of $clock] [llength $indices] 40.0]
+    }
     foreach index $indices chain $chains {
       set last [expr { [llength $chain] - 1 }]
       while { $last > 0 && [is_sync_first_stage [lindex $chain $last] $clock_of] } {

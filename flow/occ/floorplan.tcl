@@ -43,29 +43,33 @@ set channel 100.0
 
 # Row buffers
 # Three facing pairs stacked down from the north edge, upper R0 and lower MX, each pair's pins facing into
-# its own channel. The channels open east into the window.
+# its own channel. The channels open east into the window. Back to back, the macros' edge shapes break the
+# N-well (1.8 um) and Metal2 and Metal4 spacing rules, so the pairs stand 5.04 um apart. The halo keeps rows
+# out of that gap.
 set row_buffers [find_srams RM_IHPSG13_1P_256x48_c2_bm_bist u_rowbuf* 6]
 lassign [master_size [lindex $row_buffers 0]] row_width row_height
 set stack_x [expr { $core_x0 + 150.0 }]
+set pair_gap 5.04
 set top $core_y1
 foreach {upper lower} $row_buffers {
-  set upper_y [expr { $top - $row_height }]
-  set lower_y [expr { $upper_y - $channel - $row_height }]
+  set upper_y [expr { floor(($top - $row_height) / 0.42) * 0.42 }]
+  set lower_y [expr { floor(($upper_y - $channel - $row_height) / 0.42) * 0.42 }]
   place_sram $upper $stack_x $upper_y R0
   place_sram $lower $stack_x $lower_y MX
-  set top $lower_y
+  set top [expr { $lower_y - $pair_gap }]
 }
 
 # Map banks
-# Two facing pairs side by side, lower MX and upper R0, about 150 um above the south edge. The east pair ends
-# at the strip line that the narrow revision gives up, and the slot between the pairs carries the fetch vector.
+# Two facing pairs side by side, lower MX and upper R0, about 150 um above the south edge. The east pair
+# ends one halo west of the strip line, the narrow outline's core edge, so that both outlines keep the same
+# macro places. The slot between the pairs carries the fetch vector.
 set map_banks [find_srams RM_IHPSG13_2P_256x32_c2_bm_bist u_prior* 4]
 lassign [master_size [lindex $map_banks 0]] bank_width bank_height
-set strip_x $::env(STRIP_X)
+set east_end [expr { floor(($::env(STRIP_X) - $::env(MACRO_ROW_HALO)) / 0.48) * 0.48 }]
 set slot 100.0
 set lower_y [expr { $core_y0 + 150.0 }]
 set upper_y [expr { $lower_y + $bank_height + $channel }]
-set pair_x [expr { $strip_x - 2 * $bank_width - $slot }]
+set pair_x [expr { $east_end - 2 * $bank_width - $slot }]
 foreach {lower upper} $map_banks {
   place_sram $lower $pair_x $lower_y MX
   place_sram $upper $pair_x $upper_y R0

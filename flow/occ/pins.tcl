@@ -21,14 +21,16 @@ set core_y0 [expr { [[$block getCoreArea] yMin] / double($dbu) }]
 # Hub streams on the south edge
 # Vector in sits under the row-buffer stack. Map in ends just west of the map banks' slot and map out starts
 # just east of it, so both reach their banks through the slot. The stack and the slot are found as the
-# floorplan places them, 150 um in from the west edge and 100 um wide west of the east bank pair.
+# floorplan places them, 150 um in from the west edge and 100 um wide west of the east bank pair, which ends
+# one halo west of the strip line.
 set hub_pitch 4.8
 proc master_width { name } {
   set master [[ord::get_db] findMaster $name]
   return [expr { [$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 set stack_center [expr { $core_x0 + 150.0 + [master_width RM_IHPSG13_1P_256x48_c2_bm_bist] / 2 }]
-set slot_center [expr { $::env(STRIP_X) - [master_width RM_IHPSG13_2P_256x32_c2_bm_bist] - 50.0 }]
+set east_end [expr { floor(($::env(STRIP_X) - $::env(MACRO_ROW_HALO)) / 0.48) * 0.48 }]
+set slot_center [expr { $east_end - [master_width RM_IHPSG13_2P_256x32_c2_bm_bist] - 50.0 }]
 set vec_in [concat vec_in_valid vec_in_ready [bus vec_in_data 46]]
 set map_in [concat map_in_valid map_in_ready [bus map_in_data 32]]
 set map_out [concat map_out_valid map_out_ready [bus map_out_data 32]]

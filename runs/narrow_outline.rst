@@ -1,0 +1,140 @@
+Narrow outline
+==============
+
+The second revision gives the east 6% of the die to the interpolator. The narrow die is 94% of the base die width, rounded down to
+the 0.48 um site grid, with the base's core margins. Its core edge at x = 2,640.96 um is the strip line of both outlines. Every macro
+with its 10 um halo, and every north and south pin, stays at least the halo west of that line, so the narrow revision keeps every
+macro and every north, south and west pin where the base has it. The east pins move to the new edge at the same heights and in the
+same order. Both outlines start from the same synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Core sites and rows
+     - Core area (mm2)
+     - Utilization limit
+   * - base
+     - 2,820.48 x 1,421.28
+     - 10.08, 11.34 to 2,810.40, 1,409.94
+     - 5,834 x 370
+     - 3.917
+     - 43%
+   * - narrow
+     - 2,651.04 x 1,421.28
+     - 10.08, 11.34 to 2,640.96, 1,409.94
+     - 5,481 x 370
+     - 3.680
+     - 48%
+
+The narrow die width is 2,820.48 x 0.94 = 2,651.25 um, which is 5,523.4 sites, so 5,523 sites or 2,651.04 um.
+
+Floorplan change
+----------------
+
+In the first sign-off on the base outline (base-r4 with its ECO) the east map-bank pair ended at x = 2,642.03 um, east of the strip
+line even without the halo. Its row-buffer stack had the two back-to-back pairs 0.08 um apart, where the DRC found
+3,417 markers (NW.b1, M2.b and M4.b at the SRAMs' edge shapes). The floorplan now ends the east bank pair one halo west of the strip
+line, at x = 2,630.51 um, and stands the back-to-back pairs 5.04 um apart. Snapping to the track grid makes that gap 5.12 um.
+The halo keeps rows out of it.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` knows both outlines and fails a database whose die or core differs from the outline it is checked
+for. Two rules were added. Every two neighbours in the row-buffer stack stand at least 1.8 um apart, and a gap that no SRAM's pins
+face holds no row. Every macro with its halo, and every north and south pin, ends at least the halo west of x = 2,640.96 um, on both
+outlines.
+
+``scripts/compare_pins.tcl`` reads two final databases and compares every north, south and west pin shape by shape (layer and
+box), the east pins against the moved east edge, and every macro's master, place and orientation. It prints PASS or FAIL for each
+and a verdict on the last line. ``make signoff-pins`` runs it on the narrow ECO's final database against the base's, and
+``make signoff-narrow`` runs it after the same steps as ``make signoff``. The damaged databases below are written by
+``tests/cases/narrow_bad_databases.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - floorplan, placed, base outline
+     - base-r4 ``3_place.odb`` (old floorplan)
+     - FAIL on ``macros/east_strip`` (banks 2 and 3 reach x = 2,652.03 um with the halo) and ``macros/stack_gaps`` (two gaps of
+       0.08 um)
+   * - floorplan, placed, narrow outline
+     - narrow trials' ``3_place.odb``
+     - PASS, utilization 42.42% and 42.49%, gaps 5.12 um
+   * - floorplan, placed, base outline
+     - narrow first trial's ``3_place.odb``
+     - FAIL on ``outline`` (die 2,651.04 um wide, wanted 2,820.48 um)
+   * - floorplan, placed, narrow outline
+     - narrow first trial with a row in the upper back-to-back gap
+     - FAIL on ``macros/stack_gaps`` and ``macros/halo``
+   * - pin comparison
+     - base-r4 ECO ``6_final.odb`` against itself
+     - PASS, 2 north, 116 south and 91 west pins, 18 east pins, 10 macros
+   * - pin comparison
+     - base-r4 ECO with ``map_in_data[0]`` one Metal2 track (0.48 um) east
+     - FAIL on ``pins/south``
+   * - pin comparison
+     - base-r4 ECO with map bank 3 one site (0.48 um) west
+     - FAIL on ``macros``
+   * - pin comparison
+     - narrow trial floorplan against the base floorplan of the same sources
+     - PASS, east pins moved 169.44 um with the edge
+
+Trial placement
+---------------
+
+The narrow outline was floorplanned and placed from the base's netlist at four threads (variant ``narrow``), and not routed. The
+second trial followed a change of the scan stitching script, which now buffers each scan port at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Cell area (mm2)
+     - Utilization
+     - Setup WNS (ns)
+     - Hold WNS, slow and fast (ns)
+   * - base-r4 (placed, old floorplan)
+     - 48,267
+     - 0.746
+     - 39.7%
+     - 0.00
+     - -0.57, -0.24
+   * - narrow, first trial
+     - 48,836
+     - 0.751
+     - 42.4%
+     - 0.00
+     - -0.39, -0.15
+   * - narrow, second trial
+     - 49,142
+     - 0.753
+     - 42.5%
+     - 0.00
+     - -0.39, -0.15
+
+Slack is with placement parasitics, before the clock tree and hold repair. All three runs hold the same 44,681 cells without
+buffers. base-r4's routed cell area (0.859 mm2, before its ECO) with the SRAMs (0.810 mm2) over the narrow core gives 45.4% against
+the limit of 48% *(estimate)*.
+
+On the second trial, ``make check-place`` passed in both modes, and ``signoff run signoff/occ_narrow.toml --early`` gave SIGNOFF
+PARTIAL with lock, exceptions, constrained and sdc passed.
+
+The ``[frozen]`` table was tried with the second trial's placed database against base-r4's placed database, with ``--only
+frozen``. ``pin_order`` passed. ``pins`` failed on the 68 map-in and map-out pins, which the new floorplan moved 11.52 um west
+with the east bank pair, as expected against the old floorplan. The east pins were excepted. ``logic`` failed with 5,722 changes
+named by register, against 5,930 scan flops. The chains are stitched again by location on the narrow placement, so most scan
+flops take their scan data from another register than in the base. ``logic`` can only pass when the narrow outline keeps the base's
+chain order. This was not traced register by register.
+
+Sign-off
+--------
+
+The narrow outline has not been routed or signed off yet.
