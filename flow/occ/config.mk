@@ -34,6 +34,12 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # The flow's own metrics reports take minutes a stage, and the Makefile writes a summary of each stage instead.
 export SKIP_REPORT_METRICS = 1
 
+# Wire parasitics of every estimate
+# The platform's layer values read half the Metal5 capacitance that sign-off extracts and a tenth of its via
+# resistance, so global route saw up to 1.4 ns more setup slack than sign-off. Ours are fitted to sign-off's
+# extraction and scaled by corner as sign-off scales it.
+export LAYER_PARASITICS_FILE = flow/lib/layer_rc.tcl
+
 # Synthesis
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7270
@@ -62,7 +68,7 @@ export GPL_TIMING_DRIVEN = 1
 # channels meet the window (read and write data of six SRAMs through three 100 um mouths), and 150 rounds did
 # not clear it. At 0.45 it cleared within ten.
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = flow/occ/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/occ/global_place.tcl
 export PRE_RESIZE_TCL = flow/occ/fanout_trees.tcl
 export POST_RESIZE_TCL = flow/lib/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
