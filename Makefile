@@ -36,10 +36,17 @@ all: eco
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(CONFIG) $(OUTLINE) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
   flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
-PLACE_INPUTS := $(CONFIG) flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
-  flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl
-CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_detach.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl
-ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl
+PLACE_INPUTS := $(CONFIG) flow/occ/global_place.tcl flow/lib/share_ties.tcl flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
+  flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl \
+  flow/occ/sram_pins.tcl
+# The narrow outline keeps the base's scan chains
+ifeq ($(VARIANT),narrow)
+export SCAN_ORDER := build/$(DESIGN)/base/reports/scan_chains.txt
+PLACE_INPUTS += $(SCAN_ORDER)
+endif
+CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_detach.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl \
+  flow/lib/layer_rc.tcl
+ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
 FINAL_INPUTS := $(CONFIG)
 
 define input_hashes
@@ -48,8 +55,11 @@ define input_hashes
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
+# The narrow outline takes the base's netlist (Narrow outline, below)
+ifneq ($(VARIANT),narrow)
 $(STAMPS)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(input_hashes)
+endif
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.inputs $(FLOORPLAN_INPUTS) FORCE | $(RESULTS)/1_synth.odb
 	$(input_hashes)
@@ -74,10 +84,12 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
+ifneq ($(VARIANT),narrow)
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cat $(REPORTS)/synth_cells.txt
+endif
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.inputs
 	rm -f $(RESULTS)/2_*
@@ -117,7 +129,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) flow/lib/eco.tcl flow/lib/fastroute.tcl
+ECO_INPUTS := $(CONFIG) flow/lib/eco.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 
@@ -219,3 +231,115 @@ signoff-xcheck:
 
 clean:
 	rm -rf $(WORK) $(ECO_WORK)
+
+# Narrow outline
+# The second revision places and routes the base's synthesized netlist on the narrow outline. Its synthesis
+# stage copies the base's results and their input hashes and never runs Yosys, so that both outlines start
+# from one netlist. Its sign-off compares the kept pins and macros with the base's final database.
+BASE_OUTLINE := flow/$(DESIGN)/outline_base.mk
+NARROW_OUTLINE := flow/$(DESIGN)/outline_narrow.mk
+BASE_WORK := build/$(DESIGN)/base
+BASE_FINAL := build/$(DESIGN)/base-eco/results/6_final.odb
+NARROW := VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
+
+.PHONY: signoff-narrow signoff-pins
+
+ifeq ($(VARIANT),narrow)
+ifneq ($(OUTLINE),$(NARROW_OUTLINE))
+$(error The narrow variant is built with OUTLINE=$(NARROW_OUTLINE))
+endif
+
+$(STAMPS)/synth.inputs: FORCE
+	@test -f $(BASE_WORK)/stamps/synth.inputs || { echo "No base netlist in $(BASE_WORK): make synth first"; exit 1; }
+	@mkdir -p $(STAMPS)
+	@cmp -s $(BASE_WORK)/stamps/synth.inputs $@ || { cp $(BASE_WORK)/stamps/synth.inputs $@; echo "Base netlist changed"; }
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.inputs
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	mkdir -p $(RESULTS) $(REPORTS)
+	cp $(BASE_WORK)/results/1_* $(BASE_WORK)/results/clock_period.txt $(RESULTS)
+	cp $(BASE_WORK)/reports/synth_* $(REPORTS)
+endif
+
+# North, south and west pins and the macros against the base's final database
+signoff-pins:
+	REFERENCE=$(BASE_FINAL) ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/compare_pins.tcl
+
+# The same steps as signoff, on the narrow outline, with the pin comparison
+signoff-narrow:
+	$(MAKE) --no-print-directory eco VARIANT=base OUTLINE=$(BASE_OUTLINE)
+	$(MAKE) --no-print-directory eco $(NARROW)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS) signoff-pins; do \
+	  if $(MAKE) --no-print-directory $$step $(NARROW); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
+	done; \
+	signoff run signoff/$(DESIGN)_narrow.toml --record -j $(NUM_CORES) || failed=$$((failed + 1)); \
+	echo "$$passed of the project's checks passed, $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+# Hand-off views
+# Each outline is handed over with views written from the ECO stage's final database: GDS, netlist, abstract LEF,
+# Liberty models, SPEF at three corners, the mode SDCs and the pin file. The small views are then copied into
+# handoff/<outline>/, and the large ones are listed in a manifest with their size and SHA-256.
+VIEWS := build/$(DESIGN)/$(VARIANT)-views
+VIEWS_TOP := occ_top
+VIEWS_CORNERS := slow typ fast
+VIEWS_SDC := $(VIEWS)/$(DESIGN)_func_views.sdc
+VIEWS_LARGE := $(VIEWS_TOP).gds $(VIEWS_TOP).v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).spef) \
+  $(VIEWS_TOP)_scan_chains.txt
+VIEWS_SMALL := $(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib) $(notdir $(MODE_SDCS)) \
+  $(VIEWS_TOP)_pins.csv manifest.txt
+VIEWS_ENV := ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN_NAME=$(VIEWS_TOP) VIEWS_SDC=$(VIEWS_SDC) \
+  FLOW_HOME=$(FLOW_HOME)
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# A session's log is shown only when it fails.
+views_session = $(VIEWS_ENV) $(2) $(VIEWS_OPENROAD) $(1) > $(VIEWS)/$(3).log 2>&1 || \
+  { tail -n 20 $(VIEWS)/$(3).log; exit 1; }
+
+.PHONY: views views-check handoff
+views:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "No final database at $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_TOP).gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_TOP).v
+	cp $(REPORTS)/scan_chains.txt $(VIEWS)/$(VIEWS_TOP)_scan_chains.txt
+	for sdc in $(MODE_SDCS); do { echo "# Copied by make views from $$sdc"; cat $$sdc; } > $(VIEWS)/$$(basename $$sdc); done
+# write_timing_model counts the input ports' driving cell into every arc, so the models are written from a copy of
+# the functional SDC without it.
+	grep -v '^set_driving_cell ' $(SDC) > $(VIEWS_SDC)
+	@test $$(grep -c '^set_driving_cell ' $(SDC)) -ge 1 && ! grep -q 'set_driving_cell' $(VIEWS_SDC) || \
+	  { echo "$(SDC) must set the driving cell on lines of their own"; exit 1; }
+	$(call views_session,flow/lib/views_extract.tcl,,extract)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call views_session,flow/lib/views_model.tcl,CORNER=$$corner,model_$$corner); \
+	done
+	$(call views_session,flow/lib/views_abstract.tcl,,abstract)
+	cat $(VIEWS)/abstract.log
+	$(MAKE) --no-print-directory views-check
+	{ echo "# Large views of $(VIEWS_TOP), written by make views from $(ECO_RESULTS)/6_final.odb"; \
+	  echo "# $$(sha256sum < $(ECO_RESULTS)/6_final.odb | cut -d ' ' -f 1)  source database"; \
+	  echo "file,bytes,sha256"; \
+	  for file in $(VIEWS_LARGE); do \
+	    echo "$$file,$$(stat -c %s $(VIEWS)/$$file),$$(sha256sum < $(VIEWS)/$$file | cut -d ' ' -f 1)"; \
+	  done; } > $(VIEWS)/manifest.txt
+	cat $(VIEWS)/manifest.txt
+
+# Each port group's worst slack from the Liberty models against the flat netlist with its SPEF
+views-check:
+	$(VIEWS_ENV) THREADS=$(NUM_CORES) $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS)/check.txt 2>&1; \
+	  status=$$?; cat $(VIEWS)/check.txt; exit $$status
+
+# The small views go into handoff/<outline>/ once the check has passed, for the outline whose die they have.
+OUTLINE_NAME = $(patsubst outline_%.mk,%,$(notdir $(OUTLINE)))
+handoff:
+	@tail -n 1 $(VIEWS)/check.txt 2>/dev/null | grep -q '^VIEWS CHECK PASS' || \
+	  { echo "No passed views check in $(VIEWS)"; exit 1; }
+	@die=$$(sed -n 's/^export DIE_AREA = //p' $(OUTLINE)); \
+	  size=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/\1 \2/p' $(VIEWS)/$(VIEWS_TOP).lef); \
+	  echo "$$die $$size" | awk '{ exit !(NF == 6 && $$1 == 0 && $$2 == 0 && $$3 == $$5 && $$4 == $$6) }' || \
+	  { echo "The views' die ($$size) is not the die of $(OUTLINE) ($$die)"; exit 1; }
+	rm -rf handoff/$(OUTLINE_NAME)
+	mkdir -p handoff/$(OUTLINE_NAME)
+	cp $(addprefix $(VIEWS)/,$(VIEWS_SMALL)) handoff/$(OUTLINE_NAME)/

@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block of about 31,000 cells and ten SRAMs in IHP SG13G2. It abuts the memory hub
-on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite bridge on its west edge.
-It is delivered in two revisions from the same synthesized netlist: the base outline first, then a narrow outline that gives up a
-strip along the east edge. Every figure below is planned until the layout gives it, and figures marked *(estimate)* rest on our own estimates. The
-ports and their behaviour are specified in *Interface*, and the floorplan is derived in the specification.
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with about 52,200 placed standard cells and ten SRAMs. It
+abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
+bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
+narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
+floorplan is derived in the specification.
+
+Measured figures come from run base-r4 on the base outline after its ECO, through ``make signoff`` (power, IR drop) and
+``make views`` (views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own calculation.
 
 Outline and pins
 ----------------
@@ -13,18 +16,18 @@ Outline and pins
 .. list-table::
    :header-rows: 1
 
-   * - 
+   * -
      - Base
      - Narrow
-   * - Die (planned)
-     - 2,820 x 1,421 um
-     - 2,651 x 1,421 um
-   * - Core (planned)
-     - 2,800 x 1,399 um
-     - 2,631 x 1,399 um
-   * - Utilization (planned)
-     - 43%
-     - 45% *(estimate)*, at most 48%
+   * - Die
+     - 2,820.48 x 1,421.28 um
+     - 2,651.04 x 1,421.28 um
+   * - Core
+     - 10.08, 11.34 to 2,810.40, 1,409.94 um
+     - 10.08, 11.34 to 2,640.96, 1,409.94 um
+   * - Utilization
+     - 42.67% (limit 43%)
+     - at most 48%, about 45.4% *(estimate)*
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -32,9 +35,12 @@ Outline and pins
      - Metal1, Metal5, TopMetal1
      - Metal1, Metal5, TopMetal1
 
-TopMetal2 is left free for the chip over the whole block. The die origin is the lower left corner, and the core sits 10.08 um
-inside the west and east edges and 11.34 um inside the south and north edges. The narrow outline gives up 6% of the base die width
-(0.06 x 2,820.48 = 169.2 um) from both the die and the core.
+The die origin is the lower left corner. TopMetal2 is left free for the chip over the whole block.
+
+The narrow die is 94% of the base die width rounded down to the 0.48 um site grid, which gives 2,651.04 um, with the base's core
+margins, so its core ends at x = 2,640.96 um. Every macro with its 10 um halo, and every north and south pin, lies at least 10 um
+west of that line on both outlines. The strip east of it holds only standard cells, so the narrow revision keeps every macro and
+every north, south and west pin exactly where the base has it.
 
 .. list-table::
    :header-rows: 1
@@ -42,85 +48,70 @@ inside the west and east edges and 11.34 um inside the south and north edges. Th
    * - Edge
      - Pins
      - Layer
-     - Position along the edge (base outline)
+     - Centres along the edge (base outline)
    * - South
      - ``vec_in_*`` (48), ``map_in_*`` (34), ``map_out_*`` (34)
      - Metal2
-     - three groups at a 4.8 um pitch: x = 345.6 to 571.2, 1,721.3 to 1,879.7, and 1,899.4 to 2,057.8
+     - x = 345.60 to 571.20, 1,721.28 to 1,879.68 and 1,899.36 to 2,057.76, at a 4.8 um pitch
    * - West
      - ``fab_clk``, ``fab_rst_n``, ``ahb_*`` (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - y = 170.5 to 1,250.8 at a 12 um pitch
+     - y = 170.52 to 1,250.76, on the Metal3 tracks 11.76 and 12.18 um apart in turn
    * - North
      - ``core_clk``, ``core_rst_n``
      - Metal2
-     - x = 1,599.8 and 1,609.4
+     - x = 1,599.84 and 1,609.44
    * - East
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - y = 700.1 to 903.8 at a 12 um pitch
+     - y = 700.14 to 903.84, spaced as on the west edge
 
 South pins run west to east in the hub's order (vector in, map in, map out), and within each stream valid, ready, then data bit 0
-upward. The pin file gives every position, and the LEF carries the same.
+upward. West pins run south to north from ``fab_clk`` and ``fab_rst_n`` through the AHB-Lite group to ``frame_start``,
+``frame_done`` and ``irq``. East pins run south to north as listed. Pin shapes are 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um on
+Metal3, at the die edge. The pin file gives every shape, and the LEF carries the same.
 
-The port budgets below count from the mean clock arrival at the block's port registers. The Liberty views carry the block's own clock
-insertion delay, so the chip times these paths against that arrival. Every input is taken as driven by ``sg13g2_buf_4``.
+Ports and budgets
+-----------------
+
+The block's constraints allow each port the delay outside the block given below. It counts from the mean clock arrival at the
+block's registers, which the constraint files take from the routed clock tree, and that arrival lies one insertion delay after the
+``core_clk`` pin (see `Clocks and resets`_). So a hub input may reach our pin up to 2.55 ns after the clock edge reaches our
+registers, which leaves 7.27 - 0.22 - 2.55 = 4.50 ns inside the block. The chip's clock tree should clock the hub's registers at about the time ours
+are clocked, allowing for the insertion delay that the Liberty views give at ``core_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay outside the block
+     - Delay outside the block, max and min
      - Load on outputs
-   * - Hub streams
+   * - ``vec_in_*``, ``map_in_*``, ``map_out_*``
      - ``core_clk``
-     - 2.55 ns
+     - 2.55 ns, 0 ns
      - 10 fF
-   * - AHB-Lite and ``fab_rst_n``
+   * - ``ahb_*``, ``fab_rst_n``
      - ``fab_clk``
-     - 5.0 ns
+     - 5.0 ns, 0 ns
      - 20 fF
    * - ``frame_start``, ``frame_done``, ``irq``
      - ``core_clk``
-     - 3.3 ns
+     - 3.3 ns, 0 ns
      - 10 fF
-   * - ``scan_in``, ``scan_out``
-     - chain's own clock
-     - 1.82 ns (core) and 2.5 ns (fabric) in ``func``, 10 ns in ``shift``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 1.82 ns in ``func``, 10 ns in ``shift``, 0 ns
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fab_clk``
+     - 2.5 ns in ``func``, 10 ns in ``shift``, 0 ns
      - 10 fF
 
-Power
------
-
-The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
-block. Both nets come out as TopMetal1 straps running north and south over the full core height, 4 um wide, with ``VSS`` centred
-at x = 23.68 + 75.6k um and ``VDD`` at x = 61.48 + 75.6k um in die coordinates, 37 straps of each net on the base outline. The whole
-length of every strap is pin.
-
-The chip feeds the block only where its own TopMetal2 straps cross ours, by TopVia2 arrays at the crossings of equal nets. Its
-``VDD`` and ``VSS`` straps must cross the block at most 300 um apart for each net, at least 10 um wide, with the outermost strap of each
-net within 150 um of the north and of the south core edge.
-
-The static IR-drop limit of 3% (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds
-to the chip grid's. We split it evenly. The block keeps within 18 mV from the crossings to its cells and SRAMs, and the chip keeps
-within 18 mV from its supply to the crossings. The block's own figure is taken with the crossings at the pitch above as its only feed
-points, with the chip's ``VDD`` straps at y = 110 + 300k um and its ``VSS`` straps at y = 160 + 300k um (k = 0 to 4) in die
-coordinates. Sign-off's IR-drop check takes each such crossing as a feed point (``scripts/power_sources.tcl`` lists them).
-
-The pitch follows from this estimate *(estimate)*:
-
-* Power is about 60 mW at the typical corner. The SRAMs take about 42 mW, from the access energies in the kit's typical Liberty (four
-  row-buffer reads and one write, 4 x 37.8 + 48.4 pJ, and four bank reads, 4 x 26.0 pJ, each cycle at 137.5 MHz), and logic and
-  clock about 20 mW. That is 50 mA a rail, or 15 mA/mm2 on average, and up to about 50 mA/mm2 over the row-buffer stack.
-* A TopMetal1 strap (0.021 ohm/sq) fed at crossings p apart drops J x s x (0.021 / w) x p\ :sup:`2` / 8 at mid-span, with current
-  density J, spacing s = 75.6 um between straps of one net and width w = 4 um. At 50 mA/mm2 that is 0.2 mV for p = 300 um and
-  4.2 mV for p = 1,300 um, so our own straps do not set the pitch.
-* A chip TopMetal2 strap (0.0145 ohm/sq, width 10 um) crossing the block carries the current of a band p high over the block's width
-  L = 2,820 um. Fed from both ends it drops J x p x (0.0145 / 10) x L\ :sup:`2` / 8, which at 15 mA/mm2 is 6.5 mV for p = 300 um.
-  That leaves nearly two thirds of the chip's 18 mV for its path to the block's edges.
-
-On the narrow outline L is 6% shorter and the drop over the block smaller.
+Every input is taken as driven by ``sg13g2_buf_4``. Setup uncertainty is 0.22 ns on ``core_clk`` and 0.30 ns on ``fab_clk``, and
+hold uncertainty is 50 ps on both, with 5% on-chip variation. ``core_rst_n`` is asynchronous and must reach the first stage of its
+synchronizer within 3.0 ns of the pin, which the block meets inside. ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at
+1 in ``shift``.
 
 Clocks and resets
 -----------------
@@ -137,15 +128,81 @@ Clocks and resets
      - 100 MHz in ``func`` and 25 MHz in ``shift``, asynchronous to ``core_clk``, within the 0.30 ns setup uncertainty.
    * - ``core_rst_n``
      - Asynchronous to ``core_clk``, active low. The block samples it with a two-flop synchronizer, so ``core_clk`` must run while it
-       is low for the core to enter reset, and a pulse must span at least two rising edges. The pin reaches only the first stage. With ``test_mode`` at 1 it drives the core registers directly.
+       is low for the core to enter reset, and a pulse must span at least two rising edges. The pin reaches only the first stage.
+       With ``test_mode`` at 1 it drives the core registers directly.
    * - ``fab_rst_n``
      - AHB-Lite HRESETn. It may be asserted at any time and must be released on a ``fab_clk`` edge, within the 5.0 ns input delay,
        as from the fabric's own reset synchronizer. The block uses it directly and takes the first transfer after the release.
 
 Each reset may be asserted alone. What each does at the ports is given in *Interface*, Resets.
 
-Scan
-----
+The clock trees are built inside the block. Their insertion delays from the clock pin are below, without on-chip variation. The
+range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, range
+     - Mean at the registers
+   * - ``core_clk``
+     - slow, typical, fast
+     - 2.16 to 2.95 ns, 1.40 to 1.95 ns, 0.97 to 1.36 ns
+     - 2.48 ns, 1.61 ns, 1.12 ns
+   * - ``fab_clk``
+     - slow, typical, fast
+     - 0.38 to 0.57 ns, 0.25 to 0.38 ns, 0.18 to 0.28 ns
+     - 0.52 ns, 0.35 ns, 0.25 ns
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
+block. Both nets come out as TopMetal1 straps 4 um wide, running north and south over the core height, with ``VSS`` centred at
+x = 23.68 + 75.6k um and ``VDD`` at x = 61.48 + 75.6k um in die coordinates (k = 0 to 36), so 37 straps of each net on the base
+outline. The whole length of every strap is pin, and the LEF gives them as ``PIN VDD`` and ``PIN VSS`` on TopMetal1.
+
+The chip feeds the block only where its own TopMetal2 straps cross ours, through TopVia2 arrays at the crossings of equal nets. The
+IR-drop figure below takes the chip's ``VDD`` straps at y = 110 + 300k um and its ``VSS`` straps at y = 160 + 300k um (k = 0 to 4),
+and a feed point at every crossing, 185 for each net on the base outline. These are sign-off's supply sources, which
+``scripts/power_sources.tcl`` writes from the straps in the final database. The chip's straps must be at least 10 um wide and cross
+the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
+core edge.
+
+Measured at the typical corner with the testbench's workload activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock network
+     - 58.5 mW
+   * - Registers
+     - 42.6 mW
+   * - SRAMs
+     - 34.2 mW
+   * - Other logic
+     - 11.1 mW
+   * - Leakage
+     - 0.01 mW
+   * - Total
+     - 146.3 mW
+
+That is 122 mA a rail, or 31 mA/mm2 over the core on average. By the power of each instance, the busiest band of the block,
+300 um high around y = 1,010 um over the row-buffer stack and the evidence logic, draws about 31 mA *(estimate)*.
+
+Fed only at the crossings, the block's own static drop is 2.55 mV (0.21%) on ``VDD`` and 1.70 mV (0.14%) on ``VSS``. The 3% limit
+(36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
+has about 33 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
+that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
+point, about 21 mV if it is 10 um wide (0.0145 ohm/sq) and about 11 mV if it is 20 um wide. A 10 um strap then leaves the chip about
+12 mV for its path to the block's edges. On the narrow outline the straps are 6% shorter and the two straps of each net that lay in
+the strip are gone, which changes these figures little.
+
+Test mode and scan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -164,54 +221,122 @@ Scan
      - 1
      - 1
      - both at 25 MHz from the tester
-     - ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``core_clk`` and chain 7 on ``fab_clk``
+     - ``scan_in[i]`` to ``scan_out[i]``
 
-The core chains hold about 700 flops each and chain 7 about 300 *(estimate)*. Every clock gate is open while ``scan_en`` is 1. During
-shift ``core_rst_n`` and ``fab_rst_n`` are held high, and the tester moves ``core_rst_n`` only while both clocks are stopped. Capture
-runs with ``scan_en`` at 0 at the shift frequency and is not timed as a mode of its own. The SRAMs are outside the chains, and their
-BIST ports are tied off inside the block.
+The block has eight chains, stitched by location after placement. Chains 0 to 6 are on ``core_clk`` and hold 815, 815, 815, 816,
+815, 815 and 816 flops, and chain 7 is on ``fab_clk`` with 223 flops, so no chain crosses a clock domain. The scan chain list that
+``make views`` writes gives every chain's flops in order, from the one after ``scan_in[i]`` to the one that drives ``scan_out[i]``.
+
+Every clock gate is open while ``scan_en`` is 1. During shift ``core_rst_n`` and ``fab_rst_n`` are held high, and the tester moves
+``core_rst_n`` only while both clocks are stopped. Capture runs with ``scan_en`` at 0 at the shift frequency and is not timed as a
+mode of its own. The SRAMs are outside the chains, and their BIST ports are tied off inside the block.
 
 Hand-off views
 --------------
 
-Each revision is handed over with the same set of views.
+``make views VARIANT=<variant>`` writes every view from the final database of the ECO stage into ``build/occ/<variant>-views/``, and
+``make handoff`` then copies the small ones into ``handoff/<outline>/`` once the views check has passed. Each small view begins with a
+line naming the database it came from. The manifest lists the large views with their size and SHA-256, and the hash of the source
+database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Produced by
    * - GDS
-     - full layout with the SRAM cells
-     - make <target>
+     - ``occ_top.gds``
+     - full layout with the SRAM cells, without metal fill
    * - LEF
-     - outline, pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5 and TopMetal1
-     - make <target>
-   * - Liberty, slow
-     - 1.08 V, 125 C, with the block's clock insertion delay
-     - make <target>
-   * - Liberty, fast
-     - 1.32 V, -40 C
-     - make <target>
+     - ``occ_top.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1, obstruction over the whole block on Metal1 to TopMetal1
+   * - Liberty
+     - ``occ_top_slow.lib``, ``occ_top_typ.lib``, ``occ_top_fast.lib``
+     - timing model of the ``func`` mode at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
    * - Netlist
-     - final Verilog with scan
-     - make <target>
+     - ``occ_top.v``
+     - final Verilog with scan, without supply pins
    * - SPEF
+     - ``occ_top_slow.spef``, ``occ_top_typ.spef``, ``occ_top_fast.spef``
      - extracted parasitics at each corner
-     - make <target>
    * - SDC
-     - ``func`` and ``shift`` constraints of the block
-     - make <target>
+     - ``occ_func.sdc``, ``occ_shift.sdc``
+     - the block's constraints in each mode
    * - Pin file
-     - every pin with its edge, layer and position
-     - make <target>
+     - ``occ_top_pins.csv``
+     - every signal pin with its direction, edge, layer, centre and size
+   * - Scan chains
+     - ``occ_top_scan_chains.txt``
+     - the flops of each chain in order
+   * - Manifest
+     - ``manifest.txt``
+     - size and SHA-256 of the large views
+
+The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
+sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
+corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For run base-r4 the three files equal
+sign-off's apart from their date line.
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
+and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
+functional SDC without its ``set_driving_cell`` line, since the model would otherwise count the port driver into every arc. A view
+holds a setup and a hold constraint on each input against its clock, a clock-to-output arc on each output as a table over load,
+and the clock insertion delay as clock tree paths. The supply pins are ``pg_pin`` groups. At the fast corner the kit's SRAM views
+are characterized at -55 C, where the cells are at -40 C.
+
+The views check (``make views-check``, ``scripts/check_views.tcl``) times every port group at each corner twice with the same SDC,
+once from the Liberty view under a top that only instantiates the block (with the abstract LEF), and once flat from the netlist and
+its SPEF. Port delays count from the clock edge at the block's pin in both. Without derates the view must match the flat block
+within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more than 50 ps worse. It was seen
+to fail on a slow-corner view replaced by the fast one. On run base-r4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference without derates
+     - Inputs with 5% derates, setup and hold
+     - Outputs with 5% derates
+   * - slow
+     - 42 ps worse (AHB read data outputs)
+     - 0.23 ns and 0.18 ns better
+     - within 44 ps
+   * - typical
+     - 31 ps worse
+     - 0.14 ns and 0.12 ns better
+     - within 31 ps
+   * - fast
+     - 12 ps worse
+     - 0.10 ns and 0.08 ns better
+     - within 12 ps
+
+The differences at the AHB read data outputs come from the model's load table, which follows the driver's first arc. They make the
+view pessimistic.
+
+What the views leave out
+------------------------
+
+* On-chip variation in the input constraints. ``write_timing_model`` sets the SDC's derates aside, so each setup and hold constraint
+  holds the clock insertion delay and the path inside at their nominal values for the corner. The chip's own derates do reach the
+  clock-to-output arcs. An input therefore reads up to the amounts in the table above better than the flat block. The chip should add
+  them as setup and hold uncertainty on paths that end at the block's inputs, or time the hub streams flat.
+* The ``shift`` mode. The views hold ``test_mode`` and ``scan_en`` at 0, so those pins have no arcs, and the scan ports are timed as
+  in ``func``. Shift timing at the chip needs the netlist and SPEF with ``occ_shift.sdc``.
+* Paths inside the block. The block's own sign-off times them, and the views carry only the arcs at its ports.
+* The asynchronous inputs. ``core_rst_n`` gets a setup constraint against ``core_clk`` that holds the insertion delay, although its
+  3.0 ns bound inside the block ignores it, and ``fab_rst_n`` has constraints against ``core_clk`` from the core's copy of the fabric
+  reset. Both bounds are met inside the block, and the chip should time ``core_rst_n`` as asynchronous and cut paths between
+  ``fab_clk`` and ``core_clk`` as it does elsewhere.
+* Power, noise and antenna data. The Liberty views carry no power tables, and the LEF no antenna areas on its pins.
+* Metal fill, which the chip's fill provides over the block.
 
 Narrow revision
 ---------------
 
-The narrow revision gives up a strip 6% of the die width (169 um) along the east edge, for the interpolator's line-buffer bank. It
-starts from the base's synthesized netlist with the same RTL and targets, and its final netlist is proven equivalent to that one. Every macro and every north, south and
-west pin keeps its exact position, which a script of ours checks against the base pin file. The east pins move to the new east edge
-at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone, and the rest keep their positions, so
-the chip's TopMetal2 straps serve both revisions.
+The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
+synthesized netlist with the same RTL and targets, and its final netlist is proven equivalent to that one. Every macro and every
+north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
+east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
+and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
+``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``.
