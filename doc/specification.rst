@@ -368,7 +368,7 @@ Utilization means standard cells (without fill and decap) plus SRAMs, over the c
      - 5,834 sites by 370 rows at 2:1, 3.917 mm2, which holds 0.87 mm2 of cells at 43%
      - 2,800 x 1,399 um, 42.5% *(estimate)*
    * - Narrow core
-     - width less 6% of the die width (0.06 x 2,820.48 = 169.2 um), 2,631 x 1,399 um, 3.680 mm2
+     - die 94% of the base die width on the 0.48 um site grid (2,651.04 um), the base's core margins, 2,631 x 1,399 um, 3.680 mm2
      - 45.2% *(estimate)*
    * - Cell area at 48% on the narrow core
      - 0.48 x 3.680 - 0.810
@@ -394,18 +394,18 @@ Macros
      - R0 above, MX below
    * - Row buffers, pair 2
      - 159.84
-     - 953.40 and 734.58
+     - 948.36 and 729.54
      - R0 above, MX below
    * - Row buffers, pair 3
      - 159.84
-     - 615.72 and 396.90
+     - 605.64 and 386.82
      - R0 above, MX below
    * - Map banks, west pair
-     - 1,136.64
+     - 1,125.12
      - 398.16 and 161.28
      - R0 above, MX below
    * - Map banks, east pair
-     - 1,939.20
+     - 1,927.68
      - 398.16 and 161.28
      - R0 above, MX below
 
@@ -413,14 +413,15 @@ The table gives the lower left corners in die coordinates as the floorplan scrip
 (10.08, 11.34) to (2,810.40, 1,409.94)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
 
 The row buffers stand in a stack against the north edge, 150 um in from the west edge. The two macros of each pair face each other
-across a 100 um channel, and the pairs stand back to back. The stack is 1,013 um tall against the 1,399 um core height,
-which leaves 386 um below it for the vector port and its path north. The channels open east into the window, which sits at the
+across a 100 um channel, and the pairs stand back to back with a 5.1 um gap. Without the gap, the macros' own N-well, Metal2 and
+Metal4 edge shapes break the spacing rules (NW.b1 needs 1.8 um), and the halo keeps rows out of it. The stack is 1,023 um tall
+against the 1,399 um core height, which leaves 375 um below it for the vector port and its path north. The channels open east into the window, which sits at the
 stack's east side at mid-height (about y = 903, the centre of the middle channel). The evidence logic fills the middle of the die
 east of the stack.
 
 The map banks form two facing pairs, each with a 100 um channel, side by side with a 100 um slot between them, 150 um above the south
-edge. Together they span 1,505 um by 374 um. The east pair ends at x = 2,642.0, against the strip line (x = 2,642.4), so the slot
-lies at x = 1,839.5 to 1,939.2 and the west pair starts 380 um east of the stack. The slot runs north and south. The background vector
+edge. Together they span 1,505 um by 374 um. The east pair ends at x = 2,630.5, one halo west of the strip line, so the slot lies at
+x = 1,828.0 to 1,927.7 and the west pair starts 368 um east of the stack. The slot runs north and south. The background vector
 comes down it from the evidence logic, and the map-in writes come up it from the south edge. The background-vector register sits in
 the slot, and fuse and map-out logic sit in and below it.
 
@@ -465,8 +466,8 @@ Pins
    * - South
      - 116 in three groups: vector in (48), map in (34), map out (34)
      - Metal2
-     - 4.8 um pitch: vector in under the stack from x = 345.6 to 571.2, map in from 1,721.3 to 1,879.7 and map out from 1,899.4
-       to 2,057.8, on either side of the slot's centre
+     - 4.8 um pitch: vector in under the stack from x = 345.6 to 571.2, map in from 1,709.8 to 1,868.2 and map out from 1,887.8
+       to 2,046.2, on either side of the slot's centre
      - 2,820 and 2,651 um
    * - West
      - 91: ``fab_clk``, ``fab_rst_n``, AHB-Lite (86), ``frame_start``, ``frame_done``, ``irq``
@@ -486,13 +487,12 @@ Pins
 
 South pins run west to east in the hub's order, and within each stream valid, ready, then data bit 0 upward. At a 4.8 um pitch the
 three groups take 226, 158 and 158 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
-column between the west edge and the stack. No SRAM and no north or south pin lies east of the strip line (x = 2,642.4), and the
-strip holds only standard cells. The narrow revision therefore keeps every macro and every north, south and west pin where it is, and
-only the east pins move.
+column between the west edge and the stack.
 
-Note that the flow sets the strip line at 94% of the core width, while the narrow core in the outline table gives up 6% of the die
-width and ends at x = 2,641.2, 0.9 um inside the east map-bank pair. The two must be brought to one rule before the narrow floorplan
-is built.
+The strip line is the narrow outline's core edge. The narrow die is 94% of the base die width rounded down to the 0.48 um site grid,
+2,651.04 um, with the base's core margins, so its core ends at x = 2,640.96 um. Every macro with its 10 um halo, and every north and
+south pin, lies at least 10 um west of that line, and the strip east of it holds only standard cells. The narrow revision therefore
+keeps every macro and every north, south and west pin where it is, and only the east pins move.
 
 Power grid
 ~~~~~~~~~~

@@ -2,7 +2,8 @@
 # The kit's Liberty allows 2.5 ns of transition, behind which a gate is about 0.35 ns slower at the slow
 # corner than behind a 0.1 ns edge. Sign-off holds only the Liberty's limits, so these stay out of the SDC.
 
-# Data nets: behind 1.0 ns a gate is about 0.2 ns slower than behind a 0.1 ns edge
+# Behind 1.0 ns a gate is about 0.2 ns slower than behind a 0.1 ns edge. At 0.75 ns placement repair added
+# 1,276 buffers instead of 527, and global routing then overflowed.
 set_max_transition 1.0 [current_design]
 
 # The kit's fanout limit, which sign-off holds on every net. The SRAM views give none.

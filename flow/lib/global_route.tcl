@@ -17,7 +17,7 @@ proc route_changed_nets {} {
 # Slew and capacitance
 # Long routes around the SRAMs break slew and capacitance limits that placement estimates did not show.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_changed_nets
 
 # Hold

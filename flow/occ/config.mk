@@ -70,6 +70,9 @@ export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/occ/global_place.tcl
 export PRE_RESIZE_TCL = flow/occ/fanout_trees.tcl
+# Repair keeps a fifth of every limit in hand for the wire that routing adds beyond each stage's estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = flow/lib/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 

@@ -1,2 +1,1 @@
-source [file join [file dirname [info script]] ../lib/macro_clocks.tcl]
-detach_macro_clock_pins
+source [file join [file dirname [info script]] cts_macros.tcl]

@@ -1,10 +1,18 @@
-source [file join [file dirname [info script]] ../lib/macro_clocks.tcl]
-attach_macro_clock_pins 8
+source [file join [file dirname [info script]] cts_tree.tcl]
+
+# Far sinks and late branches
+# The kit's fanout limit of 8 binds clock nets too.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+split_far_sinks 100 8 0.06
+estimate_parasitics -placement
+advance_late_branches core_clk 8
 
 # Constraints again
 # Port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source [file join [file dirname [info script]] ../lib/electrical.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,0 +1,348 @@
+# Clock tree corrections after the tree builder
+
+proc instance_center { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc manhattan { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+
+proc is_clock_buffer { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst findITerm GCLK] ne "NULL" } {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    } elseif { [$iterm isOutputSignal] } {
+      incr outputs
+    }
+  }
+  expr { $inputs == 1 && $outputs == 1 }
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Register and macro clock pins of a net, without buffers and clock gates
+proc register_sinks { net } {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if { ![is_clock_buffer $inst] && [$inst findITerm GCLK] eq "NULL" } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival { iterm } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  get_property $pin arrival_max_rise
+}
+
+proc iterm_location { iterm } {
+  set box [$iterm getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+# The net at the top of a branch: a clock gate's output or the clock port's net
+proc clock_domain { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      return [$net getName]
+    }
+    set net [[input_of [$driver getInst]] getNet]
+  }
+}
+
+# Clock nets driven by a buffer, with their domain, the arrival at the buffer and its location. A clock gate's
+# own output is left out, because its cell is too weak for more than the tree's first buffer.
+proc clock_net_table { } {
+  set table {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    dict set table [$net getName] [dict create net $net domain [clock_domain $net] \
+      arrival [pin_arrival $driver] location [instance_center [$driver getInst]]]
+  }
+  return $table
+}
+
+# The nearest net of a domain with room for one more load whose arrival is within a tolerance of the one wanted
+proc nearest_source { table domain wanted location max_fanout tolerance } {
+  set best ""
+  dict for {name entry} $table {
+    if { [dict get $entry domain] ne $domain
+         || abs([dict get $entry arrival] - $wanted) > $tolerance
+         || [llength [net_loads [dict get $entry net]]] >= $max_fanout } {
+      continue
+    }
+    set distance [manhattan [dict get $entry location] $location]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc add_leaf_buffer { master parent location sinks } {
+  set block [ord::get_db_block]
+  set index [incr ::leaf_buffer_count]
+  set inst [odb::dbInst_create $block $master clock_leaf_buffer_$index]
+  set net [odb::dbNet_create $block clock_leaf_$index]
+  $net setSigType CLOCK
+  lassign $location x y
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $parent
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $sinks {
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $inst
+}
+
+# Far sinks of long leaves
+# The tree builder clusters no net of 200 sinks or fewer, and there a leaf buffer can drive registers several
+# hundred microns away, far beyond the clock slew limit at typical. Such sinks are grouped by location under a
+# buffer of their own, which hangs from a net of the same domain whose arrival matches the leaf buffer's input,
+# so that they keep the latency of the leaf they left.
+proc split_far_sinks { reach_um max_fanout tolerance } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set table [clock_net_table]
+  set moved 0
+  set added 0
+  set raised 0
+  set stacked 0
+
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [string match clock_leaf_* [$net getName]] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set origin [instance_center [$driver getInst]]
+    set far {}
+    foreach iterm [register_sinks $net] {
+      set distance [manhattan $origin [iterm_location $iterm]]
+      if { $distance > $reach } {
+        lappend far [list $distance $iterm]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set far [lmap entry [lsort -real -decreasing -index 0 $far] { lindex $entry 1 }]
+    set parent_net [[input_of [$driver getInst]] getNet]
+
+    while { [llength $far] } {
+      set seed [iterm_location [lindex $far 0]]
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        if { [llength $group] < $max_fanout && [manhattan $seed [iterm_location $iterm]] <= $reach } {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [iterm_location $iterm] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set center [list [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]]
+
+      # With no room at the leaf's level, the group hangs from a net one level up through two buffers, and
+      # failing that from its old leaf, one buffer later
+      set source ""
+      set above ""
+      if { [dict exists $table [$parent_net getName]] } {
+        set parent [dict get $table [$parent_net getName]]
+        set domain [dict get $parent domain]
+        set name [nearest_source $table $domain [dict get $parent arrival] $center $max_fanout $tolerance]
+        if { $name ne "" } {
+          set source [dict get $table $name net]
+        } elseif { [is_clock_buffer [[net_driver $parent_net] getInst]] } {
+          set grandparent [[input_of [[net_driver $parent_net] getInst]] getNet]
+          if { [dict exists $table [$grandparent getName]] } {
+            set above [nearest_source $table $domain [dict get $table [$grandparent getName] arrival] $center \
+              $max_fanout $tolerance]
+          }
+        }
+      }
+      set master [[$driver getInst] getMaster]
+      if { $above ne "" } {
+        set source [[output_of [add_leaf_buffer $master [dict get $table $above net] $center {}]] getNet]
+        incr raised
+      } elseif { $source eq "" } {
+        set source $net
+        incr stacked
+      }
+      add_leaf_buffer $master $source $center $group
+      incr added
+      incr moved [llength $group]
+    }
+  }
+  puts "Clock tree: $moved sinks beyond $reach_um um of their leaf buffer moved to $added new leaves,\
+    $raised of them from a level up through two buffers and $stacked of them one level down"
+}
+
+# Registers below a net, through buffers and clock gates
+proc subtree_sinks { net } {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if { [is_clock_buffer $inst] || [$inst findITerm GCLK] ne "NULL" } {
+      set output [[output_of $inst] getNet]
+      if { $output ne "NULL" } {
+        set sinks [concat $sinks [subtree_sinks $output]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [pin_arrival $iterm] }]
+  }
+  expr { $total / [llength $iterms] }
+}
+
+# Delay of one stage of the tree builder's delay chains, buffer input to buffer input
+proc chain_stage_delay { } {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match delaybuf_* [$inst getName]] } {
+      continue
+    }
+    set loads [net_loads [[output_of $inst] getNet]]
+    if { [llength $loads] == 1 && [is_clock_buffer [[lindex $loads 0] getInst]] } {
+      lappend delays [expr { [pin_arrival [lindex $loads 0]] - [pin_arrival [input_of $inst]] }]
+    }
+  }
+  if { [llength $delays] == 0 } {
+    error "the tree builder laid no delay chain to measure a stage on"
+  }
+  lindex [lsort -real $delays] [expr { [llength $delays] / 2 }]
+}
+
+# Late branches
+# The tree builder balances the branches behind clock gates and SRAM buffers against the rest only coarsely,
+# and small branches came out up to 0.25 ns late. Each branch whose registers' mean latency is more than half a
+# delay stage after the clock's mean has its head moved up the buffers in front of it. Early branches are left
+# as they are: delay put in front of them doubled the hold buffers on the base outline.
+proc advance_late_branches { clock max_fanout } {
+  set block [ord::get_db_block]
+  set target [mean_arrival [lmap pin [all_registers -clock_pins -clock $clock] { sta::sta_to_db_pin $pin }]]
+  set stage [chain_stage_delay]
+  set changes {}
+  foreach head [$block getInsts] {
+    if { [$head findITerm GCLK] eq "NULL" && ![string match clock_macro_buffer_* [$head getName]] } {
+      continue
+    }
+    set sinks [subtree_sinks [[output_of $head] getNet]]
+    if { [llength $sinks] } {
+      lappend changes $head [expr { round(([mean_arrival $sinks] - $target) / $stage) }]
+    }
+  }
+
+  set skipped 0
+  set removed 0
+  foreach {head change} $changes {
+    set clock_pin [$head findITerm CLK]
+    if { $clock_pin eq "NULL" } {
+      set clock_pin [input_of $head]
+    }
+
+    # A buffer left with no load goes
+    while { $change > 0 } {
+      set net [$clock_pin getNet]
+      set driver [net_driver $net]
+      if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+        break
+      }
+      set buffer [$driver getInst]
+      set upstream [[input_of $buffer] getNet]
+      if { [llength [net_loads $upstream]] >= $max_fanout } {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      if { [llength [net_loads $net]] == 0 } {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      incr change -1
+      incr skipped
+    }
+  }
+  puts [format "Clock tree: late branches moved up %d stages of %.3f ns towards the mean of %.3f ns,\
+    %d buffers taken out" $skipped $stage $target $removed]
+}
