@@ -44,7 +44,7 @@ ifeq ($(VARIANT),narrow)
 export SCAN_ORDER := build/$(DESIGN)/base/reports/scan_chains.txt
 PLACE_INPUTS += $(SCAN_ORDER)
 endif
-CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_detach.tcl flow/occ/cts_repair.tcl flow/occ/cts_macros.tcl flow/occ/cts_tree.tcl flow/lib/macro_clocks.tcl \
+CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_macros.tcl flow/occ/cts_tree.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl \
   flow/lib/layer_rc.tcl flow/lib/electrical.tcl
 ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
 FINAL_INPUTS := $(CONFIG)

@@ -77,12 +77,16 @@ export POST_RESIZE_TCL = flow/lib/repair_timing.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds clock nets too. The SRAM clock pins leave the tree before it is built and
-# join its leaves afterwards, each counted as a leaf's sink. Timing is repaired once the port budgets can
-# count from the built tree.
+# The kit's fanout limit of 8 binds clock nets too. Each SRAM's clock pins sit behind a buffer of their own,
+# which the tree builder balances with the registers like a clock gate. After the tree, far sinks of the small
+# unclustered nets get leaves of their own and late gated branches move up their delay chains. Timing is
+# repaired once the port budgets can count from the built tree.
+# Buffers 300 um apart in clusters of 100 um took the mean latency at the slow corner from 3.11 to 2.62 ns at
+# the same spread, with a third fewer clock cells.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = flow/occ/cts_detach.tcl
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = flow/occ/cts_macros.tcl
 export POST_CTS_TCL = flow/occ/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] cts_tree.tcl]
 
 # Far sinks and late branches
-# The kit's fanout limit of 8 binds clock nets too.
+# A leaf reaches 100 um, and a new leaf hangs from a net within 60 ps of its old parent's arrival. The kit's
+# fanout limit of 8 binds clock nets too.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_far_sinks 100 8 0.06

@@ -1,1 +1,0 @@
-source [file join [file dirname [info script]] cts_macros.tcl]
