@@ -25,6 +25,9 @@ STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
   FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
   LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
+ifeq ($(VARIANT),narrow)
+ORFS += POST_GLOBAL_PLACE_TCL=flow/occ/revision_place.tcl
+endif
 
 .PHONY: all synth floorplan place cts route final eco ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE \
   signoff signoff-floorplan signoff-measure signoff-scan signoff-xcheck
@@ -39,10 +42,11 @@ FLOORPLAN_INPUTS := $(CONFIG) $(OUTLINE) flow/occ/floorplan.tcl flow/occ/pins.tc
 PLACE_INPUTS := $(CONFIG) flow/occ/global_place.tcl flow/lib/share_ties.tcl flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
   flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl \
   flow/occ/sram_pins.tcl
-# The narrow outline keeps the base's scan chains
+# The narrow outline keeps the base's cell places and scan chains
 ifeq ($(VARIANT),narrow)
+export PLACEMENT_FROM := build/$(DESIGN)/base/results/3_3_place_gp.odb
 export SCAN_ORDER := build/$(DESIGN)/base/reports/scan_chains.txt
-PLACE_INPUTS += $(SCAN_ORDER)
+PLACE_INPUTS += flow/occ/revision_place.tcl flow/lib/copy_placement.tcl $(PLACEMENT_FROM) $(SCAN_ORDER)
 endif
 CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_macros.tcl flow/occ/cts_tree.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl \
   flow/lib/layer_rc.tcl flow/lib/electrical.tcl
@@ -203,7 +207,16 @@ ci-floorplan:
 # sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
 # failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
-signoff: eco
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-narrow || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory views VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory views VARIANT=narrow OUTLINE=$(NARROW_OUTLINE) || failed=$$((failed + 1)); \
+	echo "Base, narrow and their views: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-base: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
@@ -242,7 +255,7 @@ BASE_WORK := build/$(DESIGN)/base
 BASE_FINAL := build/$(DESIGN)/base-eco/results/6_final.odb
 NARROW := VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
 
-.PHONY: signoff-narrow signoff-pins
+.PHONY: signoff-base signoff-narrow signoff-pins
 
 ifeq ($(VARIANT),narrow)
 ifneq ($(OUTLINE),$(NARROW_OUTLINE))

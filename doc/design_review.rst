@@ -63,8 +63,9 @@ First review
    * - R8
      - Fourteen SRAM clock pins hung on leaves of eight flops give a fanout of nine, which fails the kit's limit on clock nets.
      - medium
-     - Each SRAM clock pin counts as a sink of its leaf, so no leaf exceeds eight.
-     - sign-off electrical check after the clock tree, not yet run
+     - Each SRAM's clock pins sit behind a buffer of their own, which the tree balances like a clock gate, so no clock net exceeds
+       eight sinks.
+     - sign-off electrical check (fanout) on the routed base outline
    * - R9
      - SRAM input hold is 0.85 ns at the slow corner and 0.34 ns at the fast one. Repair at the fast corner alone leaves slow-corner
        hold about 30 ps short.
@@ -74,9 +75,9 @@ First review
    * - R10
      - The cell limit of 62,000 lets synthesis reach twice the planned 31,000 cells.
      - medium
-     - None in the limit, which is locked. It stands as a pending item, ``NUM_CANDIDATES`` is set to 12 to come nearest the plan,
-       and the flow measures the placed count.
-     - cell counts in ``runs/trial_synthesis.rst`` and the run table: 31,153 at synthesis (area mapping) and 46,614 placed
+     - The limit is the specification's ceiling on the synthesized count, twice the first estimate. ``NUM_CANDIDATES`` is set to
+       12, the smallest accepted, and the planned size is corrected to the measured count without padding or cutting the function.
+     - synthesized and placed counts by class in ``scripts/measure.tcl`` and the specification, Size; sign-off's size check
 
 The first review also worked through the row-buffer ring, the map-bank addressing, the SRAM read path and address setup, the port
 budgets, the pin counts on every edge and both utilizations, and found them sound. It accepted a row of 242 cycles, which C shows to be

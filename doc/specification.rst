@@ -507,10 +507,13 @@ drop is 2.55 mV (0.21%) on ``VDD`` and 1.70 mV (0.14%) on ``VSS`` in ``make sign
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters from the north above the evidence logic. The SRAM clock pins join the register tree after the tree is built, so
-that they are balanced with the flops and not put on an early macro tree. Each of the 14 SRAM clock pins counts as a sink of its
-leaf, and no leaf drives more than eight sinks, because the kit's fanout limit of 8 binds clock nets too. The fabric tree is local to
-the west column.
+The core clock enters from the north above the evidence logic. Each SRAM's clock pins sit behind a buffer of their own, placed at the
+pins before the tree is built, and the tree builder balances that buffer with the registers as it balances a clock gate. No clock net
+drives more than eight sinks, because the kit's fanout limit of 8 binds clock nets too. The tree builder clusters only nets of more
+than 200 sinks, so the smaller gated nets (the row buffers' staging clock among them) got leaves up to 950 um from their registers.
+After the tree, every register more than 100 um from its leaf gets a leaf of its own, and a gated branch that arrives more than
+0.11 ns after the mean is moved up its delay chain. Buffers stand 300 um apart in clusters of 100 um. The fabric tree is local to the
+west column.
 
 Scan
 ----

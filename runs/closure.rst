@@ -1,0 +1,74 @@
+Closure of the base outline
+===========================
+
+The first sign-off (run base-r4, record: first sign-off runs on the base outline) failed on setup, slew and capacitance at the row
+buffers, clock-pin slew, two scan port buffers, two structure items and 3,417 DRC markers. Each class was taken back to its cause,
+and every fix that could be justified went into one full run, base-r6. The RTL changed after freeze for the long paths, with the
+base-r4 report as the reason (record: RTL timing, section on long paths after the first sign-off).
+
+Causes and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in base-r4
+     - Cause
+     - Fix
+   * - DRC, 3,417 markers (M2.b, M4.b, NW.b1)
+     - back-to-back row-buffer SRAMs 0.08 um apart, so their edge shapes broke the spacing rules across the gap
+     - pairs 5.04 um apart (5.12 um on the 0.42 um grid), no rows in the gap; ``scripts/check_floorplan.tcl`` holds at least 1.8 um
+   * - setup -0.41 ns after the ECO, -1.68 ns before it
+     - global route used the platform's layer RC, which reads half of Metal5's capacitance and a tenth of the via resistance that
+       sign-off extracts, so it saw -1.24 ns as clean and nothing repaired setup before detailed routing; four paths were RTL-deep
+     - layer RC fitted to sign-off's extraction (record: global-route parasitics), setup repaired at global route with a 0.25 ns
+       margin, and ``map_in_ready``, ``word_last`` and ``staged_rows`` registered ahead in the RTL
+   * - slew at 63 pins and capacitance at 10 (slow corner)
+     - repair held the Liberty's 2.5 ns transition, far above what the SRAM inputs (0.595 ns) and timing allow, and the SRAM outputs
+       drove long wires to their capture registers
+     - a block limit of 1.0 ns and fanout 8 with a 20% margin in every repair, a driver at each row-buffer input and the capture
+       registers at the SRAM output pins
+   * - clock-pin slew 275 ps at typical (29 pins)
+     - the tree builder clusters only nets of more than 200 sinks, so the row buffers' gated staging clock (184 sinks) had leaves up
+       to 950 um from their registers, and the SRAM clock pins hung on leaves up to 907 um away
+     - far sinks get leaves of their own after the tree, late gated branches move up their delay chains, each SRAM's clock pins sit
+       behind a buffer of their own; buffers 300 um apart in 100 um clusters
+   * - ``scan_in[3]`` and ``scan_in[4]`` without an input buffer
+     - the flow buffered the ports before the chains were stitched
+     - every scan port gets its buffer after stitching
+   * - constant ``ahb_hrdata`` bits, unread AHB inputs
+     - register map and AHB-Lite
+     - ``[[allow]]`` entries with a reason for each bit
+
+Tie cells were shared by place in the same run: the flow gave each of the 7,218 tied pins a tie cell of its own, 1.3% of the core,
+and after global placement each group of at most eight neighbouring loads keeps one (1,755 ties).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+     - Outcome
+   * - base-r5
+     - all fixes above, clock buffers 100 um apart
+     - after the tree 47,714 cells, 0.853 mm2 (42.5%), of which 2,449 ``sg13g2_buf_16`` clock buffers (0.111 mm2); global route
+       0 overflow, setup -0.50 ns before and +0.26 ns after repair on the fitted RC, hold -0.011 ns at one scan input
+     - stopped in detailed routing for the tree settings below
+   * - base-r6
+     - clock buffers 300 um apart in 100 um clusters
+     - after the tree 46,385 cells, 0.811 mm2 (41.4%); global route 0 overflow, setup +0.011 ns before and +0.26 ns after repair
+       on the fitted RC, hold +0.03 ns at the margin, 155 antenna diodes
+     - routed, see below
+
+Global routing of base-r6, final congestion report::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          268566        100760           37.52%             0 /  0 /  0
+  Metal3          679272        206992           30.47%             0 /  0 /  0
+  Metal4          656567        107802           16.42%             0 /  0 /  0
+  Metal5          850585         71231            8.37%             0 /  0 /  0
+  Total          2454990        486785           19.83%             0 /  0 /  0
