@@ -129,3 +129,41 @@ Second review
      - One start is remembered and a second is dropped with ``OVERRUN``. Ready is low between a frame's last input beat and the
        next start.
      - ``test=interrupts`` (starts while busy, and a start in the cycle of the last word's move), passes
+
+Narrow revision
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - The flow put the strip line at 94% of the core width and the outline table gave up 6% of the die width, so the narrow core
+       would have ended 1.2 um inside the east map-bank pair.
+     - high
+     - One rule: the narrow die is 94% of the base die width on the site grid (2,651.04 um) with the base's core margins, and the
+       east bank pair ends one halo west of the narrow core's edge (x = 2,640.96 um) on both outlines.
+     - ``scripts/check_floorplan.tcl`` (strip rule on both outlines; fails on base-r4's placement)
+   * - N2
+     - Back-to-back row-buffer SRAMs 0.08 um apart break NW.b1, M2.b and M4.b on both outlines.
+     - high
+     - Pairs 5 um apart with no rows between.
+     - ``scripts/check_floorplan.tcl`` (gap rule; fails on base-r4's placement) and sign-off's DRC on the base outline
+   * - N3
+     - Chains stitched anew on the narrow placement change the scan connections of most flops, so the frozen logic can't hold;
+       chains kept from the base but on a placement of its own leave the scan nets long (1.44 m against 0.84 m), and global routing
+       did not converge.
+     - high
+     - The revision copies the base's cell places after global placement and keeps the base's chains.
+     - narrow-r1 (global route stopped, record: narrow outline); sign-off's frozen check on the narrow outline
+   * - N4
+     - A refit that moves a kept pin or macro breaks the chip's wiring without any check of the block's own failing.
+     - high
+     - The north, south and west pins and the macros are compared pin by pin with the base's final database.
+     - ``scripts/compare_pins.tcl`` (fails on a south pin moved one track and on a macro moved one site), and sign-off's frozen
+       pins and pin order

@@ -134,7 +134,20 @@ named by register, against 5,930 scan flops. The chains are stitched again by lo
 flops take their scan data from another register than in the base. ``logic`` can only pass when the narrow outline keeps the base's
 chain order. This was not traced register by register.
 
+Runs on the new base
+--------------------
+
+Run narrow-r1 placed the netlist of base-r6 on the narrow outline with the base's chains (``SCAN_ORDER``) but a global placement
+of its own, at eight threads. Global routing did not converge: 747 overflowed edges were still listed at round 45, most at the
+row-buffer channels' mouths and along the stack's east edge, and the run was stopped in its second pass of 50 rounds. The cause
+was the chains. They follow the base's places, and on a placement of its own the narrow outline's scan-data and Q nets came to
+1.44 m of half-perimeter against the base's 0.84 m, with 4,192 nets over 100 um against 2,682.
+
+Run narrow-r2 copies the base's cell places after global placement (``flow/lib/copy_placement.tcl``, 42,636 cells; the 6,633 that
+the base's placed netlist lacks, mostly tie cells that sharing removes, keep their own), then shares ties, places the SRAM pin
+cells and stitches the base's chains as the base does.
+
 Sign-off
 --------
 
-The narrow outline has not been routed or signed off yet.
+The narrow outline has not been signed off yet.
