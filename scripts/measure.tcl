@@ -111,7 +111,7 @@ proc cell_class { master name } {
       return [list hold_cells "hold* $kind"]
     }
     # Clock tree synthesis, and our reset and scan-enable trees
-    if { [regexp {^(clkbuf_|clkload|delaybuf_)} $name -> prefix] } {
+    if { [regexp {^(clkbuf_|clkload|delaybuf_|clock_leaf_buffer_|clock_macro_buffer_)} $name -> prefix] } {
       return [list tree_buffers "$prefix*"]
     }
     if { [regexp {_tree_[0-9]+_[0-9]+$} $name] } {
@@ -246,6 +246,7 @@ source /opt/signoff/sdc.tcl
 if { [dict size $spefs] } {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set bare {}
+  set unloaded {}
   foreach text [split $annotation "\n"] {
     if { ![regexp {^ (\S+)$} $text -> name] } {
       continue
@@ -254,12 +255,19 @@ if { [dict size $spefs] } {
     if { $pin eq "NULL" } {
       stop "the annotation report names $name, which is no pin of the design"
     }
-    if { [sta::is_clock $pin] && [$pin net] ne "NULL" } {
+    # A driver with no load has no wire to extract
+    set net [$pin net]
+    if { [sta::is_clock $pin] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1 } {
       lappend bare $name
+    } elseif { [sta::is_clock $pin] && $net ne "NULL" } {
+      lappend unloaded $name
     }
   }
   if { [llength $bare] } {
     stop "clock nets lack parasitics in the SPEF, [llength $bare] in all, first at [lindex $bare 0]"
+  }
+  if { [llength $unloaded] } {
+    line [format "%-36s %-22s %-8s %s" clock_drivers_unloaded [llength $unloaded] - "INFO first at [lindex $unloaded 0]"]
   }
 }
 
