@@ -7,7 +7,8 @@ proc copy_placement { path } {
   odb::read_db $reference $path
   set places {}
   foreach inst [[[$reference getChip] getBlock] getInsts] {
-    if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+    # Timing-driven placement names its buffers by a count, so the same name may stand for another buffer here
+    if { ![[$inst getMaster] isBlock] && [$inst isPlaced] && ![regexp {^place[0-9]+$} [$inst getName]] } {
       dict set places [$inst getName] [$inst getLocation]
     }
   }
