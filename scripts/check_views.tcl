@@ -10,13 +10,14 @@ set threads [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 1 }]
 set work $folder/check
 file mkdir $work
 
-# core_rst_n stays out. Its bound counts from the pin without clock latency, while the view folds the
-# latency into the pin's setup arc, so the two differ by about the insertion delay.
+# core_rst_n and fab_rst_n stay out. Their bounds into the core's synchronizers count from the pin without
+# clock latency, while the view folds the latency into the pin's setup arc, so the two differ by about the
+# insertion delay (on base-r6, 3.415 ns flat against 5.632 ns in the slow view for fab_rst_n).
 set groups {
   vec_in { vec_in_* }
   map_in { map_in_* }
   map_out { map_out_* }
-  ahb { ahb_* fab_rst_n }
+  ahb { ahb_* }
   frame { frame_start frame_done irq }
   scan { scan_in* scan_out* }
 }

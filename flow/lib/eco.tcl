@@ -35,6 +35,15 @@ proc report_eco_slack { when } {
 # The final stage extracted these parasitics after writing the database. Extraction rewrites every wire
 # and drops the router's patches, so this session extracts only once its own database is written.
 read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+
+# Port budgets from the routed tree
+# The final stage's SDC holds the input and output delays that the tree's estimated arrivals gave. Sign-off counts
+# them from the mean arrival on the routed layout, and on base-r6 a port register behind a late leaf then missed
+# hold by 0.13 ns that this session had seen as met. The constraints are read again here as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+source [file join [file dirname [info script]] electrical.tcl]
+set_propagated_clock [all_clocks]
 report_eco_slack before
 
 # Cells and connections before repair
