@@ -1,14 +1,15 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with about 52,200 placed standard cells and ten SRAMs. It
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,178 placed standard cells and ten SRAMs. It
 abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
 bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
-Measured figures come from run base-r4 on the base outline after its ECO, through ``make signoff`` (power, IR drop) and
-``make views`` (views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own calculation.
+Measured figures come from run base-r6 on the base outline with the ECO, round 2, through ``make signoff`` (cells, utilization,
+power, IR drop) and ``make views`` (views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
+calculation.
 
 Outline and pins
 ----------------
@@ -26,8 +27,8 @@ Outline and pins
      - 10.08, 11.34 to 2,810.40, 1,409.94 um
      - 10.08, 11.34 to 2,640.96, 1,409.94 um
    * - Utilization
-     - 42.67% (limit 43%)
-     - at most 48%, about 45.4% *(estimate)*
+     - 41.71% (limit 43%)
+     - at most 48%, about 44.4% *(estimate)*
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -40,7 +41,8 @@ The die origin is the lower left corner. TopMetal2 is left free for the chip ove
 The narrow die is 94% of the base die width rounded down to the 0.48 um site grid, which gives 2,651.04 um, with the base's core
 margins, so its core ends at x = 2,640.96 um. Every macro with its 10 um halo, and every north and south pin, lies at least 10 um
 west of that line on both outlines. The strip east of it holds only standard cells, so the narrow revision keeps every macro and
-every north, south and west pin exactly where the base has it.
+every north, south and west pin exactly where the base has it. On run base-r6 the east pair of map banks ends at x = 2,630.51 um, so
+its halo ends 0.45 um west of the narrow core edge.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ every north, south and west pin exactly where the base has it.
    * - South
      - ``vec_in_*`` (48), ``map_in_*`` (34), ``map_out_*`` (34)
      - Metal2
-     - x = 345.60 to 571.20, 1,721.28 to 1,879.68 and 1,899.36 to 2,057.76, at a 4.8 um pitch
+     - x = 345.60 to 571.20, 1,709.76 to 1,868.16 and 1,887.84 to 2,046.24, at a 4.8 um pitch
    * - West
      - ``fab_clk``, ``fab_rst_n``, ``ahb_*`` (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
@@ -136,8 +138,12 @@ Clocks and resets
 
 Each reset may be asserted alone. What each does at the ports is given in *Interface*, Resets.
 
-The clock trees are built inside the block. Their insertion delays from the clock pin are below, without on-chip variation. The
-range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets count from.
+The clock trees are built inside the block. In the core tree the clock pins of each SRAM sit behind a buffer of their own, which
+the tree balances with the registers, and the tree's buffers stand about 300 um apart. The fabric tree is local to the west
+column. Their insertion delays from the clock pin are below, without on-chip variation, from the views of run base-r6 with the ECO,
+round 2. The range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets
+count from. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on every input, clock pins included, whose delay adds
+0.27 ns to the ``core_clk`` arrivals at the slow corner, so sign-off, which keeps that driver, reports a mean of 2.30 ns there.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +154,12 @@ range is the one that the Liberty views give as their clock tree paths, and the 
      - Mean at the registers
    * - ``core_clk``
      - slow, typical, fast
-     - 2.16 to 2.95 ns, 1.40 to 1.95 ns, 0.97 to 1.36 ns
-     - 2.48 ns, 1.61 ns, 1.12 ns
+     - 1.52 to 2.70 ns, 1.02 to 1.80 ns, 0.72 to 1.26 ns
+     - 2.04 ns, 1.33 ns, 0.93 ns
    * - ``fab_clk``
      - slow, typical, fast
-     - 0.38 to 0.57 ns, 0.25 to 0.38 ns, 0.18 to 0.28 ns
-     - 0.52 ns, 0.35 ns, 0.25 ns
+     - 0.41 to 0.45 ns, 0.27 to 0.30 ns, 0.19 to 0.21 ns
+     - 0.43 ns, 0.28 ns, 0.20 ns
 
 Power
 -----
@@ -170,7 +176,7 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured at the typical corner with the testbench's workload activity:
+Measured by ``make signoff`` on run base-r6 with the ECO, round 2, at the typical corner, with the testbench's workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -178,27 +184,28 @@ Measured at the typical corner with the testbench's workload activity:
    * - Part
      - Power
    * - Clock network
-     - 58.5 mW
+     - 49.3 mW
    * - Registers
-     - 42.6 mW
+     - 42.7 mW
    * - SRAMs
-     - 34.2 mW
+     - 34.1 mW
    * - Other logic
-     - 11.1 mW
+     - 12.1 mW
    * - Leakage
      - 0.01 mW
    * - Total
-     - 146.3 mW
+     - 138.2 mW
 
-That is 122 mA a rail, or 31 mA/mm2 over the core on average. By the power of each instance, the busiest band of the block,
-300 um high around y = 1,010 um over the row-buffer stack and the evidence logic, draws about 31 mA *(estimate)*.
+That is 115 mA a rail, or 29 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
+of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, draws about 31 mA
+*(estimate)*.
 
-Fed only at the crossings, the block's own static drop is 2.55 mV (0.21%) on ``VDD`` and 1.70 mV (0.14%) on ``VSS``. The 3% limit
+Fed only at the crossings, the block's own static drop is 2.19 mV (0.18%) on ``VDD`` and 1.68 mV (0.14%) on ``VSS``. The 3% limit
 (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
-has about 33 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
+has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
 that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
-point, about 21 mV if it is 10 um wide (0.0145 ohm/sq) and about 11 mV if it is 20 um wide. A 10 um strap then leaves the chip about
-12 mV for its path to the block's edges. On the narrow outline the straps are 6% shorter and the two straps of each net that lay in
+point, about 18 mV if it is 10 um wide (0.0145 ohm/sq) and about 9 mV if it is 20 um wide. A 10 um strap then leaves the chip about
+16 mV for its path to the block's edges. On the narrow outline the straps are 6% shorter and the two straps of each net that lay in
 the strip are gone, which changes these figures little.
 
 Test mode and scan
@@ -223,8 +230,8 @@ Test mode and scan
      - both at 25 MHz from the tester
      - ``scan_in[i]`` to ``scan_out[i]``
 
-The block has eight chains, stitched by location after placement. Chains 0 to 6 are on ``core_clk`` and hold 815, 815, 815, 816,
-815, 815 and 816 flops, and chain 7 is on ``fab_clk`` with 223 flops, so no chain crosses a clock domain. The scan chain list that
+The block has eight chains, stitched by location after placement. Chains 0 to 6 are on ``core_clk`` and hold 824, 825, 825, 824,
+825, 825 and 825 flops, and chain 7 is on ``fab_clk`` with 223 flops, so no chain crosses a clock domain. The scan chain list that
 ``make views`` writes gives every chain's flops in order, from the one after ``scan_in[i]`` to the one that drives ``scan_out[i]``.
 
 Every clock gate is open while ``scan_en`` is 1. During shift ``core_rst_n`` and ``fab_rst_n`` are held high, and the tester moves
@@ -275,8 +282,8 @@ database.
 
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
-corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For run base-r4 the three files equal
-sign-off's apart from their date line.
+corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For run base-r6 with the ECO,
+round 2, the three files equal sign-off's apart from their date line.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
@@ -289,7 +296,9 @@ The views check (``make views-check``, ``scripts/check_views.tcl``) times every 
 once from the Liberty view under a top that only instantiates the block (with the abstract LEF), and once flat from the netlist and
 its SPEF. Port delays count from the clock edge at the block's pin in both. Without derates the view must match the flat block
 within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more than 50 ps worse. It was seen
-to fail on a slow-corner view replaced by the fast one. On run base-r4:
+to fail on a slow-corner view replaced by the fast one. The two resets, ``core_rst_n`` and ``fab_rst_n``, are left out, because
+their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under
+`What the views leave out`_). On run base-r6 with the ECO, round 2, every group passes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -298,21 +307,22 @@ to fail on a slow-corner view replaced by the fast one. On run base-r4:
      - Largest difference without derates
      - Inputs with 5% derates, setup and hold
      - Outputs with 5% derates
+     - Verdict
    * - slow
-     - 42 ps worse (AHB read data outputs)
-     - 0.23 ns and 0.18 ns better
-     - within 44 ps
+     - within 1 ps
+     - 0.24 ns (``frame_start``) and 0.18 ns better
+     - within 1 ps
+     - pass
    * - typical
-     - 31 ps worse
-     - 0.14 ns and 0.12 ns better
-     - within 31 ps
+     - within 1 ps
+     - 0.13 ns and 0.12 ns better
+     - within 1 ps
+     - pass
    * - fast
-     - 12 ps worse
-     - 0.10 ns and 0.08 ns better
-     - within 12 ps
-
-The differences at the AHB read data outputs come from the model's load table, which follows the driver's first arc. They make the
-view pessimistic.
+     - within 1 ps
+     - 0.09 ns and 0.08 ns better
+     - within 1 ps
+     - pass
 
 What the views leave out
 ------------------------
@@ -325,9 +335,9 @@ What the views leave out
   in ``func``. Shift timing at the chip needs the netlist and SPEF with ``occ_shift.sdc``.
 * Paths inside the block. The block's own sign-off times them, and the views carry only the arcs at its ports.
 * The asynchronous inputs. ``core_rst_n`` gets a setup constraint against ``core_clk`` that holds the insertion delay, although its
-  3.0 ns bound inside the block ignores it, and ``fab_rst_n`` has constraints against ``core_clk`` from the core's copy of the fabric
-  reset. Both bounds are met inside the block, and the chip should time ``core_rst_n`` as asynchronous and cut paths between
-  ``fab_clk`` and ``core_clk`` as it does elsewhere.
+  3.0 ns bound inside the block ignores it. ``fab_rst_n`` likewise gets a setup constraint against ``core_clk`` from the core's copy
+  of the fabric reset that holds the insertion delay, although its 10.0 ns bound ignores it. Both bounds are met inside the block,
+  and the chip should time ``core_rst_n`` as asynchronous and cut paths between ``fab_clk`` and ``core_clk`` as it does elsewhere.
 * Power, noise and antenna data. The Liberty views carry no power tables, and the LEF no antenna areas on its pins.
 * Metal fill, which the chip's fill provides over the block.
 

@@ -72,3 +72,82 @@ Global routing of base-r6, final congestion report::
   Metal4          656567        107802           16.42%             0 /  0 /  0
   Metal5          850585         71231            8.37%             0 /  0 /  0
   Total          2454990        486785           19.83%             0 /  0 /  0
+
+Detailed routing of base-r6 took 42 minutes at eight threads: 14,967 violations after the first pass and none after the eleventh,
+then one antenna round (20 nets, 31 diodes) and 24 violations that the second route cleared. The final stage's extraction, scaled as
+sign-off scales it, gave the ECO +0.37 ns of setup at the slow corner where base-r4 had -1.68 ns.
+
+ECO rounds on base-r6
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What the ECO saw before repair
+     - Repair
+     - Sign-off afterwards
+   * - 1
+     - setup +0.373 ns slow, hold -0.016 ns fast at 6 endpoints, 18 pins over the block's 1.0 ns transition
+     - 165 new, resized or moved cells, 351 nets routed again
+     - SIGNOFF FAIL: setup +0.345 ns, hold -0.136 ns fast at 12 ``vec_in`` endpoints (-0.131 ns slow), core-clock port skew
+       0.529 ns against 0.5 ns at the slow corner; DRC clean, LVS clean, electrical and clock-pin slew clean, IR drop 0.18%,
+       power 138.2 mW (49.3 mW in the clock network)
+   * - 2
+     - the same database with the port budgets counted from the routed tree, as sign-off counts them: hold -0.124 ns fast at 18
+       endpoints
+     - 195 new, resized or moved cells, 379 nets routed again; the ECO's own extraction then gave setup +0.338 ns slow and
+       hold +0.017 ns fast
+     - SIGNOFF OPEN, 28 checks passed: setup +0.337 ns, hold +0.0175 ns fast, DRC and LVS clean, IR drop 0.18%, power 138.2 mW;
+       open: core-clock port skew 0.524 ns against 0.5 ns at the slow corner (3 of 142 port registers, ``beat[24]`` at 2.829 ns
+       against the mean of 2.305 ns)
+
+The port registers over the skew limit are ``vec_in`` capture registers on leaves that the far-sink pass added after the tree,
+below the vector port's gated clock, which is itself late (gate 0.41 ns, leaf 0.26 ns at the slow corner, from sign-off's hold
+report)::
+
+  u_vec_in.u_port_gate.u_cell/GCLK (sg13g2_slgcp_1)     0.4134   2.3310
+  clkbuf_0_u_vec_in.port_clk/X (sg13g2_buf_16)          0.1884   2.5194
+  clkbuf_3_1__f_u_vec_in.port_clk/X (sg13g2_buf_16)     0.1968   2.7162
+  clock_leaf_buffer_175/X (sg13g2_buf_16)               0.2592   2.9755
+  beat[24]\\sg13g2_dfrbpq_1/CLK                          0.0003   2.9757
+
+A third ECO round that takes those registers off their leaves, or drives the leaves from an earlier net of the same gated clock,
+is the next step; it has not been written or run.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base-r4 with its ECO
+     - base-r6 with the ECO, round 2
+   * - Setup, slow corner (sign-off)
+     - -0.413 ns at 4 endpoints
+     - +0.337 ns
+   * - Hold, fast corner (sign-off)
+     - +0.026 ns
+     - +0.0175 ns
+   * - DRC markers
+     - 3,417
+     - 0
+   * - Slew and capacitance misses (slow)
+     - 63 and 10
+     - 0 and 0
+   * - Clock-pin slew (typical)
+     - 275 ps at 29 pins
+     - 86 ps worst
+   * - Mean core-clock latency (slow, sign-off)
+     - 2.67 ns
+     - 2.30 ns
+   * - Placed cells, cell area, utilization
+     - 52,162, 0.861 mm2, 42.67%
+     - 47,178, 0.823 mm2, 41.71%
+   * - Power (typical), of which clock network
+     - 146 mW, 58.5 mW
+     - 138.2 mW, 49.3 mW
+   * - Sign-off verdict
+     - FAIL, 24 passed
+     - OPEN, 28 passed, one item pending

@@ -147,7 +147,21 @@ Run narrow-r2 copies the base's cell places after global placement (``flow/lib/c
 the base's placed netlist lacks, mostly tie cells that sharing removes, keep their own), then shares ties, places the SRAM pin
 cells and stitches the base's chains as the base does.
 
+Run narrow-r2 copied the base's places by name, but timing-driven placement names its buffers by a count, so 1,188 of the
+revision's own buffers stood where its own placement had put them, and others took the places of unrelated base buffers of the
+same name. Placement repair then met 8.5 m of half-perimeter against the base's 2.9 m and a WNS of -15.7 ns, and the run was
+stopped. Run narrow-r3 leaves the placer's numbered buffers out of the copy and puts every cell that the copy does not place at the
+centre of the cells it connects.
+
+narrow-r3 placed with 1.3% of area added by repair and setup repaired from -2.26 ns to +0.03 ns, and global routing ended with no
+overflow after 23 extra rounds (setup -0.62 ns before and +0.16 ns after repair on the fitted RC). Detailed routing ended with no
+violation after three antenna rounds. The final stage then gave 48,395 cells (0.839 mm2) and 44.82% utilization against the limit
+of 48% (``scripts/measure.tcl``, MEASURE PASS), and a fast-corner hold of -0.05 ns at 7 endpoints in the flow's own report, which the
+ECO stage is there to repair. On that database, before any ECO, ``scripts/compare_pins.tcl`` against the base's final database
+passed (2 north, 116 south and 91 west pins, 18 east pins on the moved edge, 10 macros) and ``scripts/check_floorplan.tcl`` passed
+for the narrow outline.
+
 Sign-off
 --------
 
-The narrow outline has not been signed off yet.
+The narrow outline's ECO and sign-off have not run, so its frozen pins, pin order and logic against the base have not been judged.

@@ -129,7 +129,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - base_outline.rst
    * - base-r4
      - as d45 at eight threads, Metal3 derated 0.3; routed, filled, extracted, GDS
-     - -1.17 (flow's extraction); sign-off -0.62
+     - -1.17 (flow's extraction); sign-off -1.68
      - -39.76
      - -0.04 fast (flow); sign-off +0.41
      - 0
@@ -149,3 +149,82 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.861
      - 42.67%
      - first_signoff.rst
+   * - base-r5
+     - RTL long paths registered ahead, new floorplan (5 um pair gap, east pair inside the narrow core), fitted layer RC, block
+       transition and fanout limits, SRAM pin drivers, shared ties, setup repair at global route, clock tree corrections with
+       buffers 100 um apart
+     - +0.26 (global route, fitted RC)
+     - 0
+     - -0.011 (global route)
+     - 0
+     - not run (stopped in detailed routing)
+     - 47,714 (tree)
+     - 0.853 (tree)
+     - 42.5% (tree)
+     - closure.rst
+   * - base-r6
+     - as base-r5 with clock buffers 300 um apart in 100 um clusters; routed, filled, extracted, GDS
+     - +0.37 (ECO's scaled extraction, before repair)
+     - 0
+     - -0.016 fast (ECO's extraction); -0.13 fast with sign-off's port budgets
+     - 0
+     - 0 (router)
+     - 47,038
+     - 0.821
+     - 41.65%
+     - closure.rst
+   * - base-r6 with ECO, round 1
+     - make eco and make signoff on base-r6
+     - +0.345 (sign-off)
+     - 0
+     - -0.136 fast (sign-off), 12 endpoints at vec_in
+     - 0
+     - 0 (router); DRC clean
+     - 47,143
+     - 0.823
+     - 41.69%
+     - closure.rst
+   * - base-r6 with ECO, round 2
+     - the ECO again with the port budgets counted from the routed tree
+     - +0.337 (sign-off)
+     - 0
+     - +0.0175 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,178
+     - 0.823
+     - 41.71%
+     - closure.rst
+   * - narrow-r1
+     - base-r6's netlist on the narrow outline, base's chains, own placement
+     - not judged
+     -
+     -
+     - 747 edges at round 45, not converging
+     - not run
+     - 45,456 (placed)
+     - 0.749 (placed)
+     - 42.4% (placed)
+     - narrow_outline.rst
+   * - narrow-r2
+     - as narrow-r1 with the base's places copied, placer's own buffers left where they were
+     - -15.7 (placement repair)
+     -
+     -
+     - not run
+     - not run
+     -
+     -
+     -
+     - narrow_outline.rst
+   * - narrow-r3
+     - as narrow-r2 with the placer's buffers at the centre of their connections
+     - +0.157 (global route, fitted RC, after repair)
+     - 0
+     - -0.05 fast at 7 endpoints (flow's final report, before any ECO)
+     - 0 (23 extra rounds)
+     - 0 (router)
+     - 48,395
+     - 0.839
+     - 44.82%
+     - narrow_outline.rst
