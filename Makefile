@@ -29,7 +29,7 @@ ifeq ($(VARIANT),narrow)
 ORFS += POST_GLOBAL_PLACE_TCL=flow/occ/revision_place.tcl
 endif
 
-.PHONY: all synth floorplan place cts route final eco ci ci-sources ci-place ci-early ci-floorplan check-place clean FORCE \
+.PHONY: all synth floorplan place cts route final eco ci ci-sources ci-place ci-early ci-floorplan ci-narrow check-place clean FORCE \
   signoff signoff-floorplan signoff-measure signoff-scan signoff-xcheck
 all: eco
 
@@ -133,7 +133,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
+ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 
@@ -179,7 +179,7 @@ check-place: $(RESULTS)/3_place.odb
 # Continuous integration
 # Every step runs even after one has failed, and the last line counts them. A step that needs the placed
 # database fails when there is none, and never starts the flow again.
-CI_STEPS := ci-sources ci-place ci-early ci-floorplan
+CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-narrow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -197,6 +197,11 @@ ci-early:
 	@test -f $(RESULTS)/3_place.odb || { echo "No placed database at $(RESULTS)/3_place.odb"; exit 1; }
 	signoff run signoff/occ.toml --early $(RESULTS)/3_place.odb
 
+# The narrow outline's placement from the base's netlist, places and chains, with the same checks
+ci-narrow:
+	$(MAKE) --no-print-directory check-place VARIANT=narrow OUTLINE=flow/$(DESIGN)/outline_narrow.mk
+	$(MAKE) --no-print-directory ci-floorplan VARIANT=narrow OUTLINE=flow/$(DESIGN)/outline_narrow.mk
+
 ci-floorplan:
 	@test -f $(RESULTS)/3_place.odb || { echo "No placed database at $(RESULTS)/3_place.odb"; exit 1; }
 	ODB=$(RESULTS)/3_place.odb STAGE=placed FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
@@ -207,21 +212,38 @@ ci-floorplan:
 # sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
 # failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
+# A release run also applies sign-off's release bars, under which an open item fails: make signoff RELEASE=1
+SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-narrow || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory views VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory views VARIANT=narrow OUTLINE=$(NARROW_OUTLINE) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory place VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -j2 signoff-layout-base signoff-layout-narrow || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-narrow || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -j2 signoff-views-base signoff-views-narrow || failed=$$((failed + 1)); \
 	echo "Base, narrow and their views: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The narrow outline starts from the base's netlist, cell places and chains, so the two outlines go through the
+# flow side by side once the base is placed, and are signed off and written out side by side.
+.PHONY: signoff-layout-base signoff-layout-narrow signoff-views-base signoff-views-narrow
+signoff-layout-base:
+	$(MAKE) --no-print-directory eco VARIANT=base OUTLINE=$(BASE_OUTLINE)
+
+signoff-layout-narrow:
+	$(MAKE) --no-print-directory eco VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
+
+signoff-views-base:
+	$(MAKE) --no-print-directory views VARIANT=base OUTLINE=$(BASE_OUTLINE)
+
+signoff-views-narrow:
+	$(MAKE) --no-print-directory views VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
 
 signoff-base: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
 	done; \
-	signoff run signoff/occ.toml --record -j $(NUM_CORES) || failed=$$((failed + 1)); \
+	signoff run signoff/occ.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || failed=$$((failed + 1)); \
 	echo "$$passed of the project's checks passed, $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
@@ -286,7 +308,7 @@ signoff-narrow:
 	for step in $(SIGNOFF_STEPS) signoff-pins; do \
 	  if $(MAKE) --no-print-directory $$step $(NARROW); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Step $$step failed"; fi; \
 	done; \
-	signoff run signoff/$(DESIGN)_narrow.toml --record -j $(NUM_CORES) || failed=$$((failed + 1)); \
+	signoff run signoff/$(DESIGN)_narrow.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || failed=$$((failed + 1)); \
 	echo "$$passed of the project's checks passed, $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 

@@ -10,7 +10,7 @@ package occ_pkg;
   localparam int WINDOW_ENTRIES = 25;
 
   // Candidates scored per block, 12 to 24. Trial synthesis gave 37,039 cells at 16 and 31,153 at 12,
-  // so 12 comes nearest the planned 31,000 (runs/trial_synthesis.rst).
+  // so 12 comes nearest the planned 31,000 (records, Trial synthesis and the candidate count).
   localparam int NUM_CANDIDATES = 12;
 
   // Prior-map window: 17 rows read plus the row being loaded

@@ -76,6 +76,17 @@ source [file join [file dirname [info script]] fastroute.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 global_route -start_incremental
+
+# Port-register clock arrivals
+source [file join [file dirname [info script]] eco_clock.tcl]
+eco_clock::report before
+if { [eco_clock::advance] } {
+  # The port budgets count from the mean arrival, which the moved branches change
+  source $::env(FLOW_SDC)
+  source [file join [file dirname [info script]] electrical.tcl]
+  set_propagated_clock [all_clocks]
+  eco_clock::report "after the move, on estimates for the moved nets"
+}
 # The nets changed here are timed on estimates that miss the detours of routing. In the first ECO on the base
 # outline they came out 0.46 ns worse after routing than estimated, and 79 slew limits were still broken, so
 # limits and setup are repaired with a margin.
