@@ -22,7 +22,8 @@ REPORTS := $(WORK)/reports
 LOGS := $(WORK)/logs
 STAMPS := $(WORK)/stamps
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+# The stock flow's stages run one after another in one call, so it takes one job at a time, under make -j too
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
   FLOW_VARIANT=$(VARIANT) WORK_HOME=build/$(DESIGN) NUM_CORES=$(NUM_CORES) \
   LOG_DIR=$(LOGS) OBJECTS_DIR=$(WORK)/objects REPORTS_DIR=$(REPORTS) RESULTS_DIR=$(RESULTS)
 ifeq ($(VARIANT),narrow)

@@ -59,7 +59,7 @@ First review
      - Two bank pairs and the slot span 1,506 um, which does not fit low in the east half, and the address paths are up to 480 um.
      - medium
      - Coordinates given, with the slot at x = 1,651 to 1,751 on the trial outline. The one-cycle address path is budgeted for 480 um.
-     - floorplan script and placed timing of the E7 to bank address paths: the bank address paths meet timing at placement (runs/first_placement.rst and later runs)
+     - floorplan script and placed timing of the E7 to bank address paths: the bank address paths meet timing at placement (records, First placement of the full design, and later runs)
    * - R8
      - Fourteen SRAM clock pins hung on leaves of eight flops give a fanout of nine, which fails the kit's limit on clock nets.
      - medium

@@ -27,7 +27,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 46,550
      - 0.684
      - 44.2%
-     - first_placement.rst
+     - First placement of the full design
    * - place-2
      - placement with setup repair
      - -4.22
@@ -38,7 +38,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 46,614
      - 0.684
      - 44.2%
-     - first_placement.rst
+     - First placement of the full design
    * - place-rt_front
      - placement with setup repair, control paths pipelined
      - -0.93
@@ -49,7 +49,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - not recorded
      - not recorded
      - not recorded
-     - rtl_timing.rst
+     - Long paths fixed in the RTL
    * - place-ab_main
      - placement, control and first evidence round
      - -1.46
@@ -60,7 +60,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 48,227
      - 0.732
      - 45.6%
-     - rtl_timing.rst
+     - Long paths fixed in the RTL
    * - place-ab3
      - placement, second evidence round and first-column flag
      - -0.54
@@ -71,7 +71,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 48,387
      - 0.747
      - 46.0%
-     - rtl_timing.rst
+     - Long paths fixed in the RTL
    * - route-1
      - GDS, on an intermediate RTL
      - -6.69 extracted (-0.93 at the tree)
@@ -82,7 +82,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 50,218
      - 0.817
      - 48.1%
-     - first_route.rst
+     - First pass to GDS
    * - place-ab3-repair
      - placement, final RTL, setup repair on every violating endpoint
      - -0.05 (SRAM data input -0.10)
@@ -93,7 +93,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 48,417
      - 0.748
      - 46.1%
-     - rtl_timing.rst
+     - Long paths fixed in the RTL
    * - ci-ca4f2b9
      - placement in make ci on a clean checkout of commit ca4f2b9
      - -0.05
@@ -104,7 +104,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 48,417
      - 0.748
      - 46.1%
-     - rtl_timing.rst
+     - Long paths fixed in the RTL
    * - base-r2
      - clock tree on the base outline, density 0.60, placement not timing-driven; global route did not converge
      - -1.25 (tree)
@@ -115,7 +115,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 51,985
      - 0.865
      - 42.8%
-     - base_outline.rst
+     - Base outline and global routing
    * - d45
      - timing-driven placement at density 0.45, four threads, to detailed routing
      - 0.00 (tree)
@@ -126,7 +126,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 51,574 (tree)
      - 0.856 (tree)
      - 42.5% (tree)
-     - base_outline.rst
+     - Base outline and global routing
    * - base-r4
      - as d45 at eight threads, Metal3 derated 0.3; routed, filled, extracted, GDS
      - -1.17 (flow's extraction); sign-off -1.68
@@ -137,7 +137,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 52,045
      - 0.859
      - 42.6%
-     - base_outline.rst
+     - Base outline and global routing
    * - base-r4 with ECO
      - make eco and make signoff on base-r4
      - -0.41 (sign-off)
@@ -148,7 +148,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 52,162
      - 0.861
      - 42.67%
-     - first_signoff.rst
+     - First sign-off runs on the base outline
    * - base-r5
      - RTL long paths registered ahead, new floorplan (5 um pair gap, east pair inside the narrow core), fitted layer RC, block
        transition and fanout limits, SRAM pin drivers, shared ties, setup repair at global route, clock tree corrections with
@@ -161,7 +161,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 47,714 (tree)
      - 0.853 (tree)
      - 42.5% (tree)
-     - closure.rst
+     - Closure of the base outline
    * - base-r6
      - as base-r5 with clock buffers 300 um apart in 100 um clusters; routed, filled, extracted, GDS
      - +0.37 (ECO's scaled extraction, before repair)
@@ -172,7 +172,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 47,038
      - 0.821
      - 41.65%
-     - closure.rst
+     - Closure of the base outline
    * - base-r6 with ECO, round 1
      - make eco and make signoff on base-r6
      - +0.345 (sign-off)
@@ -183,7 +183,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 47,143
      - 0.823
      - 41.69%
-     - closure.rst
+     - Closure of the base outline
    * - base-r6 with ECO, round 2
      - the ECO again with the port budgets counted from the routed tree
      - +0.337 (sign-off)
@@ -194,7 +194,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 47,178
      - 0.823
      - 41.71%
-     - closure.rst
+     - Closure of the base outline
    * - narrow-r1
      - base-r6's netlist on the narrow outline, base's chains, own placement
      - not judged
@@ -205,7 +205,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 45,456 (placed)
      - 0.749 (placed)
      - 42.4% (placed)
-     - narrow_outline.rst
+     - Narrow outline
    * - narrow-r2
      - as narrow-r1 with the base's places copied, placer's own buffers left where they were
      - -15.7 (placement repair)
@@ -216,7 +216,7 @@ One row for each run of the flow that decided something. Slack is at the slow co
      -
      -
      -
-     - narrow_outline.rst
+     - Narrow outline
    * - narrow-r3
      - as narrow-r2 with the placer's buffers at the centre of their connections
      - +0.157 (global route, fitted RC, after repair)
@@ -227,4 +227,4 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 48,395
      - 0.839
      - 44.82%
-     - narrow_outline.rst
+     - Narrow outline
