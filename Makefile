@@ -134,7 +134,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
+ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 
@@ -147,7 +147,8 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=1
+	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_ROUND=2
 	$(ECO_ORFS) do-6_report do-gds
 	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/summary.tcl RUN_LOG_NAME_STEM=6_final_summary STAGE=6_final \
 	  REPORT=$(ECO_REPORTS)/6_final_summary.txt

@@ -1,6 +1,15 @@
-# Timing ECO on the final database
+# Timing ECO on the final database, in up to two rounds, each a session of its own
+# Round 1 repairs the final database. Round 2 reads what round 1 wrote, and repairs only if round 1 left a setup or
+# hold miss, or a macro pin over its slew limit, on the extraction of its own routing. Extraction rewrites every
+# wire and drops the router's patches, so a round extracts only once its database is written, and the next round
+# starts from that database in a new session.
+set round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+if { $round == 1 } {
+  load_design 6_final.odb 6_final.sdc
+} else {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+}
 
 # Parasitics at both corners
 # The flow extracts nominal parasitics, while sign-off scales their capacitance by 1.12 at the slow corner
@@ -32,9 +41,12 @@ proc report_eco_slack { when } {
 }
 
 # Slack before the ECO
-# The final stage extracted these parasitics after writing the database. Extraction rewrites every wire
-# and drops the router's patches, so this session extracts only once its own database is written.
-read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+# The final stage, or round 1, extracted these parasitics after writing the database.
+if { $round == 1 } {
+  read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
+}
 
 # Port budgets from the routed tree
 # The final stage's SDC holds the input and output delays that the tree's estimated arrivals gave. Sign-off counts
@@ -58,113 +70,142 @@ proc net_pins { net } {
   return [lsort $names]
 }
 
-remove_fillers
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    set pins([$net getName]) [net_pins $net]
+source [file join [file dirname [info script]] eco_macro_pins.tcl]
+
+# One round: repair, legalize, route the changed nets again and extract
+# Round 1 repairs on the extracted parasitics with estimates for the nets that it changes. Round 2 runs only if
+# round 1 left a setup or hold miss, or a macro pin over its slew limit, on the extraction of its own routing.
+proc eco_round { round } {
+  global cells pins
+  set block [ord::get_db_block]
+  remove_fillers
+  array unset cells
+  array unset pins
+  foreach inst [$block getInsts] {
+    set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-
-# Repair
-# Without a parasitics source the resizer times the nets it changes with no wire at all. The placement
-# source gives those nets Steiner estimates and leaves the extracted ones as they are.
-source [file join [file dirname [info script]] fastroute.tcl]
-set_dont_use $::env(DONT_USE_CELLS)
-est::set_parasitics_src placement
-global_route -start_incremental
-
-# Port-register clock arrivals
-source [file join [file dirname [info script]] eco_clock.tcl]
-eco_clock::report before
-if { [eco_clock::advance] } {
-  # The port budgets count from the mean arrival, which the moved branches change
-  source $::env(FLOW_SDC)
-  source [file join [file dirname [info script]] electrical.tcl]
-  set_propagated_clock [all_clocks]
-  eco_clock::report "after the move, on estimates for the moved nets"
-}
-# The nets changed here are timed on estimates that miss the detours of routing. In the first ECO on the base
-# outline they came out 0.46 ns worse after routing than estimated, and 79 slew limits were still broken, so
-# limits and setup are repaired with a margin.
-log_cmd repair_design -slew_margin 20 -cap_margin 20
-
-# Removing a buffer merges the global routes of two nets, which this session doesn't hold for the routed
-# nets (GRT-0703). Setup repair therefore keeps every buffer.
-log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0.2 -max_passes 1000 -repair_tns 100
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# Legalization
-# Only new and resized cells move. The others are locked around the placer and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of changed nets
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists cells($name)] || $cells($name) ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    dict set changed $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr { ![info exists pins($name)] || $pins($name) ne [net_pins $net] }]
-  foreach iterm [$net getITerms] {
-    if { [dict exists $changed [[$iterm getInst] getName]] } {
-      set touched 1
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      set pins([$net getName]) [net_pins $net]
     }
   }
-  if { $touched && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+
+  # Repair
+  # Without a parasitics source the resizer times the nets it changes with no wire at all. The placement
+  # source gives those nets Steiner estimates and leaves the extracted ones as they are.
+  source [file join $::eco_dir fastroute.tcl]
+  set_dont_use $::env(DONT_USE_CELLS)
+  est::set_parasitics_src placement
+  global_route -start_incremental
+
+  if { $round == 1 } {
+    # Port-register clock arrivals
+    source [file join $::eco_dir eco_clock.tcl]
+    eco_clock::report before
+    if { [eco_clock::advance] } {
+      # The port budgets count from the mean arrival, which the moved branches change
+      source $::env(FLOW_SDC)
+      source [file join $::eco_dir electrical.tcl]
+      set_propagated_clock [all_clocks]
+      eco_clock::report "after the move, on estimates for the moved nets"
+    }
+  }
+  eco_macro_pins::repair $::env(REPORTS_DIR)/eco_slew_round$round.rpt
+
+  # The nets changed here are timed on estimates that miss the detours of routing. In the first ECO on the base
+  # outline they came out 0.46 ns worse after routing than estimated, and 79 slew limits were still broken, so
+  # limits and setup are repaired with a margin.
+  log_cmd repair_design -slew_margin 20 -cap_margin 20
+
+  # Removing a buffer merges the global routes of two nets, which this session doesn't hold for the routed
+  # nets (GRT-0703). Setup repair therefore keeps every buffer.
+  log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0.2 -max_passes 1000 -repair_tns 100
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # Legalization
+  # Only new and resized cells move. The others are locked around the placer and placed again after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of changed nets
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists cells($name)] || $cells($name) ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      dict set changed $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr { ![info exists pins($name)] || $pins($name) ne [net_pins $net] }]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+      }
+    }
+    if { $touched && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO round $round: [dict size $changed] new, resized or moved cells, $rerouted nets to route again"
+
+  # Routing
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
+  set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+  log_cmd detailed_route {*}$route_arguments
+
+  # Antennas
+  set rounds 0
+  while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    log_cmd detailed_route {*}$route_arguments
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # Fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # Slack after the round
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
+  report_eco_slack after
+}
+
+set ::eco_dir [file dirname [info script]]
+if { $round == 1 } {
+  eco_round 1
+} else {
+  set misses [expr { [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+                     + [llength [eco_macro_pins::violators $::env(REPORTS_DIR)/eco_slew_before2.rpt]] }]
+  if { $misses > 0 } {
+    puts "ECO round 2: $misses setup or hold endpoints and macro pins over their limits after round 1"
+    eco_round 2
+  } else {
+    puts "ECO round 2: nothing left to repair, and round 1's database stands"
   }
 }
-puts "ECO: [dict size $changed] new, resized or moved cells, $rerouted nets to route again"
-
-# Routing
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-log_cmd detailed_route {*}$route_arguments
-
-# Antennas
-set rounds 0
-while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  log_cmd detailed_route {*}$route_arguments
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Slack after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
-report_eco_slack after
