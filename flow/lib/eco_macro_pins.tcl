@@ -10,6 +10,7 @@
 namespace eval eco_macro_pins {
   variable group_um 40.0
   variable buffer_master sg13g2_buf_4
+  variable serial 0
 
   # Macro input pins over their slew limit at any loaded corner, from the timer's report
   # A line that is not a header, a rule or a violation stops the run.
@@ -118,7 +119,12 @@ namespace eval eco_macro_pins {
       lappend runs $run
 
       foreach run $runs {
-        set name "eco_macro_pin_$added"
+        # A name that no cell or net has yet, since a second round adds to the first round's cells
+        variable serial
+        while { [$block findInst "eco_macro_pin_$serial"] ne "NULL" || [$block findNet "eco_macro_pin_${serial}_net"] ne "NULL" } {
+          incr serial
+        }
+        set name "eco_macro_pin_$serial"
         set cell [odb::dbInst_create $block $master $name]
         set pin_net [odb::dbNet_create $block "${name}_net"]
         foreach entry $run {
