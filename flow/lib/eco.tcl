@@ -112,6 +112,9 @@ proc eco_round { round } {
     }
   }
   eco_macro_pins::repair $::env(REPORTS_DIR)/eco_slew_round$round.rpt
+  if { $round == 2 } {
+    eco_scan_hold::repair
+  }
 
   # The nets changed here are timed on estimates that miss the detours of routing. In the first ECO on the base
   # outline they came out 0.46 ns worse after routing than estimated, and 79 slew limits were still broken, so

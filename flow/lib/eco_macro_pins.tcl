@@ -158,3 +158,46 @@ namespace eval eco_macro_pins {
     return $added
   }
 }
+
+# Delay cells on scan-data pins that still miss hold on the routed layout
+# A flop's scan-data input is timed against the clock like its data input, but the only paths into it come from the
+# chain's previous flop, with almost a whole period of setup slack. On the narrow outline one such pin missed hold by
+# 2 ps at the fast corner after the first round, and the resizer, which judged it within its margin, added nothing.
+# Each scan-data pin under zero hold slack on the extracted parasitics gets a delay cell of its own beside the flop.
+namespace eval eco_scan_hold {
+  variable delay_master sg13g2_dlygate4sd1_1
+
+  proc repair {} {
+    variable delay_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $delay_master]
+    set added 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SCD" } {
+        continue
+      }
+      set net [$iterm getNet]
+      set flop [$iterm getInst]
+      set serial 0
+      while { [$block findInst "eco_scan_hold_$serial"] ne "NULL" || [$block findNet "eco_scan_hold_${serial}_net"] ne "NULL" } {
+        incr serial
+      }
+      set name "eco_scan_hold_$serial"
+      set cell [odb::dbInst_create $block $master $name]
+      set pin_net [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $pin_net
+      set location [$flop getLocation]
+      $cell setLocation [lindex $location 0] [lindex $location 1]
+      $cell setPlacementStatus PLACED
+      puts [format "ECO scan hold: %s at %.4f ns gets delay cell %s" [get_full_name $pin] [expr { [$path_end slack] * 1e9 }] $name]
+      incr added
+    }
+    puts "ECO scan hold: $added delay cells on scan-data pins under zero hold slack"
+    return $added
+  }
+}
