@@ -110,6 +110,10 @@ proc cell_class { master name } {
     if { [regexp {^hold[0-9]+$} $name] } {
       return [list hold_cells "hold* $kind"]
     }
+    # The ECO's delay cells before scan-data pins
+    if { $kind eq "dlygate4sd1" && [regexp {^eco_scan_hold_[0-9]+$} $name] } {
+      return [list hold_cells "eco_scan_hold_* $kind"]
+    }
     # Clock tree synthesis, and our reset and scan-enable trees
     if { [regexp {^(clkbuf_|clkload|delaybuf_|clock_leaf_buffer_|clock_macro_buffer_)} $name -> prefix] } {
       return [list tree_buffers "$prefix*"]
@@ -121,8 +125,8 @@ proc cell_class { master name } {
     if { $kind eq "buf" && [regexp {^(input|output|place|wire|fanout|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$} $name -> prefix] } {
       return [list repair_buffers "$prefix*"]
     }
-    # Our drivers at the row-buffer inputs, and the scan ports' buffers
-    if { $kind eq "buf" && [regexp {^(sram_input_driver_|scan_in_buffer_|scan_out_buffer_)[0-9]+$} $name -> prefix] } {
+    # Our drivers at the row-buffer inputs, the scan ports' buffers and the ECO's drivers at macro pins
+    if { $kind eq "buf" && [regexp {^(sram_input_driver_|scan_in_buffer_|scan_out_buffer_|eco_macro_pin_)[0-9]+$} $name -> prefix] } {
       return [list repair_buffers "$prefix*"]
     }
     # Yosys
