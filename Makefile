@@ -214,8 +214,10 @@ ci-floorplan:
 # sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
 # failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
-# A release run also applies sign-off's release bars, under which an open item fails: make signoff RELEASE=1
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+# make signoff records sign-off's figures in runs/signoff.csv. A release run applies sign-off's release bars, under which an open
+# item fails, and compares the figures with the committed record, which sign-off won't write in the same run: run make signoff,
+# commit runs/signoff.csv, then run make signoff RELEASE=1 on a clean checkout of that commit.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \

@@ -42,7 +42,8 @@ First review
        OKAY, so the first write is lost.
      - high
      - ``fab_rst_n`` is HRESETn, released on a ``fab_clk`` edge, and used directly. Its release is timed with the 5.0 ns AHB budget.
-     - ``test=fabric_reset`` (write and read-back in the first cycle after release), passes. Timing of the release not yet run
+     - ``test=fabric_reset`` (write and read-back in the first cycle after release), passes; sign-off's recovery and removal
+       checks from ``fab_rst_n`` at every corner, pass on both outlines (run a60908c)
    * - R5
      - An asynchronous ``core_rst_n`` reaches the pipeline through a tree, so ``vec_in_ready`` can still be high at the next edge
        while the data behind it is cleared, and hub pins change between edges.
@@ -71,7 +72,7 @@ First review
        hold about 30 ps short.
      - low
      - Hold repaired at both corners.
-     - sign-off hold at both corners in ``func`` and ``shift``, not yet run
+     - sign-off hold at every corner in ``func`` and ``shift``, passes on both outlines (run a60908c)
    * - R10
      - The cell limit of 62,000 lets synthesis reach twice the planned 31,000 cells.
      - medium
@@ -109,7 +110,7 @@ Second review
      - high
      - Shadow register without reset, loaded only while the handshake is idle and after a settle delay following reset. The request
        flop is reset by ``fab_rst_n``. The core takes the whole set or nothing.
-     - ``test=fabric_reset`` (four resets in mid-transfer), passes. Zero-delay simulation cannot show metastability, so the settle delay rests on its argument in ``occ_cfg_sync``. Sign-off crossing check not yet run
+     - ``test=fabric_reset`` (four resets in mid-transfer), passes. Zero-delay simulation cannot show metastability, so the settle delay rests on its argument in ``occ_cfg_sync``. Sign-off's crossings check passes on both outlines (run a60908c); it checks structure only
    * - C
      - In a 242-cycle row the row buffer that takes column W-1 at an edge must be read at the same edge for the next row's column 0.
      - high
@@ -160,10 +161,21 @@ Narrow revision
        did not converge.
      - high
      - The revision copies the base's cell places after global placement and keeps the base's chains.
-     - narrow-r1 (global route stopped, record: narrow outline); sign-off's frozen check on the narrow outline
+     - narrow-r1 (global route stopped, record: narrow outline); sign-off's frozen check on the narrow outline, which passes
+       on run a60908c
    * - N4
      - A refit that moves a kept pin or macro breaks the chip's wiring without any check of the block's own failing.
      - high
      - The north, south and west pins and the macros are compared pin by pin with the base's final database.
      - ``scripts/compare_pins.tcl`` (fails on a south pin moved one track and on a macro moved one site), and sign-off's frozen
-       pins and pin order
+       pins and pin order, both pass on run a60908c
+   * - N5
+     - The narrow revision keeps the base's cell places but not all of its buffering: placement repair on the narrow outline
+       left four map-bank address pins at the end of 790 um from their buffers, and shared tie cells' nets to row-buffer mask pins
+       routed with detours, so 20 SRAM input pins broke their slew limit (0.885 ns against 0.595 ns) after the ECO, which
+       the resizer had not repaired; one scan-data pin missed hold by 2 ps.
+     - high
+     - The ECO gives each macro input pin over its limit a driver beside it, and runs a second round on the extraction of its own
+       routing if a miss is left, with a delay cell before a scan-data pin that misses hold.
+     - sign-off's electrical and slack checks on the narrow outline: failed on the first ECO (narrow-r3 with the ECO at commit
+       dddb4b6), pass on run a60908c

@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,178 placed standard cells and ten SRAMs. It
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,190 placed standard cells on the base outline (48,553 on the narrow one) and ten SRAMs. It
 abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
 bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
-Measured figures come from run base-r6 on the base outline with the ECO, round 2, through ``make signoff`` (cells, utilization,
-power, IR drop) and ``make views`` (views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
+Measured figures come from run a60908c, ``make signoff`` from a clean checkout of commit a60908c, on both outlines
+(cells, utilization, power, IR drop, views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
 calculation.
 
 Outline and pins
@@ -28,7 +28,7 @@ Outline and pins
      - 10.08, 11.34 to 2,640.96, 1,409.94 um
    * - Utilization
      - 41.71% (limit 43%)
-     - at most 48%, about 44.4% *(estimate)*
+     - 44.88% (limit 48%)
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -41,7 +41,7 @@ The die origin is the lower left corner. TopMetal2 is left free for the chip ove
 The narrow die is 94% of the base die width rounded down to the 0.48 um site grid, which gives 2,651.04 um, with the base's core
 margins, so its core ends at x = 2,640.96 um. Every macro with its 10 um halo, and every north and south pin, lies at least 10 um
 west of that line on both outlines. The strip east of it holds only standard cells, so the narrow revision keeps every macro and
-every north, south and west pin exactly where the base has it. On run base-r6 the east pair of map banks ends at x = 2,630.51 um, so
+every north, south and west pin exactly where the base has it. On both outlines the east pair of map banks ends at x = 2,630.51 um, so
 its halo ends 0.45 um west of the narrow core edge.
 
 .. list-table::
@@ -140,8 +140,8 @@ Each reset may be asserted alone. What each does at the ports is given in *Inter
 
 The clock trees are built inside the block. In the core tree the clock pins of each SRAM sit behind a buffer of their own, which
 the tree balances with the registers, and the tree's buffers stand about 300 um apart. The fabric tree is local to the west
-column. Their insertion delays from the clock pin are below, without on-chip variation, from the views of run base-r6 with the ECO,
-round 2. The range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets
+column. Their insertion delays from the clock pin are below, without on-chip variation, from the base outline's views of
+run a60908c. The range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets
 count from. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on every input, clock pins included, whose delay adds
 0.27 ns to the ``core_clk`` arrivals at the slow corner, so sign-off, which keeps that driver, reports a mean of 2.30 ns there.
 
@@ -154,7 +154,7 @@ count from. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on 
      - Mean at the registers
    * - ``core_clk``
      - slow, typical, fast
-     - 1.52 to 2.70 ns, 1.02 to 1.80 ns, 0.72 to 1.26 ns
+     - 1.52 to 2.61 ns, 1.02 to 1.72 ns, 0.72 to 1.22 ns
      - 2.04 ns, 1.33 ns, 0.93 ns
    * - ``fab_clk``
      - slow, typical, fast
@@ -176,31 +176,39 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by ``make signoff`` on run base-r6 with the ECO, round 2, at the typical corner, with the testbench's workload activity:
+Measured by sign-off in run a60908c at the typical corner, with the testbench's workload activity:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power
+     - Base
+     - Narrow
    * - Clock network
-     - 49.3 mW
+     - 49.2 mW
+     - 49.7 mW
    * - Registers
+     - 42.7 mW
      - 42.7 mW
    * - SRAMs
      - 34.1 mW
+     - 34.1 mW
    * - Other logic
-     - 12.1 mW
+     - 12.2 mW
+     - 14.3 mW
    * - Leakage
+     - 0.01 mW
      - 0.01 mW
    * - Total
      - 138.2 mW
+     - 140.9 mW
 
 That is 115 mA a rail, or 29 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
 of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, draws about 31 mA
 *(estimate)*.
 
-Fed only at the crossings, the block's own static drop is 2.19 mV (0.18%) on ``VDD`` and 1.68 mV (0.14%) on ``VSS``. The 3% limit
+Fed only at the crossings, the block's own static drop on the base outline is 2.19 mV (0.18%) on ``VDD`` and 1.68 mV (0.14%) on ``VSS``, and
+on the narrow outline, fed at 175 crossings a net, 2.31 mV (0.19%) and 2.79 mV (0.23%). The 3% limit
 (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
 has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
 that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
@@ -282,8 +290,8 @@ database.
 
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
-corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For run base-r6 with the ECO,
-round 2, the three files equal sign-off's apart from their date line.
+corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For the base outline of run a60908c, the three files equal sign-off's apart from their date line
+(compared with ``diff``).
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
@@ -298,7 +306,10 @@ its SPEF. Port delays count from the clock edge at the block's pin in both. With
 within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more than 50 ps worse. It was seen
 to fail on a slow-corner view replaced by the fast one. The two resets, ``core_rst_n`` and ``fab_rst_n``, are left out, because
 their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under
-`What the views leave out`_). On run base-r6 with the ECO, round 2, every group passes at every corner.
+`What the views leave out`_). On run a60908c every group of the base outline passes at every corner, and the table gives its
+figures. On the narrow outline the AHB group fails at every corner: its view reads the inputs' setup 0.42 to 0.48 ns worse than
+flat timing and the outputs' hold 0.07 to 0.17 ns better, most of it at ``ahb_hready``. The cause was not traced, and the narrow
+outline's views are not handed off.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +356,11 @@ Narrow revision
 ---------------
 
 The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
-synthesized netlist with the same RTL and targets, and its final netlist is proven equivalent to that one. Every macro and every
+synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist
+(with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist;
+both pass in run a60908c. Every macro and every
 north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
 east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
 and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
-``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``.
+``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``; in run a60908c their check failed on the AHB group (see
+`Hand-off views`_), so they are not part of this hand-off.

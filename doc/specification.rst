@@ -229,12 +229,13 @@ and the candidate count*). It stands at 12, the smallest value that the architec
 Size
 ~~~~
 
-The requirements estimate about 31,000 placed cells. The frozen RTL, pipelined for its clock, synthesizes at ``N`` = 12 to 47,929
-standard cells, of which 10,468 are buffers and 2 are ties, and places and routes to 52,162 standard cells without fill and decap.
-The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate. Both counts come from
-``make signoff`` on run base-r4 with the ECO, the first from sign-off's size check on the synthesized netlist and the second from
-``scripts/measure.tcl`` on the final database. The limit ``cells`` = 62,000 is the ceiling on the synthesized count, twice the
-estimate, and sign-off's size check passes with 37,459 cells besides buffers and ties.
+The requirements estimate about 31,000 placed cells. The RTL, pipelined for its clock and changed once after freeze for its long
+paths, synthesizes at ``N`` = 12 to 48,417 standard cells, of which 37,775 are neither buffers nor ties, and places and routes to
+47,190 standard cells without fill and decap on the base outline (48,553 on the narrow one, whose placement repair and ECO add
+their own buffers). The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate.
+The counts come from run a60908c (``make signoff`` from a clean checkout), the first from sign-off's size check on the synthesized
+netlist and the others from ``scripts/measure.tcl`` on the final databases. The limit ``cells`` = 62,000 is the ceiling on the
+synthesized count, twice the estimate, and sign-off's size check passes with 37,775 cells besides buffers and ties.
 
 The flow removes every synthesis buffer before placement, and the later stages add their own. ``scripts/measure.tcl`` puts every
 placed cell into one class by its master, and buffers by the instance name that the flow's tool gave them. A cell that fits no class
@@ -250,49 +251,50 @@ fails the script.
    * - Logic
      - combinational masters (``inv``, ``nand``, ``nor``, ``and``, ``or``, ``xor``, ``xnor``, ``a21o``, ``a21oi``, ``a22oi``,
        ``a221oi``, ``o21ai``, ``mux``)
-     - 31,490
-     - 26,631 gates, 4,859 inverters
+     - 31,740
+     - gates 26858, inverters 4882
    * - Flip-flops
      - ``sg13g2_dfrbp*`` and ``sg13g2_sdf*``
-     - 5,930
-     - scan flip-flops, 5,707 on ``core_clk`` and 223 on ``fab_clk``
+     - 5,996
+     - sg13g2_sdfrbpq 5996
    * - Clock gates
      - ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``
      - 25
-     - the cells of ``occ_clock_gate``
+     - sg13g2_slgcp_1 25
    * - Synthesis buffers
      - buffers named by Yosys (``_N_``, or ``sg13g2_buf_N`` after the net's name)
      - 0
-     - all 10,468 removed at the floorplan
+     - none
    * - Repair buffers
      - buffers named by the resizer (``input``, ``output``, ``place``, ``wire``, ``fanout``, ``load_slew``, ``max_cap``,
-       ``max_length``, ``rebuffer``, ``split``)
-     - 2,774
-     - 2,364 kept from timing-driven global placement, 183 port buffers, 227 from design and setup repair
+       ``max_length``, ``rebuffer``, ``split``), and the flow's own drivers (``sram_input_driver_``, ``scan_in_buffer_``,
+       ``scan_out_buffer_``, ``eco_macro_pin_``)
+     - 3,849
+     - fanout\* 28, input\* 127, load_slew\* 42, max_cap\* 1, output\* 47, place\* 2449, rebuffer\* 2, scan_in_buffer_\* 8, scan_out_buffer_\* 8, sram_input_driver_\* 342, wire\* 795
    * - Tree buffers
      - ``clkbuf_``, ``delaybuf_`` and ``clkload`` from clock tree synthesis, ``NET_tree_LEVEL_INDEX`` from our reset and
        scan-enable trees
-     - 3,673
-     - 1,925 clock tree buffers, 795 dummy loads, 953 reset and scan-enable tree buffers
+     - 3,034
+     - NET_tree_\* 973, clkbuf_\* 1349, clkload\* 448, clock_leaf_buffer_\* 180, clock_macro_buffer_\* 10, delaybuf_\* 74
    * - Hold cells
-     - ``hold`` from hold repair
-     - 739
-     - 730 ``sg13g2_dlygate4sd3_1``, 9 buffers
+     - ``hold`` from hold repair, ``eco_scan_hold_`` from the ECO
+     - 579
+     - hold\* buf 17, hold\* dlygate4sd3 562
    * - Ties
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``
-     - 7,236
-     - 5,251 on the reset pins of flip-flops without a reset, 1,976 on SRAM BIST and delay pins, 9 others
+     - 1,761
+     - sg13g2_tiehi 1573, sg13g2_tielo 188
    * - Antenna diodes
      - ``sg13g2_antennanp``
-     - 295
-     - from antenna repair
+     - 206
+     - sg13g2_antennanp 206
    * - Total
      -
-     - 52,162
+     - 47,190
      -
 
-Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high, and the flow
-gives every tied pin a tie cell of its own. That is why ties are the second largest class.
+Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high. The flow
+gives every tied pin a tie cell of its own, and after global placement each group of at most eight neighbouring loads keeps one.
 
 Memories
 --------

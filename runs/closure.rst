@@ -112,8 +112,31 @@ report)::
   clock_leaf_buffer_175/X (sg13g2_buf_16)               0.2592   2.9755
   beat[24]\\sg13g2_dfrbpq_1/CLK                          0.0003   2.9757
 
-A third ECO round that takes those registers off their leaves, or drives the leaves from an earlier net of the same gated clock,
-is the next step; it has not been written or run.
+Round 3 adds a clock step to the ECO (``flow/lib/eco_clock.tcl``). It measures each clock's port registers against their mean
+arrival as sign-off does, finds the clock gates whose port registers stand beyond 0.9 of the bound from the mean, and feeds such a
+gate from a net of the same tree that arrives earlier by the registers' offset, within the setup slack of the gate and of its
+registers less 0.3 ns. The row buffer's read registers (``read_word``), also late by 0.44 ns, have 0.48 ns of setup slack on the
+SRAM read path, so they stay. Round 3 ran on the same base-r6 database, at commit dddb4b6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What the ECO saw before repair
+     - Repair
+     - Sign-off afterwards
+   * - 3
+     - as in round 2, and core-clock port registers up to 0.523 ns from the mean of 2.298 ns at the slow corner (``beat[24]``)
+     - ``u_vec_in.u_port_gate.u_cell`` moved from ``delaynet_50_core_clk`` (1.931 ns) to ``delaynet_53_core_clk`` (1.535 ns),
+       634 um away, which the ECO estimated to bring the worst port register to 0.429 ns; 212 new, resized or moved cells, 392
+       nets routed again; its extraction gave setup +0.313 ns slow and hold +0.017 ns fast
+     - every check passed but ``record``, whose recorded count of excepted endpoints (1,774) came from round 2 against 1,766 now:
+       setup +0.313 ns, hold +0.0175 ns fast, core-clock port skew 0.427 ns at the slow corner (``u_rowbuf.read_word[0][0]``),
+       0.342 ns typical, 0.278 ns fast; DRC and LVS clean, IR drop 0.18%, power 138.2 mW
+
+The moved gate's clock wire is 634 um long, and it adds to the tree's length where the rest of the tree is balanced; it is listed
+as a weakness. Run a60908c, ``make signoff`` from a clean checkout of that commit, rebuilt the same layout (see the README, Targets and
+measured results).
 
 Before and after
 ----------------
@@ -124,30 +147,40 @@ Before and after
    * - Figure
      - base-r4 with its ECO
      - base-r6 with the ECO, round 2
+     - base-r6 with the ECO, round 3
    * - Setup, slow corner (sign-off)
      - -0.413 ns at 4 endpoints
      - +0.337 ns
+     - +0.313 ns
    * - Hold, fast corner (sign-off)
      - +0.026 ns
+     - +0.0175 ns
      - +0.0175 ns
    * - DRC markers
      - 3,417
      - 0
+     - 0
    * - Slew and capacitance misses (slow)
      - 63 and 10
+     - 0 and 0
      - 0 and 0
    * - Clock-pin slew (typical)
      - 275 ps at 29 pins
      - 86 ps worst
+     - 86 ps worst
    * - Mean core-clock latency (slow, sign-off)
      - 2.67 ns
+     - 2.30 ns
      - 2.30 ns
    * - Placed cells, cell area, utilization
      - 52,162, 0.861 mm2, 42.67%
      - 47,178, 0.823 mm2, 41.71%
+     - 47,190, 0.823 mm2, 41.71%
    * - Power (typical), of which clock network
      - 146 mW, 58.5 mW
      - 138.2 mW, 49.3 mW
+     - 138.2 mW, 49.2 mW
    * - Sign-off verdict
      - FAIL, 24 passed
      - OPEN, 28 passed, one item pending
+     - 29 passed, ``record`` failed on the count recorded from round 2

@@ -161,7 +161,44 @@ ECO stage is there to repair. On that database, before any ECO, ``scripts/compar
 passed (2 north, 116 south and 91 west pins, 18 east pins on the moved edge, 10 macros) and ``scripts/check_floorplan.tcl`` passed
 for the narrow outline.
 
-Sign-off
---------
+ECO and sign-off
+----------------
 
-The narrow outline's ECO and sign-off have not run, so its frozen pins, pin order and logic against the base have not been judged.
+The ECO of the narrow outline is the base's (``make eco VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``), on narrow-r3's final
+database. Its first run, at commit dddb4b6, saw setup -0.162 ns at two endpoints, hold -0.024 ns fast at 11, and 118 pins over the
+block's limits before repair. Its clock step moved the vector port's clock gate to ``core_clk_regs`` (1.677 ns against 1.979 ns,
+588 um away), and after routing its extraction gave setup +0.140 ns and hold -0.002 ns fast at one endpoint.
+
+``signoff run signoff/occ_narrow.toml`` on that layout gave SIGNOFF FAIL with 28 checks passed, frozen logic, pins and pin order
+among them. It failed on:
+
+* ``electrical``: 20 SRAM input pins over their slew limit at every corner. Four address pins of map bank 2 (``B_ADDR[0:3]``) were
+  each the only load of a placement buffer (``sg13g2_buf_8``) 790 um west of the bank, 0.885 ns at the slow corner against
+  0.595 ns; on the base one buffer between banks 0 and 2 drives each such pin pair. Sixteen mask pins of row buffer 5 hung on two
+  shared tie cells whose nets routed with detours (0.379 pF of wire against 0.138 pF on the base), 0.826 ns. The resizer had
+  left both: a tie's net is constant to it, and the address nets were not among those it reported as repaired.
+* ``slack``: hold -0.0021 ns at the fast corner into ``u_evidence.e3_backward[131]`` (scan data), which the ECO's margin of
+  0.03 ns had not covered once routed.
+* ``record``: no row for ``occ_narrow`` yet, as expected before the first ``--record``.
+
+The sign-off's other figures on that layout: setup +0.140 ns, core-clock port skew 0.380 ns at the slow corner, utilization
+44.88% (cells 0.841 mm2 and SRAMs over the narrow core), IR drop 0.23% (2.79 mV) at 175 feed points a net, 140.9 mW.
+
+The ECO then gained two steps (``flow/lib/eco_macro_pins.tcl``): every macro input pin that the timer reports over its limit on the
+extracted layout gets a driver beside it, a buffer or a tie of its own kind, and a second session starts from the first one's
+database and repairs again if a setup or hold miss or such a pin is left, with a delay cell before each scan-data pin that still
+misses hold. On narrow-r3 the first session added four buffers at bank 2 and six ties at row buffer 5, and after routing left
+three mask pins of bank 0 over the limit and the same 2 ps hold miss; the second session added a tie at bank 0 and the delay cell,
+which brought the ECO's extraction to setup +0.136 ns and hold +0.002 ns fast with no macro pin over its limit. These two sessions
+ran by hand on a copy of the ECO's folder, as ``make eco`` runs them but with the scan-data step added after the first attempt of
+the second session had run; ``signoff run signoff/occ_narrow.toml -D variant=narrowfix`` on that layout then passed 30 checks,
+electrical, slack, frozen, DRC and LVS among them, and failed only ``record``, which had no row for the narrow outline yet (setup
++0.136 ns, hold +0.0021 ns fast, 44.88% utilization, 48,553 placed cells by ``scripts/measure.tcl``, which passed). On the base the
+first session finds no macro pin over its limit and leaves nothing, so the base's layout is unchanged.
+
+Run a60908c, ``make signoff`` from a clean checkout of commit a60908c, rebuilt both outlines with this ECO. On the narrow outline
+its first session again added the four buffers and six ties, and its second session the tie at bank 0 and the delay cell at once;
+the ECO's extraction then gave setup +0.043 ns and hold +0.002 ns, and sign-off passed with setup +0.043 ns and hold +0.0022 ns
+(SIGNOFF PASS, 29 checks passed). The extraction after a second routing of the same nets moves the worst setup path by up to
+0.09 ns (0.136 ns on the hand run against 0.043 ns here), so the narrow outline's setup margin is small. Its results are in the
+README (Targets and measured results) and in ``runs/signoff.csv``.

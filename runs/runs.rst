@@ -228,3 +228,58 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.839
      - 44.82%
      - Narrow outline
+   * - base-r6 with ECO, round 3
+     - the ECO with its clock step, at commit dddb4b6
+     - +0.313 (sign-off)
+     - 0
+     - +0.0175 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,190 (sign-off)
+     - 0.823
+     - 41.71%
+     - Closure of the base outline
+   * - narrow-r3 with ECO
+     - narrow-r3 with the same ECO, at commit dddb4b6
+     - +0.140 (sign-off)
+     - 0
+     - -0.0021 fast at 1 endpoint (sign-off); 20 SRAM input pins over their slew limit
+     - 0
+     - 0 (router); DRC clean
+     - 48,530 (sign-off)
+     - 0.841
+     - 44.88%
+     - Narrow outline
+   * - narrow-r3 with ECO, two rounds
+     - the ECO with drivers at macro pins and a second round, on the same database (by hand, as ``make eco`` runs it)
+     - +0.136 (ECO's extraction)
+     - 0
+     - +0.002 fast (ECO's extraction)
+     - 0
+     - 0 (router); DRC clean
+     - 48,553
+     - 0.841
+     - 44.88%
+     - Narrow outline
+   * - a60908c, base
+     - ``make signoff`` from a clean checkout of commit a60908c
+     - +0.313 (sign-off)
+     - 0
+     - +0.0175 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,190
+     - 0.824
+     - 41.71%
+     - Closure of the base outline
+   * - a60908c, narrow
+     - the same run, narrow outline
+     - +0.043 (sign-off)
+     - 0
+     - +0.0022 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 48,553
+     - 0.841
+     - 44.88%
+     - Narrow outline

@@ -1,37 +1,40 @@
 # FINIAL-OCC occlusion classifier
 
-The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,143 standard cells as placed and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,190 standard cells as placed on the base outline and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run base-r6 with `make eco`): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run a60908c): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: not signed off.** `make signoff` on run base-r6 with the ECO (round 2, flow and ECO of commit 0f439e3) gives SIGNOFF OPEN for the base outline: 28 checks pass, DRC, LVS, setup and hold at every corner among them, and one item fails, the core clock's port-register skew at the slow corner (0.524 ns against 0.5 ns at three `vec_in` capture registers), which stands in `signoff/pending` with its cause. The narrow outline is placed and routed from the base's netlist, places and chains, and passes the pin comparison and the floorplan check, but its ECO and sign-off have not run. Release 1.0 is not declared. Sign-off timing is flat timing, since the block is one level.
+**Status: SIGNOFF PASS on both outlines, without sign-off's release bars; release 1.0 is not declared.** Both outlines were rebuilt by `make signoff` from a clean checkout of commit a60908c (run a60908c), which recorded sign-off's figures in `runs/signoff.csv`. The narrow outline's own views check fails on its AHB port group, so its hand-off views are not handed off (see Open items). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
-RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (`runs/rtl_timing.rst`). There has been no RTL change since.
+RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-| Target | Limit | Measured, base outline | Run |
+Every figure below comes from run a60908c: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same `make signoff`. The bench figures come from sign-off's bench check in the same run.
+
+| Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.337 ns, no miss in 12,549 endpoints (func); shift mode +2.75 ns | base-r6 with the ECO, sign-off |
-| Hold, every corner | no miss | worst +0.0175 ns (fast corner), no miss | base-r6 with the ECO, sign-off |
-| Port-register skew | at most 0.5 ns | core clock 0.524 ns at the slow corner (3 of 142 port registers over, pending), 0.305 ns or less elsewhere; fabric clock 0.014 ns | base-r6 with the ECO, sign-off |
-| Row time | at most 260 cycles | 243 cycles | bench, test=workload |
-| Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | bench, test=workload |
-| Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | bench, test=workload |
-| Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | base-r6, sign-off's size check |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,178, by class in the specification, Size | base-r6 with the ECO, `scripts/measure.tcl` |
-| Utilization, base outline | at most 43% | 41.71% (cells 0.823 mm2, SRAMs 0.810 mm2, core 3.917 mm2) | base-r6 with the ECO, `scripts/measure.tcl` and sign-off |
-| Die area | at most 4,008,700 um2 | 4,008,692 um2 (2,820.48 x 1,421.28 um) | sign-off's goals |
-| Utilization, narrow outline | at most 48% | not measured; 44.4% expected from the base's routed area *(estimate)* | |
-| Static IR drop | 3% per rail | 0.18% (2.19 mV on VDD, 1.68 mV on VSS) at 138.2 mW, of which 49.3 mW in the clock network | base-r6 with the ECO, sign-off |
-| Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations, nothing above Metal5 | base-r6 with the ECO, sign-off |
-| DRC and LVS | clean | DRC clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells); LVS clean | base-r6 with the ECO, sign-off |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.313 ns (func); shift mode +2.75 ns | WNS +0.043 ns (func); shift mode +2.66 ns |
+| Hold, every corner | no miss | worst +0.0175 ns (fast corner) | worst +0.0022 ns (fast corner) |
+| Port-register skew, core clock | at most 0.5 ns | 0.427 ns at the slow corner | 0.379 ns at the slow corner |
+| Row time | at most 260 cycles | 243 cycles | 243 cycles |
+| Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
+| Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
+| Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | the base's netlist |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 47,190, by class in the specification, Size | 48,553 |
+| Utilization | at most 43% (base), 48% (narrow) | 41.71% | 44.88% |
+| Die area | at most 4,008,700 um2 | 4,008,692 um2 (2,820.48 x 1,421.28 um) | 3,767,870 um2 (2,651.04 x 1,421.28 um) |
+| Static IR drop | 3% per rail | 0.18% (2.19 mV) at 138.2 mW | 0.23% (2.79 mV) at 140.9 mW |
+| Power (typical, workload activity) | none given | 138.2 mW, of which 49.2 mW in the clock network | 140.9 mW, of which 49.7 mW in the clock network |
+| Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, nothing above Metal5 | the same |
+| DRC and LVS | clean | clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells) | clean, the same |
+| Kept pins and macros (narrow) | unchanged | | `scripts/compare_pins.tcl` PASS; sign-off's frozen logic, pins and pin order pass |
 
-Every figure names a run in `runs/runs.rst` or a run of the testbench (`signoff run signoff/occ.toml --only bench`). The sign-off figures are also in `runs/signoff.csv`. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
+The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (`make signoff` on base-r6). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run a60908c). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
 
 ## Using the repository
 
@@ -39,10 +42,10 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`. |
+| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow stage by stage, in `build/occ/base/`, to the GDS, and the scripted ECO on the routed database (`build/occ/base-eco/`). A stage reruns only when the content of its inputs changes. |
 | `make <stage> VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk` | The same on the narrow outline, in `build/occ/narrow/`, from the base's synthesized netlist, cell places and scan chains. |
-| `make signoff` | Everything from a clean checkout: both outlines through the flow and the ECO to GDS, the project's own checks on each final database and netlist, `signoff run` for each with `--record` (figures into `runs/signoff.csv`), and the hand-off views of both. About six hours on eight threads, most of it in detailed routing and sign-off. `make signoff-base` and `make signoff-narrow` do one outline each. |
+| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, `signoff run` for each with `--record` (figures into `runs/signoff.csv`), and the hand-off views of both. `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff`, commits `runs/signoff.csv`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Run a60908c took about 2.5 hours on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
 | `make views VARIANT=...`, `make handoff VARIANT=...` | The hand-off views of one outline from its final database, with their check, and the copy of the small ones into `handoff/<outline>/`. |
 | `make check-place` | The floorplan and scan check on the placed database. |
 | `signoff run signoff/occ.toml` | The full sign-off of the base outline (`signoff/occ_narrow.toml` for the narrow one). Only SIGNOFF PASS is signed off. `-D variant=NAME` judges the flow variant `build/occ/NAME/`. |
@@ -83,21 +86,41 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is to hold, for each outline, the GDS, the final netlist, SPEF at three corners, the abstract LEF, Liberty views at three corners, the mode SDCs and the pin file, built by `make signoff` from a clean checkout of the release commit, with both `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_narrow.toml --release` passing. It is not declared: the base outline's sign-off result is given above and the narrow outline has not been signed off. A full `make signoff` takes about six hours on eight threads.
+Release 1.0 is not declared. Sign-off passes on both outlines without the release bars, and this commit holds the record that the release bars compare with, but `make signoff RELEASE=1` has not run on a clean checkout of it, and the narrow outline's views check fails (Open items), so `handoff/narrow/` does not exist. The base outline's views passed their check and are in `handoff/base/`.
+
+What the release holds, for each outline (`base`, `narrow`), from run a60908c:
+
+- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver), the SDC of each mode, the pin file (name, direction, edge, layer, coordinates) and a manifest.
+- Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
+- The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
+
+Closed: every target of the requirements in the table above, on both outlines, except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). Open: the listed weaknesses below, none of which fails a check.
+
+To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (about 2.5 hours here for `make signoff`, most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (33 minutes on an idle machine).
 
 ## Open items
 
-- Base outline, `signoff/pending`: the core clock's port-register skew at the slow corner is 0.524 ns against 0.5 ns. Three `vec_in` capture registers (`beat[*]`) hang on leaves that the far-sink pass added below the gated clock of the vector port, which arrives late (its gate 0.41 ns, the leaf 0.26 ns at the slow corner). The next ECO round is to bypass or re-drive those leaves; it has not run. `scripts/measure.tcl` reads 0.491 ns for the same skew, because it takes the clock's mean without the driving cell that the SDC puts on `core_clk` (2.235 against sign-off's 2.305 ns), so it is not a stand-in for sign-off's figure.
-- The narrow outline is placed and routed from the base's netlist, cell places and scan chains (narrow-r3), but its ECO, its sign-off (`signoff/occ_narrow.toml`, with the frozen pins, pin order and logic against the base) and the pin comparison have not run, and its hand-off views do not exist yet. Its first attempt with a placement of its own did not route globally (`runs/narrow_outline.rst`).
-- Release 1.0 is not declared: neither outline has SIGNOFF PASS with `--release`. `handoff/base/` holds the base outline's small views from the run above, and the narrow outline has none.
+`signoff/pending` is empty, and sign-off passes on both outlines. Open:
+
+- The narrow outline's views check (`scripts/check_views.tcl`, in `make views`) fails on the AHB port group at every corner in run a60908c: the Liberty view reads the AHB inputs' setup 0.42 to 0.48 ns worse than flat timing (3.154 against 3.576 ns at the slow corner) and their outputs' hold 0.07 to 0.17 ns better, beyond the check's 50 ps. The largest change against the base's view is `ahb_hready`, whose setup constraint at the slow corner is 1.546 ns in the narrow view and 0.614 ns in the base's. The cause was not traced, so the narrow outline's views stay in `build/` and are not handed off. The base outline's views pass the same check.
+- Release 1.0 is not declared (see Release).
+- Utilization on the base outline is 41.7%, below the 43% that the outline was sized for (see below).
+
+These weaknesses are listed; none fails a check:
+
+- The narrow outline's setup margin is 0.043 ns at the slow corner (run a60908c). A second routing of the same nets in the hand-run validation gave 0.136 ns, so routing alone moves it by about 0.09 ns.
 - Utilization on the base outline is 41.7%, below the 43% that the outline was sized for. Shared tie cells (0.039 mm2) and the shorter clock tree (0.042 mm2) came after the outline was fixed. A smaller outline would need a new floorplan and a full run, so the outline stands as the one for 43% and within the die-area goal.
-- Twenty clock buffers drive nothing: the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power, and no check fails on them.
-- SRAM clock pins arrive 0.54 ns after the register mean at the slow corner and 0.30 ns at the fast one (`scripts/measure.tcl`), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
+- The ECO's clock step feeds the vector port's clock gate from an earlier net of the tree, 634 um away on the base (588 um on the narrow outline). The long clock wire is outside the balanced tree, and a change in routing there moves the vector port's registers.
+- Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. On the base these nets met their limit; on the narrow outline 19 such pins broke it, and the ECO gave them ties of their own. The grouping itself was not changed, since that would change the base's placement.
+- Twenty clock buffers on the base and 19 on the narrow outline drive nothing: the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
+- SRAM clock pins arrive 0.54 ns after the register mean at the slow corner on the base (0.45 ns on the narrow outline), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
-- The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.29 ns better than flat timing at the slow corner. The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
+- The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.24 ns better than flat timing at the slow corner (views check, run a60908c). The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
+- The LEF has no antenna areas on its pins, and the Liberty views no power tables (the hand-off notes, What the views leave out).
 - The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
+- `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves them out.
-- The ECO times the nets it changes on placement estimates with the fitted layer RC, so it repairs with a margin (20% on slew and capacitance, 0.2 ns on setup).
+- The ECO times the nets it changes on placement estimates with the fitted layer RC, so it repairs with a margin (20% on slew and capacitance, 0.2 ns on setup), and a second round corrects what routing changed.
 - Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
 - Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures, so the four-state simulation (`scripts/xcheck.sh`) runs on the final netlist. The scan shift simulation gives the kit's flop models a 100 ps clock-to-output in a generated copy, since without it Icarus lost bits behind the clock tree.
 - The fabric-reset protection of the configuration transfer rests on its written argument, since zero-delay simulation cannot show metastability.
