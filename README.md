@@ -102,7 +102,7 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 `signoff/pending` is empty, and sign-off passes on both outlines. Open:
 
-- The narrow outline's views check (`scripts/check_views.tcl`, in `make views`) fails on the AHB port group at every corner in run a60908c: the Liberty view reads the AHB inputs' setup 0.42 to 0.48 ns worse than flat timing (3.154 against 3.576 ns at the slow corner) and their outputs' hold 0.07 to 0.17 ns better, beyond the check's 50 ps. The largest change against the base's view is `ahb_hready`, whose setup constraint at the slow corner is 1.546 ns in the narrow view and 0.614 ns in the base's. The cause was not traced, so the narrow outline's views stay in `build/` and are not handed off. The base outline's views pass the same check.
+- The narrow outline's views check (`scripts/check_views.tcl`, in `make views`) fails on the AHB port group at every corner in run a60908c: the Liberty view reads the AHB inputs' setup 0.42 to 0.48 ns worse than flat timing (3.154 against 3.576 ns at the slow corner) and their outputs' hold 0.07 to 0.17 ns better, beyond the check's 50 ps. The largest change against the base's view is `ahb_hready`, whose setup constraint at the slow corner is 1.546 ns in the narrow view and 0.614 ns in the base's. The cause was not traced to the end. A lead: the input buffer of `ahb_hready` (`input7242`) stands 432 um south of its pin on both outlines (y = 374.22 um against the pin at 806.72 um), and on the narrow outline the port's net also carries an antenna diode, so the Liberty view's input arc, which takes the port's wire into the block, reads that wire differently from flat timing. The narrow outline's views stay in `build/` and are not handed off. The base outline's views pass the same check.
 - Release 1.0 is not declared (see Release).
 - Utilization on the base outline is 41.7%, below the 43% that the outline was sized for (see below).
 
