@@ -6,7 +6,7 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run a60908c): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: SIGNOFF PASS on both outlines, without sign-off's release bars; release 1.0 is not declared.** Both outlines were rebuilt by `make signoff` from a clean checkout of commit a60908c (run a60908c), which recorded sign-off's figures in `runs/signoff.csv`. The narrow outline's own views check fails on its AHB port group, so its hand-off views are not handed off (see Open items). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: SIGNOFF PASS on both outlines, with sign-off's release bars too; release 1.0 is not declared, since the narrow outline's views check fails.** Both outlines were rebuilt by `make signoff` from a clean checkout of commit a60908c (run a60908c), which recorded sign-off's figures in `runs/signoff.csv`. The narrow outline's own views check fails on its AHB port group, so its hand-off views are not handed off (see Open items). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
@@ -86,7 +86,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is not declared. Sign-off passes on both outlines without the release bars, and this commit holds the record that the release bars compare with, but `make signoff RELEASE=1` has not run on a clean checkout of it, and the narrow outline's views check fails (Open items), so `handoff/narrow/` does not exist. The base outline's views passed their check and are in `handoff/base/`.
+Release 1.0 is not declared, because the narrow outline's views check fails (Open items), so `handoff/narrow/` does not exist. The base outline's views passed their check and are in `handoff/base/`. Sign-off's release bars pass on both outlines: `make signoff RELEASE=1` on a clean checkout of commit b62103c, whose `build/` was linked to run a60908c's, reran the project's checks and `signoff run signoff/occ.toml --release` (SIGNOFF PASS, 29 passed) and `signoff run signoff/occ_narrow.toml --release` (SIGNOFF PASS, 30 passed), which compared every figure with the record. Make's content stamps kept run a60908c's layouts, since b62103c changes no input of a flow stage; so those layouts were built from a clean checkout of a60908c, not of b62103c.
 
 What the release holds, for each outline (`base`, `narrow`), from run a60908c:
 
