@@ -1,8 +1,8 @@
 # Timing ECO on the final database, in up to two rounds, each a session of its own
 # Round 1 repairs the final database. Round 2 reads what round 1 wrote, and repairs only if round 1 left a setup or
-# hold miss, or a macro pin over its slew limit, on the extraction of its own routing. Extraction rewrites every
-# wire and drops the router's patches, so a round extracts only once its database is written, and the next round
-# starts from that database in a new session.
+# hold miss, a macro pin over its slew limit or a detoured port net, on the extraction of its own routing.
+# Extraction rewrites every wire and drops the router's patches, so a round extracts only once its database is
+# written, and the next round starts from that database in a new session.
 set round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 if { $round == 1 } {
@@ -72,10 +72,12 @@ proc net_pins { net } {
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_macro_pins.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 # One round: repair, legalize, route the changed nets again and extract
 # Round 1 repairs on the extracted parasitics with estimates for the nets that it changes. Round 2 runs only if
-# round 1 left a setup or hold miss, or a macro pin over its slew limit, on the extraction of its own routing.
+# round 1 left a setup or hold miss, a macro pin over its slew limit or a detoured port net, on the extraction of
+# its own routing.
 proc eco_round { round } {
   global cells pins
   set block [ord::get_db_block]
@@ -111,6 +113,7 @@ proc eco_round { round } {
       eco_clock::report "after the move, on estimates for the moved nets"
     }
   }
+  eco_ports::move_to_pins $::env(REPORTS_DIR)/eco_ports_round$round.rpt
   eco_macro_pins::repair $::env(REPORTS_DIR)/eco_slew_round$round.rpt
   if { $round == 2 } {
     eco_scan_hold::repair
@@ -204,9 +207,11 @@ if { $round == 1 } {
   eco_round 1
 } else {
   set misses [expr { [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
-                     + [llength [eco_macro_pins::violators $::env(REPORTS_DIR)/eco_slew_before2.rpt]] }]
+                     + [llength [eco_macro_pins::violators $::env(REPORTS_DIR)/eco_slew_before2.rpt]]
+                     + [llength [eco_ports::detoured]] }]
   if { $misses > 0 } {
-    puts "ECO round 2: $misses setup or hold endpoints and macro pins over their limits after round 1"
+    puts "ECO round 2: $misses setup or hold endpoints, macro pins over their limits and detoured port nets\
+      after round 1"
     eco_round 2
   } else {
     puts "ECO round 2: nothing left to repair, and round 1's database stands"
