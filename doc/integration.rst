@@ -349,7 +349,12 @@ What the views leave out
   3.0 ns bound inside the block ignores it. ``fab_rst_n`` likewise gets a setup constraint against ``core_clk`` from the core's copy
   of the fabric reset that holds the insertion delay, although its 10.0 ns bound ignores it. Both bounds are met inside the block,
   and the chip should time ``core_rst_n`` as asynchronous and cut paths between ``fab_clk`` and ``core_clk`` as it does elsewhere.
-* Power, noise and antenna data. The Liberty views carry no power tables, and the LEF no antenna areas on its pins.
+* Power and noise data. The Liberty views carry no power tables.
+* The metal inside the block in the pins' antenna data. Each signal pin of the LEF carries the gate area of the cell inputs on its
+  net inside the block (``ANTENNAGATEAREA``, oxide model ``OXIDE1``) and the diffusion area of the cell outputs and antenna diodes
+  on it (``ANTENNADIFFAREA``), summed from the cells' LEF by ``flow/lib/views_abstract.tcl``; the eleven inputs that reach no cell
+  have neither. The partial metal areas of the nets inside the block are not given, so the chip's antenna check counts only its
+  own wire to the pin.
 * Metal fill, which the chip's fill provides over the block.
 
 Narrow revision

@@ -65,7 +65,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
 | `scripts/check_views.tcl` (in `make views`) | each port group's worst setup and hold slack from the Liberty views, under a top that only instantiates the block, against the flat netlist with its SPEF, at three corners | a slow-corner view replaced by the fast one |
-| `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap | a database with one VDD strap copied onto Metal5 |
+| `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap; every cell pin on a port's net has antenna areas in the cells' LEF, which give the port's gate and diffusion areas | a database with one VDD strap copied onto Metal5; a copy of the cells' LEF without the gate area of `sg13g2_buf_1` |
 
 `scripts/power_sources.tcl` lists sign-off's supply feed points from the database, and `scripts/congestion_shapes.py` adds global-route overflow to the layout picture.
 
