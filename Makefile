@@ -214,21 +214,23 @@ ci-floorplan:
 # sign-off command in both modes, whose figures go into runs/signoff.csv. Every check runs even after one has
 # failed, and the last line counts them.
 SIGNOFF_STEPS := signoff-floorplan signoff-measure signoff-scan signoff-xcheck
-# make signoff records sign-off's figures in runs/signoff.csv. A release run applies sign-off's release bars, under which an open
-# item fails, and compares the figures with the committed record, which sign-off won't write in the same run: run make signoff,
-# commit runs/signoff.csv, then run make signoff RELEASE=1 on a clean checkout of that commit.
+# make signoff records sign-off's figures in runs/signoff.csv. A release run applies sign-off's release bars, under which an
+# open item fails, and compares the figures with the committed record, which sign-off won't write in the same run, and the
+# committed views with the ones just written: run make signoff, make handoff for each outline, commit runs/signoff.csv and
+# handoff/, then run make signoff RELEASE=1 on a clean checkout of that commit.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -j2 signoff-layout-base signoff-layout-narrow || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-narrow || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -j2 signoff-views-base signoff-views-narrow || failed=$$((failed + 1)); \
-	echo "Base, narrow and their views: $$failed failed"; \
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-narrow || failed=$$((failed + 1)); \
+	echo "Base, narrow, their views and sign-off: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The narrow outline starts from the base's netlist, cell places and chains, so the two outlines go through the
-# flow side by side once the base is placed, and are signed off and written out side by side.
+# flow side by side once the base is placed. Their views are written side by side, then both are signed off side by
+# side, since sign-off compares the committed views with the ones just written.
 .PHONY: signoff-layout-base signoff-layout-narrow signoff-views-base signoff-views-narrow
 signoff-layout-base:
 	$(MAKE) --no-print-directory eco VARIANT=base OUTLINE=$(BASE_OUTLINE)

@@ -240,3 +240,29 @@ sources.VSS = [
 # rules run in full.
 [decks]
 extra_rules = false
+
+# Hand-off views
+# The committed small views of the narrow outline equal the ones that make views writes from the final database of
+# this run; make signoff writes the views before it signs off. The manifest is left out, since it holds the
+# SHA-256 of the GDS, whose header carries the time it was written.
+[[rebuilt]]
+committed = "handoff/narrow/occ_top.lef"
+built = "build/occ/$variant-views/occ_top.lef"
+[[rebuilt]]
+committed = "handoff/narrow/occ_top_slow.lib"
+built = "build/occ/$variant-views/occ_top_slow.lib"
+[[rebuilt]]
+committed = "handoff/narrow/occ_top_typ.lib"
+built = "build/occ/$variant-views/occ_top_typ.lib"
+[[rebuilt]]
+committed = "handoff/narrow/occ_top_fast.lib"
+built = "build/occ/$variant-views/occ_top_fast.lib"
+[[rebuilt]]
+committed = "handoff/narrow/occ_func.sdc"
+built = "build/occ/$variant-views/occ_func.sdc"
+[[rebuilt]]
+committed = "handoff/narrow/occ_shift.sdc"
+built = "build/occ/$variant-views/occ_shift.sdc"
+[[rebuilt]]
+committed = "handoff/narrow/occ_top_pins.csv"
+built = "build/occ/$variant-views/occ_top_pins.csv"
