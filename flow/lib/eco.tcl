@@ -130,11 +130,11 @@ proc eco_round { round } {
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
   # Legalization
-  # Only new and resized cells move. The others are locked around the placer and placed again after it.
+  # Only new, resized and moved cells move. The others are locked around the placer and placed again after it.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
+    if { [info exists cells($name)] && $cells($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
          && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
