@@ -320,15 +320,17 @@ signoff-narrow:
 
 # Hand-off views
 # Each outline is handed over with views written from the ECO stage's final database: GDS, netlist, abstract LEF,
-# Liberty models, SPEF at three corners, the mode SDCs and the pin file. The small views are then copied into
-# handoff/<outline>/, and the large ones are listed in a manifest with their size and SHA-256.
+# Liberty models and their minimum clock-to-output copies, SPEF at three corners, the mode SDCs and the pin file.
+# The small views are then copied into handoff/<outline>/, and the large ones are listed in a manifest with their
+# size and SHA-256.
 VIEWS := build/$(DESIGN)/$(VARIANT)-views
 VIEWS_TOP := occ_top
 VIEWS_CORNERS := slow typ fast
 VIEWS_SDC := $(VIEWS)/$(DESIGN)_func_views.sdc
 VIEWS_LARGE := $(VIEWS_TOP).gds $(VIEWS_TOP).v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).spef) \
   $(VIEWS_TOP)_scan_chains.txt
-VIEWS_SMALL := $(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib) $(notdir $(MODE_SDCS)) \
+VIEWS_SMALL := $(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib $(VIEWS_TOP)_$(corner)_min.lib) \
+  $(notdir $(MODE_SDCS)) \
   $(VIEWS_TOP)_pins.csv manifest.txt
 VIEWS_ENV := ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN_NAME=$(VIEWS_TOP) VIEWS_SDC=$(VIEWS_SDC) \
   FLOW_HOME=$(FLOW_HOME)

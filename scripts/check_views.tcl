@@ -110,7 +110,9 @@ proc model_side { corner path } {
   global folder design constraints work
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
   read_lef $folder/$design.lef
-  read_liberty $folder/${design}_$corner.lib
+  # The model's clock-to-output tables hold the longest path, so hold is read from the minimum view
+  read_liberty -max $folder/${design}_$corner.lib
+  read_liberty -min $folder/${design}_${corner}_min.lib
 
   set names {}
   set declarations {}

@@ -252,6 +252,15 @@ built = "build/occ/$variant-views/occ_top_typ.lib"
 committed = "handoff/base/occ_top_fast.lib"
 built = "build/occ/$variant-views/occ_top_fast.lib"
 [[rebuilt]]
+committed = "handoff/base/occ_top_slow_min.lib"
+built = "build/occ/$variant-views/occ_top_slow_min.lib"
+[[rebuilt]]
+committed = "handoff/base/occ_top_typ_min.lib"
+built = "build/occ/$variant-views/occ_top_typ_min.lib"
+[[rebuilt]]
+committed = "handoff/base/occ_top_fast_min.lib"
+built = "build/occ/$variant-views/occ_top_fast_min.lib"
+[[rebuilt]]
 committed = "handoff/base/occ_func.sdc"
 built = "build/occ/$variant-views/occ_func.sdc"
 [[rebuilt]]
