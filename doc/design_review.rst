@@ -179,3 +179,12 @@ Narrow revision
        routing if a miss is left, with a delay cell before a scan-data pin that misses hold.
      - sign-off's electrical and slack checks on the narrow outline: failed on the first ECO (narrow-r3 with the ECO at commit
        dddb4b6), pass on run a60908c
+   * - N6
+     - Global routing on the narrow outline took ``ahb_hready``'s port net 3,396 um round a 445 um span (0.632 pF), which the
+       Liberty view, characterized from the pin, read as 0.81 ns more setup at the typical corner than flat timing; and the views'
+       clock-to-output tables hold only the longest path, so hold at the AHB read-data outputs read up to 2.5 ns better than it is.
+     - high
+     - The ECO moves a detoured port net's buffer and diodes to its pin and routes it again. Each view has a minimum copy whose
+       clock-to-output tables are lowered to the shortest path at the SDC's load.
+     - ``scripts/check_views.tcl`` on the narrow outline: failed on run a60908c (AHB inputs' setup) and on run 117f177 before the
+       minimum copies (AHB outputs' hold at the slow corner), passes on run 117f177's views written at commit 152c297

@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,190 placed standard cells on the base outline (48,553 on the narrow one) and ten SRAMs. It
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,190 placed standard cells on the base outline (48,550 on the narrow one) and ten SRAMs. It
 abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
 bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
-Measured figures come from run a60908c, ``make signoff`` from a clean checkout of commit a60908c, on both outlines
-(cells, utilization, power, IR drop, views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
+Measured figures of the base outline come from run a60908c, ``make signoff`` from a clean checkout of commit a60908c, whose
+final database run 117f177 rebuilt byte for byte. Those of the narrow outline, and the views of both, come from run 117f177, which
+redid the ECO and sign-off at commit 117f177, and the views at commit 152c297, on the earlier stages of run a60908c (cells,
+utilization, power, IR drop, views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
 calculation.
 
 Outline and pins
@@ -176,7 +178,7 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by sign-off in run a60908c at the typical corner, with the testbench's workload activity:
+Measured by sign-off in runs a60908c (base) and 117f177 (narrow) at the typical corner, with the testbench's workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +267,14 @@ database.
      - full layout with the SRAM cells, without metal fill
    * - LEF
      - ``occ_top.lef``
-     - outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1, obstruction over the whole block on Metal1 to TopMetal1
+     - outline, signal pins with the gate and diffusion antenna areas behind them, ``VDD`` and ``VSS`` on TopMetal1, obstruction
+       over the whole block on Metal1 to TopMetal1
    * - Liberty
      - ``occ_top_slow.lib``, ``occ_top_typ.lib``, ``occ_top_fast.lib``
      - timing model of the ``func`` mode at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
+   * - Liberty, minimum
+     - ``occ_top_slow_min.lib``, ``occ_top_typ_min.lib``, ``occ_top_fast_min.lib``
+     - the same models with each clock-to-output table at the output's shortest path, for ``read_liberty -min``
    * - Netlist
      - ``occ_top.v``
      - final Verilog with scan, without supply pins
@@ -291,7 +297,7 @@ database.
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
 corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For the base outline of run a60908c, the three files equal sign-off's apart from their date line
-(compared with ``diff``).
+(compared with ``diff``); this was not repeated for run 117f177.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
@@ -300,39 +306,78 @@ holds a setup and a hold constraint on each input against its clock, a clock-to-
 and the clock insertion delay as clock tree paths. The supply pins are ``pg_pin`` groups. At the fast corner the kit's SRAM views
 are characterized at -55 C, where the cells are at -40 C.
 
+``write_timing_model`` writes one table for each clock-to-output arc, from the longest path to the output, and a timer reads hold
+from that table too. Where the shortest path to an output starts at another register, the view then reads hold far better than it
+is: in run 117f177, ``ahb_hrdata[15]`` read 3.82 ns at the slow corner in the narrow outline's view against 1.35 ns over its
+shortest path, and single AHB read-data outputs of the base outline up to 1.96 ns better. Each corner therefore has a minimum copy,
+``occ_top_<corner>_min.lib``: the same model, with each clock-to-output delay table lowered, edge by edge, by the difference between
+the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.29 ns on the base outline
+and 2.84 ns on the narrow one at the slow corner). Every path to an output ends in the same port driver, which carries the
+table's change with load, so the lowered table keeps the model's shape; at the SDC's load it equals flat timing by this
+construction, and at other loads it differs by the effect of the driver's input transition, which was not measured. The chip
+reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and ``read_liberty -min occ_top_<corner>_min.lib``.
+
 The views check (``make views-check``, ``scripts/check_views.tcl``) times every port group at each corner twice with the same SDC,
-once from the Liberty view under a top that only instantiates the block (with the abstract LEF), and once flat from the netlist and
-its SPEF. Port delays count from the clock edge at the block's pin in both. Without derates the view must match the flat block
-within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more than 50 ps worse. It was seen
-to fail on a slow-corner view replaced by the fast one. The two resets, ``core_rst_n`` and ``fab_rst_n``, are left out, because
-their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under
-`What the views leave out`_). On run a60908c every group of the base outline passes at every corner, and the table gives its
-figures. On the narrow outline the AHB group fails at every corner: its view reads the inputs' setup 0.42 to 0.48 ns worse than
-flat timing and the outputs' hold 0.07 to 0.17 ns better, most of it at ``ahb_hready``. The cause was not traced, and the narrow
-outline's views are not handed off.
+once from the Liberty views under a top that only instantiates the block (with the abstract LEF), hold from the minimum copy, and
+once flat from the netlist and its SPEF. Port delays count from the clock edge at the block's pin in both. Without derates the view
+must match the flat block within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more
+than 50 ps worse. It was seen to fail on a slow-corner view replaced by the fast one. The two resets, ``core_rst_n`` and
+``fab_rst_n``, are left out, because their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore
+(see the asynchronous inputs under `What the views leave out`_). It compares each group's worst slack, not each port's, and the
+outputs' hold agrees by the minimum copies' construction at the SDC's load, so for the outputs' hold it shows that the copies are
+written and read as meant. On run 117f177 every group of both outlines passes at every corner; the table gives the figures.
+
+On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
+Its cause was ``ahb_hready``'s port net, which global routing had taken 3,396 um round a 445 um span (0.632 pF); flat timing without
+a port driver gives a port's own wire no delay, and the view, characterized from the pin, carried 0.81 ns of it. The ECO now moves
+such a port net's cells to its pin (runs: Narrow outline, Views check and a detoured port net), and the net is 12 um long
+(0.002 pF). On run 117f177, before the minimum copies, the check then failed only on the AHB outputs' hold at the slow corner
+(0.121 ns better in the view), which the copies cured.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - Outline
      - Largest difference without derates
      - Inputs with 5% derates, setup and hold
      - Outputs with 5% derates
      - Verdict
    * - slow
+     - base
      - within 1 ps
      - 0.24 ns (``frame_start``) and 0.18 ns better
      - within 1 ps
      - pass
+   * - slow
+     - narrow
+     - within 4 ps
+     - 0.22 ns (map-out group) and 0.14 ns (vector group) better
+     - within 4 ps
+     - pass
    * - typical
+     - base
      - within 1 ps
      - 0.13 ns and 0.12 ns better
      - within 1 ps
      - pass
+   * - typical
+     - narrow
+     - within 3 ps
+     - 0.14 ns and 0.09 ns better
+     - within 4 ps
+     - pass
    * - fast
+     - base
      - within 1 ps
      - 0.09 ns and 0.08 ns better
      - within 1 ps
+     - pass
+   * - fast
+     - narrow
+     - within 3 ps
+     - 0.09 ns and 0.07 ns better
+     - within 3 ps
      - pass
 
 What the views leave out
@@ -363,9 +408,10 @@ Narrow revision
 The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
 synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist
 (with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist;
-both pass in run a60908c. Every macro and every
+both pass in runs a60908c and 117f177. Every macro and every
 north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
 east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
 and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
-``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``; in run a60908c their check failed on the AHB group (see
-`Hand-off views`_), so they are not part of this hand-off.
+``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``. In run a60908c their check failed on the AHB group (see
+`Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passes, and the views are in
+``handoff/narrow/``.

@@ -231,9 +231,10 @@ Size
 
 The requirements estimate about 31,000 placed cells. The RTL, pipelined for its clock and changed once after freeze for its long
 paths, synthesizes at ``N`` = 12 to 48,417 standard cells, of which 37,775 are neither buffers nor ties, and places and routes to
-47,190 standard cells without fill and decap on the base outline (48,553 on the narrow one, whose placement repair and ECO add
+47,190 standard cells without fill and decap on the base outline (48,550 on the narrow one, whose placement repair and ECO add
 their own buffers). The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate.
-The counts come from run a60908c (``make signoff`` from a clean checkout), the first from sign-off's size check on the synthesized
+The counts come from run a60908c (``make signoff`` from a clean checkout) and, for the narrow outline, from run 117f177, which
+redid its ECO; the first from sign-off's size check on the synthesized
 netlist and the others from ``scripts/measure.tcl`` on the final databases. The limit ``cells`` = 62,000 is the ceiling on the
 synthesized count, twice the estimate, and sign-off's size check passes with 37,775 cells besides buffers and ties.
 

@@ -202,3 +202,54 @@ the ECO's extraction then gave setup +0.043 ns and hold +0.002 ns, and sign-off 
 (SIGNOFF PASS, 29 checks passed). The extraction after a second routing of the same nets moves the worst setup path by up to
 0.09 ns (0.136 ns on the hand run against 0.043 ns here), so the narrow outline's setup margin is small. Its results are in the
 README (Targets and measured results) and in ``runs/signoff.csv``.
+
+Views check and a detoured port net
+-----------------------------------
+
+``make views`` on run a60908c's narrow outline failed its check (``scripts/check_views.tcl``) on the AHB group at every corner.
+Without derates, the Liberty view read the AHB inputs' worst setup 0.483 ns below flat timing at the typical corner (3.572
+against 4.055 ns), and the outputs' hold 0.074 ns above it. Port by port at the typical corner, only ``ahb_hready`` differed (3.572
+ns in the view, 4.381 ns flat); every other AHB input agreed within 1 ps. Its port net held 0.632 pF in the typical SPEF, against
+0.074 pF on the base outline. The wire ran 3,396 um, on Metal2 to Metal5, as far as x = 980 um and y = 1,246 um, between the west
+pin at y = 806.72 um and the input buffer ``input7242`` with its diode ``ANTENNA_157`` near y = 374 um on the same edge, a span of
+445 um. The detour came from global routing: in ``5_1_grt.odb`` the net's guides reach x = 986 um, while the base's guides for the
+same net stay within 14.4 um of the edge. Flat timing without a port driver gives a port's own wire no delay; the view,
+characterized from the pin, carried 0.81 ns of it. Sign-off's flat timing, with the port's driving cell, counts the wire too, and
+met.
+
+A script over both outlines' final databases of run a60908c found no other port net routed longer than 1.2 times its pins' span
+plus 30 um; the next worst on the base is 1.3 um over 1.2 times its span. Destroying the net's wire in an incremental global
+route session routed it again on the same guides, since its pins had not changed. The ECO therefore gained a port step
+(``flow/lib/eco_ports.tcl``): a port net over that bound has its cells, the buffer and any diode, moved to the core edge beside its
+pin, and both its nets are routed again.
+
+Run a115011 (the ECO, sign-off and views redone at commit a115011 on a copy of run a60908c's build) stopped in the narrow ECO's
+first round at ``check_placement``:
+
+.. code-block:: text
+
+   [WARNING DPL-0006] Site aligned check failed (2).
+    ANTENNA_157
+    input7242
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO locked every cell whose master was unchanged around the legalizer, so the two moved cells were never legalized. Commit
+117f177 locks a cell only where its master and its place are both unchanged.
+
+Run 117f177 (the same, at commit 117f177) moved the two cells beside the pin and routed again. The first round's extraction gave
+setup +0.135 ns and hold -0.002 ns fast at one endpoint; the second round, which also runs while a detoured port net is left, gave
+setup +0.189 ns and hold +0.002 ns. ``ahb_hready``'s port net is now 12.4 um long (0.002 pF), and the buffer's output net 449 um
+over a 439 um span. The base outline's ECO found no such net, and its final database is byte for byte that of run a60908c.
+Sign-off passed on the base outline (29 checks passed) and failed on the narrow one only on ``rebuilt``, since no narrow views had
+been committed yet: setup +0.189 ns, hold +0.0022 ns fast, core-clock port skew 0.379 ns, 48,550 placed cells and 44.88%
+utilization (``scripts/measure.tcl``), 140.9 mW, IR drop 0.23% (2.79 mV).
+
+The views check then failed on the narrow outline only on the AHB outputs' hold at the slow corner: 1.420 ns in the view against
+1.299 ns flat. ``write_timing_model`` writes one clock-to-output table per output, from the longest path, and a timer reads hold
+from it too; ``ahb_hrdata[15]``'s longest path runs from the address register through the read multiplexer (4.20 ns at the slow
+corner) and its shortest from a status register (1.35 ns), and the view gave 3.82 ns for both. The base outline's views had the
+same error at single outputs (up to 1.96 ns), hidden because the check compares each group's worst slack and the base group's
+worst output has one path. Commit 152c297 writes a minimum copy of each view, its clock-to-output tables lowered by the
+longest-to-shortest difference at the SDC's load, and the check reads hold from it. ``make views`` at that commit on run 117f177's
+databases passed the check on both outlines at every corner (largest difference without derates 4 ps, on the narrow outline), and
+``make handoff`` wrote ``handoff/base/`` and ``handoff/narrow/``. ``signoff run ... --only rebuilt`` then passed on both outlines.

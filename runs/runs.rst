@@ -283,3 +283,37 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.841
      - 44.88%
      - Narrow outline
+   * - a115011, narrow
+     - ECO redone at commit a115011 on run a60908c's routed database, with the port step; stopped in its first round
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - Narrow outline
+   * - 117f177, base
+     - ECO, sign-off and views redone at commit 117f177 (views at 152c297) on run a60908c's earlier stages; final database
+       identical to run a60908c's
+     - +0.313 (sign-off)
+     - 0
+     - +0.0175 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,190
+     - 0.824
+     - 41.71%
+     - Narrow outline
+   * - 117f177, narrow
+     - the same run, narrow outline, with the port step
+     - +0.189 (sign-off)
+     - 0
+     - +0.0022 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 48,550
+     - 0.841
+     - 44.88%
+     - Narrow outline

@@ -4,27 +4,27 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run a60908c): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run a60908c; run 117f177 rebuilt the same database, byte for byte): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: SIGNOFF PASS on both outlines, with sign-off's release bars too; release 1.0 is not declared, since the narrow outline's views check fails.** Both outlines were rebuilt by `make signoff` from a clean checkout of commit a60908c (run a60908c), which recorded sign-off's figures in `runs/signoff.csv`. The narrow outline's own views check fails on its AHB port group, so its hand-off views are not handed off (see Open items). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: SIGNOFF PASS on both outlines, and both outlines' hand-off views pass their check and are in `handoff/`.** Run 117f177 redid the ECO, sign-off and views of both outlines at commit 117f177 (views at 152c297) on the flow stages that run a60908c had built from a clean checkout, recorded sign-off's figures in `runs/signoff.csv`, and wrote the views in `handoff/base/` and `handoff/narrow/`. The release run (`make signoff RELEASE=1` from a clean checkout and an empty `build/`) is described under Release. Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run a60908c: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same `make signoff`. The bench figures come from sign-off's bench check in the same run.
+Every figure below comes from run 117f177: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The base outline's final database in run 117f177 is byte for byte the one of run a60908c (same SHA-256), so its figures are unchanged; the narrow outline's changed with the ECO's port step (records: Narrow outline, Views check and a detoured port net).
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.313 ns (func); shift mode +2.75 ns | WNS +0.043 ns (func); shift mode +2.66 ns |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.313 ns (func); shift mode +2.75 ns | WNS +0.189 ns (func); shift mode +2.66 ns |
 | Hold, every corner | no miss | worst +0.0175 ns (fast corner) | worst +0.0022 ns (fast corner) |
 | Port-register skew, core clock | at most 0.5 ns | 0.427 ns at the slow corner | 0.379 ns at the slow corner |
 | Row time | at most 260 cycles | 243 cycles | 243 cycles |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
 | Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | the base's netlist |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,190, by class in the specification, Size | 48,553 |
-| Utilization | at most 43% (base), 48% (narrow) | 41.71% | 44.88% |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 47,190, by class in the specification, Size | 48,550 |
+| Utilization | 43% (base), at most 48% (narrow) | 41.71% (not met, see Open items) | 44.88% |
 | Die area | at most 4,008,700 um2 | 4,008,692 um2 (2,820.48 x 1,421.28 um) | 3,767,870 um2 (2,651.04 x 1,421.28 um) |
 | Static IR drop | 3% per rail | 0.18% (2.19 mV) at 138.2 mW | 0.23% (2.79 mV) at 140.9 mW |
 | Power (typical, workload activity) | none given | 138.2 mW, of which 49.2 mW in the clock network | 140.9 mW, of which 49.7 mW in the clock network |
@@ -34,7 +34,7 @@ Every figure below comes from run a60908c: sign-off's figures from `signoff run 
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run a60908c). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
 
 ## Using the repository
 
@@ -45,7 +45,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow stage by stage, in `build/occ/base/`, to the GDS, and the scripted ECO on the routed database (`build/occ/base-eco/`). A stage reruns only when the content of its inputs changes. |
 | `make <stage> VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk` | The same on the narrow outline, in `build/occ/narrow/`, from the base's synthesized netlist, cell places and scan chains. |
-| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, `signoff run` for each with `--record` (figures into `runs/signoff.csv`), and the hand-off views of both. `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff`, commits `runs/signoff.csv`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Run a60908c took about 2.5 hours on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
+| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, the hand-off views of both with their check, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Run a60908c took about 2.5 hours on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
 | `make views VARIANT=...`, `make handoff VARIANT=...` | The hand-off views of one outline from its final database, with their check, and the copy of the small ones into `handoff/<outline>/`. |
 | `make check-place` | The floorplan and scan check on the placed database. |
 | `signoff run signoff/occ.toml` | The full sign-off of the base outline (`signoff/occ_narrow.toml` for the narrow one). Only SIGNOFF PASS is signed off. `-D variant=NAME` judges the flow variant `build/occ/NAME/`. |
@@ -64,7 +64,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `scripts/scan_shift.sh` (in `make signoff`) | each of the eight scan chains of the final netlist shifts its own pattern through unchanged, at the depth that the flow reported, one clock at a time (Icarus) | a copy with one chain one flop short, one with two scan inputs swapped, and a chain report that does not match the netlist |
 | `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
-| `scripts/check_views.tcl` (in `make views`) | each port group's worst setup and hold slack from the Liberty views, under a top that only instantiates the block, against the flat netlist with its SPEF, at three corners | a slow-corner view replaced by the fast one |
+| `scripts/check_views.tcl` (in `make views`) | each port group's worst setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, at three corners | a slow-corner view replaced by the fast one |
 | `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap; every cell pin on a port's net has antenna areas in the cells' LEF, which give the port's gate and diffusion areas | a database with one VDD strap copied onto Metal5; a copy of the cells' LEF without the gate area of `sg13g2_buf_1` |
 
 `scripts/power_sources.tcl` lists sign-off's supply feed points from the database, and `scripts/congestion_shapes.py` adds global-route overflow to the layout picture.
@@ -86,15 +86,15 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is not declared, because the narrow outline's views check fails (Open items), so `handoff/narrow/` does not exist. The base outline's views passed their check and are in `handoff/base/`. Sign-off's release bars pass on both outlines: `make signoff RELEASE=1` on a clean checkout of commit b62103c, whose `build/` was linked to run a60908c's, reran the project's checks and `signoff run signoff/occ.toml --release` (SIGNOFF PASS, 29 passed) and `signoff run signoff/occ_narrow.toml --release` (SIGNOFF PASS, 30 passed), which compared every figure with the record. Make's content stamps kept run a60908c's layouts, since b62103c changes no input of a flow stage; so those layouts were built from a clean checkout of a60908c, not of b62103c.
+Release 1.0 is the commit whose clean checkout, with `build/` linked to an empty folder, passes `make signoff RELEASE=1`: both outlines rebuilt from synthesis, the project's checks, the views and their check, and `signoff run ... --release` on each outline, which fails on any open item, compares every main figure with `runs/signoff.csv` (within 2%) and the committed views with the ones just written (`[[rebuilt]]`). The runs table in the records and the list below give the run that did so.
 
-What the release holds, for each outline (`base`, `narrow`), from run a60908c:
+What the release holds, for each outline (`base`, `narrow`):
 
-- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver), the SDC of each mode, the pin file (name, direction, edge, layer, coordinates) and a manifest.
+- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1 and the signal pins' gate and diffusion antenna areas, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver) with a minimum clock-to-output copy of each (`occ_top_<corner>_min.lib`, for `read_liberty -min`), the SDC of each mode, the pin file (name, direction, edge, layer, coordinates) and a manifest.
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). Open: the listed weaknesses below, none of which fails a check.
+Closed: every target of the requirements in the table above, on both outlines, except the base outline's utilization (41.71% against 43%, Open items) and the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). Open: that utilization and the listed weaknesses below, none of which fails a check.
 
 To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (about 2.5 hours here for `make signoff`, most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (33 minutes on an idle machine).
 
@@ -102,21 +102,21 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 `signoff/pending` is empty, and sign-off passes on both outlines. Open:
 
-- The narrow outline's views check (`scripts/check_views.tcl`, in `make views`) fails on the AHB port group at every corner in run a60908c: the Liberty view reads the AHB inputs' setup 0.42 to 0.48 ns worse than flat timing (3.154 against 3.576 ns at the slow corner) and their outputs' hold 0.07 to 0.17 ns better, beyond the check's 50 ps. The largest change against the base's view is `ahb_hready`, whose setup constraint at the slow corner is 1.546 ns in the narrow view and 0.614 ns in the base's. The cause was not traced to the end. A lead: the input buffer of `ahb_hready` (`input7242`) stands 432 um south of its pin on both outlines (y = 374.22 um against the pin at 806.72 um), and on the narrow outline the port's net also carries an antenna diode, so the Liberty view's input arc, which takes the port's wire into the block, reads that wire differently from flat timing. The narrow outline's views stay in `build/` and are not handed off. The base outline's views pass the same check.
-- Release 1.0 is not declared (see Release).
-- Utilization on the base outline is 41.7%, below the 43% that the outline was sized for (see below).
+- Utilization on the base outline is 41.71%, not the requirements' 43%. The outline was fixed at RTL freeze for 43% of the routed design then, and the die-area goal (at most 4,008,700 um2) holds it; shared tie cells (0.039 mm2) and the shorter clock tree (0.042 mm2) came after it. Reaching 43% would take a smaller outline, a new floorplan and narrow outline, and full runs of both, which were not made.
 
 These weaknesses are listed; none fails a check:
 
-- The narrow outline's setup margin is 0.043 ns at the slow corner (run a60908c). A second routing of the same nets in the hand-run validation gave 0.136 ns, so routing alone moves it by about 0.09 ns.
-- Utilization on the base outline is 41.7%, below the 43% that the outline was sized for. Shared tie cells (0.039 mm2) and the shorter clock tree (0.042 mm2) came after the outline was fixed. A smaller outline would need a new floorplan and a full run, so the outline stands as the one for 43% and within the die-area goal.
+- The narrow outline's setup margin is +0.189 ns at the slow corner (run 117f177), against +0.043 ns in run a60908c and +0.136 ns in a hand run of the same ECO: routing the ECO's nets again moves it by up to about 0.15 ns.
+- Port cells stand far from their pins: on run a60908c's databases 40 ports of the base outline and 52 of the narrow one that reach a cell have none within 50 um of the pin, up to 990 um (`test_mode` on the base). Placement puts a port's buffer near its loads. The port's wire then lies inside the block and counts in its pin capacitance and in the views' arcs; the ECO moves a port's cells to the pin only where routing took the port net round a detour (`ahb_hready` on the narrow outline).
+- The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
+- The views check compares each port group's worst slack. Before the minimum views, the base outline's views passed it although single outputs read hold up to 1.96 ns better than flat timing at the slow corner, because the group's worst output has one path; no per-port comparison is made.
 - The ECO's clock step feeds the vector port's clock gate from an earlier net of the tree, 634 um away on the base (588 um on the narrow outline). The long clock wire is outside the balanced tree, and a change in routing there moves the vector port's registers.
 - Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. On the base these nets met their limit; on the narrow outline 19 such pins broke it, and the ECO gave them ties of their own. The grouping itself was not changed, since that would change the base's placement.
 - Twenty clock buffers on the base and 19 on the narrow outline drive nothing: the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
 - SRAM clock pins arrive 0.54 ns after the register mean at the slow corner on the base (0.45 ns on the narrow outline), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
 - The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.24 ns better than flat timing at the slow corner (views check, run a60908c). The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
-- The LEF has no antenna areas on its pins, and the Liberty views no power tables (the hand-off notes, What the views leave out).
+- The LEF's antenna data leave out the metal inside the block, and the Liberty views have no power tables (the hand-off notes, What the views leave out).
 - The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
 - `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves them out.
