@@ -187,4 +187,4 @@ Narrow revision
      - The ECO moves a detoured port net's buffer and diodes to its pin and routes it again. Each view has a minimum copy whose
        clock-to-output tables are lowered to the shortest path at the SDC's load.
      - ``scripts/check_views.tcl`` on the narrow outline: failed on run a60908c (AHB inputs' setup) and on run 117f177 before the
-       minimum copies (AHB outputs' hold at the slow corner), passes on run 117f177's views written at commit 152c297
+       minimum copies (AHB outputs' hold at the slow corner), passes on run 117f177's views written at commit 152c297 and in the release run of commit 451fb4b

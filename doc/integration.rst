@@ -10,8 +10,9 @@ floorplan is derived in the specification.
 Measured figures of the base outline come from run a60908c, ``make signoff`` from a clean checkout of commit a60908c, whose
 final database run 117f177 rebuilt byte for byte. Those of the narrow outline, and the views of both, come from run 117f177, which
 redid the ECO and sign-off at commit 117f177, and the views at commit 152c297, on the earlier stages of run a60908c (cells,
-utilization, power, IR drop, views, clock insertion delays, the views check). Figures marked *(estimate)* rest on our own
-calculation.
+utilization, power, IR drop, views, clock insertion delays, the views check). The release run of commit 451fb4b, from a clean
+checkout and an empty build, gave both final databases byte for byte again, and views equal to those in ``handoff/``. Figures
+marked *(estimate)* rest on our own calculation.
 
 Outline and pins
 ----------------

@@ -253,3 +253,14 @@ worst output has one path. Commit 152c297 writes a minimum copy of each view, it
 longest-to-shortest difference at the SDC's load, and the check reads hold from it. ``make views`` at that commit on run 117f177's
 databases passed the check on both outlines at every corner (largest difference without derates 4 ps, on the narrow outline), and
 ``make handoff`` wrote ``handoff/base/`` and ``handoff/narrow/``. ``signoff run ... --only rebuilt`` then passed on both outlines.
+
+Release run
+-----------
+
+``make signoff RELEASE=1`` on a clean checkout of commit 451fb4b, with ``build/`` linked to an empty folder, ran from 19:37 to
+21:14 (1 h 37 min at eight threads a run, two runs at a time, with CI beside it for 23 minutes). Both outlines' final databases
+came out byte for byte as in run 117f177 (SHA-256 ``bc0feb4e...`` base, ``cb3e3c48...`` narrow), the ECO's log lines were the
+same, the views check passed on both outlines at every corner, and the project's checks passed (4 on the base, 5 on the narrow
+outline). ``signoff run signoff/occ.toml --release`` gave SIGNOFF PASS with 30 checks passed, and ``signoff run
+signoff/occ_narrow.toml --release`` SIGNOFF PASS with 31, ``record`` (18 of 18 figures within 2% of ``runs/signoff.csv``) and
+``rebuilt`` (10 of 10 views equal to ``handoff/``) among them. ``lock`` had nothing to compare in that checkout.

@@ -317,3 +317,15 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.841
      - 44.88%
      - Narrow outline
+   * - 451fb4b, release
+     - ``make signoff RELEASE=1`` from a clean checkout of commit 451fb4b and an empty build, both outlines; final databases
+       byte for byte run 117f177's; SIGNOFF PASS on both with ``--release``
+     - +0.313 base, +0.189 narrow (sign-off)
+     - 0
+     - +0.0175 base, +0.0022 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,190 base, 48,550 narrow
+     - 0.824 base, 0.841 narrow
+     - 41.71% base, 44.88% narrow
+     - Narrow outline

@@ -6,13 +6,13 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run a60908c; run 117f177 rebuilt the same database, byte for byte): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: SIGNOFF PASS on both outlines, and both outlines' hand-off views pass their check and are in `handoff/`.** Run 117f177 redid the ECO, sign-off and views of both outlines at commit 117f177 (views at 152c297) on the flow stages that run a60908c had built from a clean checkout, recorded sign-off's figures in `runs/signoff.csv`, and wrote the views in `handoff/base/` and `handoff/narrow/`. The release run (`make signoff RELEASE=1` from a clean checkout and an empty `build/`) is described under Release. Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: release 1.0 is commit 451fb4b. SIGNOFF PASS on both outlines with sign-off's release bars, and both outlines' hand-off views pass their check and are in `handoff/`.** The release run, `make signoff RELEASE=1` from a clean checkout of 451fb4b with `build/` linked to an empty folder, rebuilt both outlines from synthesis, wrote and checked their views, and gave SIGNOFF PASS for `signoff/occ.toml` (30 passed) and `signoff/occ_narrow.toml` (31 passed) with `--release`: every main figure within 2% of the record in `runs/signoff.csv` (18 of 18 each) and the committed views equal to the ones just written (10 of 10 each). Its final databases are byte for byte those of run 117f177, which recorded the figures below. Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run 117f177: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The base outline's final database in run 117f177 is byte for byte the one of run a60908c (same SHA-256), so its figures are unchanged; the narrow outline's changed with the ECO's port step (records: Narrow outline, Views check and a detoured port net).
+Every figure below comes from run 117f177, and the release run reproduced each: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The base outline's final database in run 117f177 is byte for byte the one of run a60908c (same SHA-256), so its figures are unchanged; the narrow outline's changed with the ECO's port step (records: Narrow outline, Views check and a detoured port net).
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
@@ -86,7 +86,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is the commit whose clean checkout, with `build/` linked to an empty folder, passes `make signoff RELEASE=1`: both outlines rebuilt from synthesis, the project's checks, the views and their check, and `signoff run ... --release` on each outline, which fails on any open item, compares every main figure with `runs/signoff.csv` (within 2%) and the committed views with the ones just written (`[[rebuilt]]`). The runs table in the records and the list below give the run that did so.
+Release 1.0 is commit 451fb4b. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 19:37 to 21:14 on this machine, 1 h 37 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run 117f177's, and the views equal `handoff/`. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commit after 451fb4b adds this record to the documentation and changes no input of the flow.
 
 What the release holds, for each outline (`base`, `narrow`):
 
@@ -96,7 +96,7 @@ What the release holds, for each outline (`base`, `narrow`):
 
 Closed: every target of the requirements in the table above, on both outlines, except the base outline's utilization (41.71% against 43%, Open items) and the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). Open: that utilization and the listed weaknesses below, none of which fails a check.
 
-To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (about 2.5 hours here for `make signoff`, most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (33 minutes on an idle machine).
+To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 37 min for the release run here; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (23 minutes for 451fb4b beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
