@@ -83,8 +83,8 @@ proc microns { values } {
 }
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set base_die [lmap value {0 0 2820.48 1421.28} { expr { round($value * $dbu) } }]
-set base_core [lmap value {10.08 11.34 2810.40 1409.94} { expr { round($value * $dbu) } }]
+set base_die [lmap value {0 0 2820.48 1379.70} { expr { round($value * $dbu) } }]
+set base_core [lmap value {10.08 11.34 2810.40 1368.36} { expr { round($value * $dbu) } }]
 set narrow_die_x1 [expr { int(floor(0.94 * [lindex $base_die 2] / $site_width)) * $site_width }]
 set strip_x [expr { $narrow_die_x1 - ([lindex $base_die 2] - [lindex $base_core 2]) }]
 set outlines [dict create \
@@ -112,13 +112,12 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The 43 and 48 percent are the specification's limits on the routed base and narrow outlines. The base
-# outline is still the trial one, sized from the plan's cell estimate, and is set from the first routed cell
-# area. Until then a placed design is held to 48%, the most that any outline of this block may reach, and
-# the miss against 43% stands in signoff/pending. The tree and repair added about 4 points in the first run
-# to reach them, so a placed narrow design is held to 44%.
-set bounds {placed {base 48.0 narrow 44.0} final {base 43.0 narrow 48.0}}
-set utilization_bound [dict get $bounds $stage $outline]
+# The specification's utilization is 43% on the routed base outline, taken as a whole percent (42.5 up to
+# 43.5), and at most 48% on the routed narrow outline. A placed design has the tree and repair still to
+# come, which added 2.5 (base) and 2.7 points (narrow) in run 117f177, so a placed base design is held to
+# 41% at most and a placed narrow design to 45% at most.
+set bounds {placed {base {0.0 41.0} narrow {0.0 45.0}} final {base {42.5 43.5} narrow {0.0 48.0}}}
+lassign [dict get $bounds $stage $outline] utilization_low utilization_high
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -132,9 +131,10 @@ foreach inst $macros {
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set square [expr { double($dbu) * $dbu * 1e6 }]
-judge [expr { $utilization <= $utilization_bound }] utilization [format \
-  "%.2f%% (at most %.1f): cells %.4f mm2, SRAMs %.4f mm2, core %.4f mm2" \
-  $utilization $utilization_bound [expr { $cell_area / $square }] [expr { $macro_area / $square }] [expr { $core_area / $square }]]
+judge [expr { $utilization >= $utilization_low && $utilization < $utilization_high }] utilization [format \
+  "%.2f%% (from %.1f, under %.1f): cells %.4f mm2, SRAMs %.4f mm2, core %.4f mm2" \
+  $utilization $utilization_low $utilization_high [expr { $cell_area / $square }] [expr { $macro_area / $square }] \
+  [expr { $core_area / $square }]]
 puts [format "     placed cells %d without %d fill and decap cells" [llength $cells] $fill_count]
 
 # Macros
