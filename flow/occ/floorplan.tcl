@@ -51,11 +51,13 @@ lassign [master_size [lindex $row_buffers 0]] row_width row_height
 set stack_x [expr { $core_x0 + 150.0 }]
 set pair_gap 5.04
 set top $core_y1
+set channels {}
 foreach {upper lower} $row_buffers {
   set upper_y [expr { floor(($top - $row_height) / 0.42) * 0.42 }]
   set lower_y [expr { floor(($upper_y - $channel - $row_height) / 0.42) * 0.42 }]
   place_sram $upper $stack_x $upper_y R0
   place_sram $lower $stack_x $lower_y MX
+  lappend channels [list $lower $upper]
   set top [expr { $lower_y - $pair_gap }]
 }
 
@@ -74,4 +76,25 @@ foreach {lower upper} $map_banks {
   place_sram $lower $pair_x $lower_y MX
   place_sram $upper $pair_x $upper_y R0
   set pair_x [expr { $pair_x + $bank_width + $slot }]
+}
+
+# Row-buffer channels
+# The global placer filled the row-buffer channels with logic that only passes through, and global routing
+# then overflowed at the channels' ends over the macros' pin edges: on the 359-row core the lowest channel held
+# 20% more cells than on the 370-row core, whose stack stood 41.58 um higher, and the narrow outline's global
+# route did not converge (about 70 overflowing edges after 100 rounds, all at that channel's ends). A soft
+# blockage keeps the global placer out of each channel, between the macros' halos. The capture registers and
+# SRAM input drivers are put at the pins after global placement, and legalization, repair and the tree may
+# still place cells there.
+set halo $::env(MACRO_ROW_HALO)
+foreach pair $channels {
+  lassign $pair lower upper
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  set x0 [expr { [$lower_box xMin] / double($dbu) }]
+  set x1 [expr { [$lower_box xMax] / double($dbu) }]
+  set y0 [expr { [$lower_box yMax] / double($dbu) + $halo }]
+  set y1 [expr { [$upper_box yMin] / double($dbu) - $halo }]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+  puts [format "soft blockage x %8.2f to %8.2f, y %8.2f to %8.2f" $x0 $x1 $y0 $y1]
 }
