@@ -8,9 +8,18 @@
 # run a60908c's databases). A port net over that bound has its cells, the port buffer and any antenna diode, moved
 # beside its pin, so that the port net is short and the buffer's other net is routed again.
 
+# Long input port nets
+# A Liberty view gives an input one pin capacitance, and setup and hold values written with an ideal transition at
+# the pin, so the wire between the pin and the input buffer counts as a lumped load on the chip's driver. On the
+# narrow outline of run 1069976, frame_start's input buffer stood 940 um from its pin (1,127 um of wire, 0.196 pF),
+# and the views check read its setup and hold 0.089 ns off the flat block at the slow corner. Every input port
+# net longer than 100 um is moved too, so that the pin sees its buffer and a few microns of wire; the buffer then
+# drives the long net, which the ECO's repair sizes for.
+
 namespace eval eco_ports {
   variable ratio 1.2
   variable allowance_um 30.0
+  variable input_um 100.0
   # A port net with more cells than a buffer and its diodes is not a port buffer's net, and is only reported
   variable most_cells 4
 
@@ -50,10 +59,12 @@ namespace eval eco_ports {
     return [expr { ([$box dx] + [$box dy]) / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
   }
 
-  # Signal nets of the block's ports whose wire is longer than the bound: {net length span} for each
+  # Signal nets of the block's ports whose wire is longer than the detour bound, and input port nets longer than
+  # input_um: {net length span} for each
   proc detoured {} {
     variable ratio
     variable allowance_um
+    variable input_um
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
       set net [$bterm getNet]
@@ -62,6 +73,9 @@ namespace eval eco_ports {
       }
       set length [routed_length $net]
       set bound [expr { $ratio * [span $net] + $allowance_um }]
+      if { [$bterm getIoType] eq "INPUT" } {
+        set bound [expr { min($bound, $input_um) }]
+      }
       if { $length > $bound } {
         lappend found [list $net $length [span $net]]
       }
