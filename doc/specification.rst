@@ -353,7 +353,8 @@ signal layer that crosses them.
 Outline
 ~~~~~~~
 
-Utilization means standard cells (without fill and decap) plus SRAMs, over the core area.
+Utilization means standard cells (without fill and decap) plus SRAMs, over the core area. The requirements' 43% on the base
+outline is taken as a whole percent, 42.5 up to 43.5, and the narrow outline may reach 48%.
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +365,25 @@ Utilization means standard cells (without fill and decap) plus SRAMs, over the c
    * - SRAM area
      - 6 x 596.48 x 118.78 + 4 x 702.83 x 136.97 um2
      - 0.810 mm2
-   * - Cell area after the tree and repair
-     - 0.748 mm2 placed on the final RTL, plus 14% for the clock tree and repair as in the first routed run *(estimate)*
-     - 0.85 mm2
+   * - Routed cell area on the outline fixed at RTL freeze
+     - run 117f177, base outline, core of 5,834 sites by 370 rows (2,800 x 1,399 um, 3.917 mm2)
+     - 0.8235 mm2, 41.71%
    * - Base core at 43%
-     - 5,834 sites by 370 rows at 2:1, 3.917 mm2, which holds 0.87 mm2 of cells at 43%
-     - 2,800 x 1,399 um, 42.5% *(estimate)*
+     - (0.8235 + 0.8102) / 0.43 = 3.799 mm2 at the same width: 5,834 sites by 359 rows, 3.800 mm2
+     - 2,800 x 1,357 um, 42.99% of run 117f177's cells *(estimate)*
    * - Narrow core
-     - die 94% of the base die width on the 0.48 um site grid (2,651.04 um), the base's core margins, 2,631 x 1,399 um, 3.680 mm2
-     - 45.2% *(estimate)*
+     - die 94% of the base die width on the 0.48 um site grid (2,651.04 um), the base's height and core margins, 2,631 x
+       1,357 um, 3.570 mm2
+     - 46.3% of run 117f177's narrow cells (0.841 mm2) *(estimate)*
    * - Cell area at 48% on the narrow core
-     - 0.48 x 3.680 - 0.810
-     - 0.956 mm2, 12% above the estimate
+     - 0.48 x 3.570 - 0.810
+     - 0.904 mm2, 7% above run 117f177's narrow cells
 
-The base outline is 2,800 x 1,399 um of core, sized from the cell growth of the first routed run, 14% after placement, on the
-0.748 mm2 that the final RTL places. That comes to about 0.85 mm2 routed, an estimate until the routed run of this outline reports,
-and the core holds 0.87 mm2 at 43%. The narrow outline then takes whatever utilization results, and 48% is its limit.
+The outline fixed at RTL freeze (2,800 x 1,399 um of core) was sized from the cell growth of the first routed run, 14% after
+placement, on the 0.748 mm2 that the final RTL placed, for an estimated 0.87 mm2 of routed cells at 43%. Shared tie cells
+(0.039 mm2) and a shorter clock tree (0.042 mm2) came later, and run 117f177 measured 41.71% on it. The base core keeps its width,
+from which the narrow outline is taken, and loses 11 rows, so it is 2,800 x 1,357 um. The narrow outline takes whatever utilization
+results, and 48% is its limit.
 
 Macros
 ~~~~~~
@@ -393,15 +397,15 @@ Macros
      - Orientation
    * - Row buffers, pair 1
      - 159.84
-     - 1,291.08 and 1,072.26
+     - 1,249.50 and 1,030.68
      - R0 above, MX below
    * - Row buffers, pair 2
      - 159.84
-     - 948.36 and 729.54
+     - 906.78 and 687.54
      - R0 above, MX below
    * - Row buffers, pair 3
      - 159.84
-     - 605.64 and 386.82
+     - 564.06 and 345.24
      - R0 above, MX below
    * - Map banks, west pair
      - 1,125.12
@@ -413,14 +417,19 @@ Macros
      - R0 above, MX below
 
 The table gives the lower left corners in die coordinates as the floorplan script placed them on the base outline (core from
-(10.08, 11.34) to (2,810.40, 1,409.94)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
+(10.08, 11.34) to (2,810.40, 1,368.36)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
 
 The row buffers stand in a stack against the north edge, 150 um in from the west edge. The two macros of each pair face each other
 across a 100 um channel, and the pairs stand back to back with a 5.1 um gap. Without the gap, the macros' own N-well, Metal2 and
 Metal4 edge shapes break the spacing rules (NW.b1 needs 1.8 um), and the halo keeps rows out of it. The stack is 1,023 um tall
-against the 1,399 um core height, which leaves 375 um below it for the vector port and its path north. The channels open east into the window, which sits at the
-stack's east side at mid-height (about y = 903, the centre of the middle channel). The evidence logic fills the middle of the die
+against the 1,357 um core height, which leaves 334 um below it for the vector port and its path north. The channels open east into the window, which sits at the
+stack's east side at mid-height (about y = 857, the centre of the middle channel). The evidence logic fills the middle of the die
 east of the stack.
+
+Each row-buffer channel, between the macros' halos, carries a soft placement blockage. The global placer then leaves it to the
+capture registers and input drivers that the flow puts at the SRAM pins, and to the cells that legalization, repair and the clock
+tree add. Without it, the placer filled the channels with logic that only passes through, and global routing overflowed at their
+ends over the macros' pin edges.
 
 The map banks form two facing pairs, each with a 100 um channel, side by side with a 100 um slot between them, 150 um above the south
 edge. Together they span 1,505 um by 374 um. The east pair ends at x = 2,630.5, one halo west of the strip line, so the slot lies at
@@ -475,8 +484,8 @@ Pins
    * - West
      - 91: ``fab_clk``, ``fab_rst_n``, AHB-Lite (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - y = 170.5 to 1,250.8 at a 12 um pitch (11.76 or 12.18 um on the Metal3 tracks), beside the AHB column
-     - 1,421 um
+     - y = 149.9 to 1,229.8 at a 12 um pitch (11.76 or 12.18 um on the Metal3 tracks), beside the AHB column
+     - 1,380 um
    * - North
      - 2: ``core_clk``, ``core_rst_n``
      - Metal2
@@ -486,7 +495,7 @@ Pins
      - 18: ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
      - y = 700.1 to 903.8 at a 12 um pitch (11.76 or 12.18 um on the Metal3 tracks), clear of the map banks in both outlines
-     - 1,421 um
+     - 1,380 um
 
 South pins run west to east in the hub's order, and within each stream valid, ready, then data bit 0 upward. At a 4.8 um pitch the
 three groups take 226, 158 and 158 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
