@@ -188,3 +188,21 @@ Narrow revision
        clock-to-output tables are lowered to the shortest path at the SDC's load.
      - ``scripts/check_views.tcl`` on the narrow outline: failed on run a60908c (AHB inputs' setup) and on run 117f177 before the
        minimum copies (AHB outputs' hold at the slow corner), passes on run 117f177's views written at commit 152c297 and in the release run of commit 451fb4b
+   * - N7
+     - The base outline held 41.71% against the required 43%; a core 11 rows shorter made the space below the row-buffer stack
+       11% smaller, the global placer filled the lowest row-buffer channel with passing logic, and the narrow outline's global
+       route did not converge at that channel's ends.
+     - high
+     - The core keeps its width, on which the narrow outline rests, and loses 11 rows (2,800 x 1,357 um). Soft placement
+       blockages keep the global placer out of the row-buffer channels.
+     - ``scripts/check_floorplan.tcl`` and ``scripts/measure.tcl`` (utilization from 42.5 up to 43.5% on the routed base; both fail
+       on run 117f177's base database at 41.71%); run befec09 (narrow global route stopped, record: Base outline at 43%); both
+       pass on run f16c470 (42.85%), and the narrow outline's global route converged in run 1069976
+   * - N8
+     - A long wire between an input pin and its buffer is a lumped load in the Liberty view, which reads the input's setup and hold
+       with an ideal transition at the pin: ``frame_start`` (1,127 um, 0.196 pF) read 0.089 ns off flat timing on the narrow
+       outline, hold on the unsafe side.
+     - high
+     - The ECO moves the cells of every input port net longer than 100 um beside the pin.
+     - ``scripts/check_views.tcl`` on the narrow outline: failed on run 1069976 (frame inputs at every corner), passes on run
+       f16c470

@@ -1,18 +1,15 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,190 placed standard cells on the base outline (48,550 on the narrow one) and ten SRAMs. It
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,080 placed standard cells on the base outline (48,537 on the narrow one) and ten SRAMs. It
 abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
 bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
-Measured figures of the base outline come from run a60908c, ``make signoff`` from a clean checkout of commit a60908c, whose
-final database run 117f177 rebuilt byte for byte. Those of the narrow outline, and the views of both, come from run 117f177, which
-redid the ECO and sign-off at commit 117f177, and the views at commit 152c297, on the earlier stages of run a60908c (cells,
-utilization, power, IR drop, views, clock insertion delays, the views check). The release run of commit 451fb4b, from a clean
-checkout and an empty build, gave both final databases byte for byte again, and views equal to those in ``handoff/``. Figures
-marked *(estimate)* rest on our own calculation.
+Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check) come from
+run f16c470: the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose outline is 2,800 x
+1,357 um of core (records: Base outline at 43%). Figures marked *(estimate)* rest on our own calculation.
 
 Outline and pins
 ----------------
@@ -24,14 +21,14 @@ Outline and pins
      - Base
      - Narrow
    * - Die
-     - 2,820.48 x 1,421.28 um
-     - 2,651.04 x 1,421.28 um
+     - 2,820.48 x 1,379.70 um
+     - 2,651.04 x 1,379.70 um
    * - Core
-     - 10.08, 11.34 to 2,810.40, 1,409.94 um
-     - 10.08, 11.34 to 2,640.96, 1,409.94 um
+     - 10.08, 11.34 to 2,810.40, 1,368.36 um
+     - 10.08, 11.34 to 2,640.96, 1,368.36 um
    * - Utilization
-     - 41.71% (limit 43%)
-     - 44.88% (limit 48%)
+     - 42.85% (43% required)
+     - 46.18% (limit 48%)
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -61,7 +58,7 @@ its halo ends 0.45 um west of the narrow core edge.
    * - West
      - ``fab_clk``, ``fab_rst_n``, ``ahb_*`` (86), ``frame_start``, ``frame_done``, ``irq``
      - Metal3
-     - y = 170.52 to 1,250.76, on the Metal3 tracks 11.76 and 12.18 um apart in turn
+     - y = 149.94 to 1,229.76, on the Metal3 tracks 11.76 and 12.18 um apart in turn
    * - North
      - ``core_clk``, ``core_rst_n``
      - Metal2
@@ -144,9 +141,9 @@ Each reset may be asserted alone. What each does at the ports is given in *Inter
 The clock trees are built inside the block. In the core tree the clock pins of each SRAM sit behind a buffer of their own, which
 the tree balances with the registers, and the tree's buffers stand about 300 um apart. The fabric tree is local to the west
 column. Their insertion delays from the clock pin are below, without on-chip variation, from the base outline's views of
-run a60908c. The range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets
+run f16c470. The range is the one that the Liberty views give as their clock tree paths, and the mean is the one that the port budgets
 count from. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on every input, clock pins included, whose delay adds
-0.27 ns to the ``core_clk`` arrivals at the slow corner, so sign-off, which keeps that driver, reports a mean of 2.30 ns there.
+0.27 ns to the ``core_clk`` arrivals at the slow corner, so sign-off, which keeps that driver, reports a mean of 2.01 ns there.
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +154,12 @@ count from. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on 
      - Mean at the registers
    * - ``core_clk``
      - slow, typical, fast
-     - 1.52 to 2.61 ns, 1.02 to 1.72 ns, 0.72 to 1.22 ns
-     - 2.04 ns, 1.33 ns, 0.93 ns
+     - 1.36 to 2.20 ns, 0.91 to 1.48 ns, 0.65 to 1.05 ns
+     - 1.75 ns, 1.16 ns, 0.81 ns
    * - ``fab_clk``
      - slow, typical, fast
-     - 0.41 to 0.45 ns, 0.27 to 0.30 ns, 0.19 to 0.21 ns
-     - 0.43 ns, 0.28 ns, 0.20 ns
+     - 0.42 to 0.45 ns, 0.27 to 0.30 ns, 0.19 to 0.21 ns
+     - 0.44 ns, 0.28 ns, 0.20 ns
 
 Power
 -----
@@ -179,7 +176,7 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by sign-off in runs a60908c (base) and 117f177 (narrow) at the typical corner, with the testbench's workload activity:
+Measured by sign-off in run f16c470 at the typical corner, with the testbench's workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -188,30 +185,30 @@ Measured by sign-off in runs a60908c (base) and 117f177 (narrow) at the typical 
      - Base
      - Narrow
    * - Clock network
-     - 49.2 mW
-     - 49.7 mW
+     - 47.5 mW
+     - 48.0 mW
    * - Registers
-     - 42.7 mW
-     - 42.7 mW
+     - 42.5 mW
+     - 42.6 mW
    * - SRAMs
      - 34.1 mW
      - 34.1 mW
    * - Other logic
-     - 12.2 mW
-     - 14.3 mW
+     - 12.1 mW
+     - 13.9 mW
    * - Leakage
      - 0.01 mW
      - 0.01 mW
    * - Total
-     - 138.2 mW
-     - 140.9 mW
+     - 136.2 mW
+     - 138.5 mW
 
-That is 115 mA a rail, or 29 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
-of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, draws about 31 mA
-*(estimate)*.
+That is 114 mA a rail, or 30 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
+of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, drew about 31 mA
+on run a60908c's database, on the outline before the present one *(estimate)*; this was not repeated for run f16c470.
 
-Fed only at the crossings, the block's own static drop on the base outline is 2.19 mV (0.18%) on ``VDD`` and 1.68 mV (0.14%) on ``VSS``, and
-on the narrow outline, fed at 175 crossings a net, 2.31 mV (0.19%) and 2.79 mV (0.23%). The 3% limit
+Fed only at the crossings, the block's own static drop on the base outline is 1.44 mV (0.12%) on ``VDD`` and 1.40 mV (0.12%) on ``VSS``, and
+on the narrow outline, fed at 175 crossings a net, 1.47 mV (0.12%) and 1.82 mV (0.15%) (run f16c470). The 3% limit
 (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
 has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
 that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
@@ -298,7 +295,7 @@ database.
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
 corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For the base outline of run a60908c, the three files equal sign-off's apart from their date line
-(compared with ``diff``); this was not repeated for run 117f177.
+(compared with ``diff``); this was not repeated for runs 117f177 and f16c470.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
@@ -312,8 +309,8 @@ from that table too. Where the shortest path to an output starts at another regi
 is: in run 117f177, ``ahb_hrdata[15]`` read 3.82 ns at the slow corner in the narrow outline's view against 1.35 ns over its
 shortest path, and single AHB read-data outputs of the base outline up to 1.96 ns better. Each corner therefore has a minimum copy,
 ``occ_top_<corner>_min.lib``: the same model, with each clock-to-output delay table lowered, edge by edge, by the difference between
-the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.29 ns on the base outline
-and 2.84 ns on the narrow one at the slow corner). Every path to an output ends in the same port driver, which carries the
+the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.04 ns on the base outline
+and 2.12 ns on the narrow one at the slow corner in run f16c470). Every path to an output ends in the same port driver, which carries the
 table's change with load, so the lowered table keeps the model's shape; at the SDC's load it equals flat timing by this
 construction, and at other loads it differs by the effect of the driver's input transition, which was not measured. The chip
 reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and ``read_liberty -min occ_top_<corner>_min.lib``.
@@ -326,7 +323,7 @@ than 50 ps worse. It was seen to fail on a slow-corner view replaced by the fast
 ``fab_rst_n``, are left out, because their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore
 (see the asynchronous inputs under `What the views leave out`_). It compares each group's worst slack, not each port's, and the
 outputs' hold agrees by the minimum copies' construction at the SDC's load, so for the outputs' hold it shows that the copies are
-written and read as meant. On run 117f177 every group of both outlines passes at every corner; the table gives the figures.
+written and read as meant. On run f16c470 every group of both outlines passes at every corner; the table gives the figures.
 
 On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
 Its cause was ``ahb_hready``'s port net, which global routing had taken 3,396 um round a 445 um span (0.632 pF); flat timing without
@@ -334,6 +331,12 @@ a port driver gives a port's own wire no delay, and the view, characterized from
 such a port net's cells to its pin (runs: Narrow outline, Views check and a detoured port net), and the net is 12 um long
 (0.002 pF). On run 117f177, before the minimum copies, the check then failed only on the AHB outputs' hold at the slow corner
 (0.121 ns better in the view), which the copies cured.
+
+On run 1069976 the narrow outline's check failed on the frame inputs at every corner (0.089 ns at the slow corner without derates,
+the view's hold on the unsafe side). ``frame_start``'s input buffer stood 940 um from its pin, on 1,127 um of wire (0.196 pF). A
+view gives an input one pin capacitance and single setup and hold values written with an ideal transition at the pin, so the chip's
+driver saw that wire as a lumped load. The ECO now moves the cells of every input port net longer than 100 um beside the pin (41
+nets on the base outline and 42 on the narrow one in run f16c470), so each input pin sees its buffer and a few microns of wire.
 
 .. list-table::
    :header-rows: 1
@@ -346,38 +349,38 @@ such a port net's cells to its pin (runs: Narrow outline, Views check and a deto
      - Verdict
    * - slow
      - base
-     - within 1 ps
-     - 0.24 ns (``frame_start``) and 0.18 ns better
-     - within 1 ps
+     - within 2 ps
+     - 0.22 ns (map-out group) and 0.15 ns (``frame_start``) better
+     - within 2 ps
      - pass
    * - slow
      - narrow
-     - within 4 ps
-     - 0.22 ns (map-out group) and 0.14 ns (vector group) better
-     - within 4 ps
+     - within 10 ps
+     - 0.22 ns (map-out group) and 0.15 ns (``frame_start``) better
+     - within 2 ps
      - pass
    * - typical
      - base
-     - within 1 ps
-     - 0.13 ns and 0.12 ns better
-     - within 1 ps
-     - pass
-   * - typical
-     - narrow
-     - within 3 ps
+     - within 2 ps
      - 0.14 ns and 0.09 ns better
-     - within 4 ps
+     - within 2 ps
+     - pass
+   * - typical
+     - narrow
+     - within 1 ps
+     - 0.14 ns and 0.09 ns better
+     - within 2 ps
      - pass
    * - fast
      - base
      - within 1 ps
-     - 0.09 ns and 0.08 ns better
+     - 0.09 ns and 0.06 ns better
      - within 1 ps
      - pass
    * - fast
      - narrow
      - within 3 ps
-     - 0.09 ns and 0.07 ns better
+     - 0.09 ns and 0.06 ns better
      - within 3 ps
      - pass
 
@@ -409,10 +412,11 @@ Narrow revision
 The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
 synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist
 (with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist;
-both pass in runs a60908c and 117f177. Every macro and every
+both pass in runs a60908c, 117f177 and f16c470. Every macro and every
 north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
 east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
 and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
 ``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``. In run a60908c their check failed on the AHB group (see
-`Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passes, and the views are in
+`Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passed. In run 1069976 it failed on
+``frame_start`` (see `Hand-off views`_); in run f16c470, with input buffers at their pins, it passes, and the views are in
 ``handoff/narrow/``.

@@ -231,11 +231,10 @@ Size
 
 The requirements estimate about 31,000 placed cells. The RTL, pipelined for its clock and changed once after freeze for its long
 paths, synthesizes at ``N`` = 12 to 48,417 standard cells, of which 37,775 are neither buffers nor ties, and places and routes to
-47,190 standard cells without fill and decap on the base outline (48,550 on the narrow one, whose placement repair and ECO add
+47,080 standard cells without fill and decap on the base outline (48,537 on the narrow one, whose placement repair and ECO add
 their own buffers). The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate.
-The counts come from run a60908c (``make signoff`` from a clean checkout) and, for the narrow outline, from run 117f177, which
-redid its ECO; the first from sign-off's size check on the synthesized
-netlist and the others from ``scripts/measure.tcl`` on the final databases. The limit ``cells`` = 62,000 is the ceiling on the
+The counts come from run f16c470; the first from sign-off's size check on the synthesized netlist and the others from
+``scripts/measure.tcl`` on the final databases. The limit ``cells`` = 62,000 is the ceiling on the
 synthesized count, twice the estimate, and sign-off's size check passes with 37,775 cells besides buffers and ties.
 
 The flow removes every synthesis buffer before placement, and the later stages add their own. ``scripts/measure.tcl`` puts every
@@ -270,28 +269,28 @@ fails the script.
      - buffers named by the resizer (``input``, ``output``, ``place``, ``wire``, ``fanout``, ``load_slew``, ``max_cap``,
        ``max_length``, ``rebuffer``, ``split``), and the flow's own drivers (``sram_input_driver_``, ``scan_in_buffer_``,
        ``scan_out_buffer_``, ``eco_macro_pin_``)
-     - 3,849
-     - fanout\* 28, input\* 127, load_slew\* 42, max_cap\* 1, output\* 47, place\* 2449, rebuffer\* 2, scan_in_buffer_\* 8, scan_out_buffer_\* 8, sram_input_driver_\* 342, wire\* 795
+     - 4,035
+     - eco_macro_pin_\* 2, fanout\* 35, input\* 127, load_slew\* 32, max_cap\* 1, output\* 44, place\* 2554, rebuffer\* 2, scan_in_buffer_\* 8, scan_out_buffer_\* 8, sram_input_driver_\* 342, wire\* 880
    * - Tree buffers
      - ``clkbuf_``, ``delaybuf_`` and ``clkload`` from clock tree synthesis, ``NET_tree_LEVEL_INDEX`` from our reset and
        scan-enable trees
-     - 3,034
-     - NET_tree_\* 973, clkbuf_\* 1349, clkload\* 448, clock_leaf_buffer_\* 180, clock_macro_buffer_\* 10, delaybuf_\* 74
+     - 2,998
+     - NET_tree_\* 973, clkbuf_\* 1335, clkload\* 459, clock_leaf_buffer_\* 164, clock_macro_buffer_\* 10, delaybuf_\* 57
    * - Hold cells
      - ``hold`` from hold repair, ``eco_scan_hold_`` from the ECO
-     - 579
-     - hold\* buf 17, hold\* dlygate4sd3 562
+     - 262
+     - hold\* buf 2, hold\* dlygate4sd3 260
    * - Ties
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``
-     - 1,761
-     - sg13g2_tiehi 1573, sg13g2_tielo 188
+     - 1,715
+     - sg13g2_tiehi 1527, sg13g2_tielo 188
    * - Antenna diodes
      - ``sg13g2_antennanp``
-     - 206
-     - sg13g2_antennanp 206
+     - 309
+     - sg13g2_antennanp 309
    * - Total
      -
-     - 47,190
+     - 47,080
      -
 
 Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high. The flow
@@ -370,11 +369,11 @@ outline is taken as a whole percent, 42.5 up to 43.5, and the narrow outline may
      - 0.8235 mm2, 41.71%
    * - Base core at 43%
      - (0.8235 + 0.8102) / 0.43 = 3.799 mm2 at the same width: 5,834 sites by 359 rows, 3.800 mm2
-     - 2,800 x 1,357 um, 42.99% of run 117f177's cells *(estimate)*
+     - 2,800 x 1,357 um, 42.99% of run 117f177's cells; 42.85% measured in run f16c470
    * - Narrow core
      - die 94% of the base die width on the 0.48 um site grid (2,651.04 um), the base's height and core margins, 2,631 x
        1,357 um, 3.570 mm2
-     - 46.3% of run 117f177's narrow cells (0.841 mm2) *(estimate)*
+     - 46.3% of run 117f177's narrow cells (0.841 mm2); 46.18% measured in run f16c470
    * - Cell area at 48% on the narrow core
      - 0.48 x 3.570 - 0.810
      - 0.904 mm2, 7% above run 117f177's narrow cells
@@ -420,7 +419,8 @@ The table gives the lower left corners in die coordinates as the floorplan scrip
 (10.08, 11.34) to (2,810.40, 1,368.36)), snapped to the routing grid. Every fetch reads all four banks, so any bank may take any place.
 
 The row buffers stand in a stack against the north edge, 150 um in from the west edge. The two macros of each pair face each other
-across a 100 um channel, and the pairs stand back to back with a 5.1 um gap. Without the gap, the macros' own N-well, Metal2 and
+across a 100 um channel, and the pairs stand back to back with a gap of 4.70 and 5.12 um (5.04 um snapped to the 0.42 um track
+grid). Without the gap, the macros' own N-well, Metal2 and
 Metal4 edge shapes break the spacing rules (NW.b1 needs 1.8 um), and the halo keeps rows out of it. The stack is 1,023 um tall
 against the 1,357 um core height, which leaves 334 um below it for the vector port and its path north. The channels open east into the window, which sits at the
 stack's east side at mid-height (about y = 857, the centre of the middle channel). The evidence logic fills the middle of the die

@@ -329,3 +329,70 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.824 base, 0.841 narrow
      - 41.71% base, 44.88% narrow
      - Narrow outline
+   * - befec09, base
+     - ``make signoff`` at commit befec09 (core of 359 rows) on run 117f177's synthesis; ECO done, views and sign-off not run
+     - +0.222 (ECO's parasitics)
+     - 0
+     - +0.032 fast (ECO's parasitics)
+     - 0 (15 extra rounds)
+     - 0 (router)
+     - 47,113
+     - 0.821
+     - 42.92%
+     - Base outline at 43%
+   * - befec09, narrow
+     - the same run, narrow outline; global route stopped after 234 extra rounds, still overflowing at the lowest row-buffer
+       channel's ends
+     - not reached
+     - not reached
+     - not reached
+     - 71 edges at round 40, not converging
+     - not run
+     - 43.5% placed
+     -
+     -
+     - Base outline at 43%
+   * - 1069976, base
+     - soft blockages over the row-buffer channels; placed in a separate build, then ``make eco`` at commit 1069976
+     - +0.256 (ECO's parasitics)
+     - 0
+     - +0.025 fast (ECO's parasitics)
+     - 0 (6 extra rounds)
+     - 0 (router)
+     -
+     -
+     -
+     - Base outline at 43%
+   * - 1069976, narrow
+     - the same change, narrow outline; views check failed on ``frame_start`` (0.089 ns at the slow corner)
+     - +0.005 (ECO's parasitics); -0.357 before the ECO
+     - 0
+     - +0.009 fast (ECO's parasitics)
+     - 0 (10 extra rounds)
+     - 0 (router)
+     -
+     -
+     -
+     - Base outline at 43%
+   * - f16c470, base
+     - the ECO at commit f16c470 (input buffers at their pins) on run 1069976's routed database, views, sign-off
+     - +0.115 (sign-off)
+     - 0
+     - +0.025 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,080
+     - 0.818
+     - 42.85%
+     - Base outline at 43%
+   * - f16c470, narrow
+     - the same run, narrow outline
+     - +0.001 (sign-off)
+     - 0
+     - +0.009 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 48,537
+     - 0.838
+     - 46.18%
+     - Base outline at 43%

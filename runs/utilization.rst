@@ -36,8 +36,8 @@ edge; the west pins stay centred on the edge, 20.58 um lower; the east pins keep
      - 3.570
 
 ``scripts/check_floorplan.tcl`` and ``scripts/measure.tcl`` took 43% as "at most 43%" before; both now take it as a whole percent
-and fail a routed base design outside 42.5 up to 43.5%. Both were seen to fail on run 117f177's base database (41.71%, and the old
-outline). A placed design is held to 41% on the base and 45% on the narrow outline, below the routed bounds by the 2.5 and 2.7
+and fail a routed base design outside 42.5 up to 43.5%. Both were seen to fail on run 117f177's base database (41.71%; the floorplan check
+also on its outline). A placed design is held to 41% on the base and 45% on the narrow outline, below the routed bounds by the 2.5 and 2.7
 points that the tree and repair added in run 117f177.
 
 Run befec09
@@ -46,12 +46,12 @@ Run befec09
 ``make signoff`` at commit befec09 (the new outlines and checks), on a copy of run 117f177's build, so synthesis was kept and
 everything from the floorplan on ran again.
 
-Base outline: placement at 40.5%; global route free of overflow after 15 extra rounds (11 on the old core), setup +0.256 ns
-with the flow's 0.25 ns margin after repair; detailed route to 0 violations (3.56 m); the ECO ended at setup +0.222 ns and hold
+Base outline: placement at 40.5%; global route free of overflow after 15 extra rounds (11 on the old core), setup +0.170 ns
+before repair and +0.256 ns after it, with no endpoint under the flow's 0.25 ns margin; detailed route to 0 violations (3.56 m); the ECO ended at setup +0.222 ns and hold
 +0.032 ns (its own fitted parasitics) with no slew or capacitance miss. ``scripts/measure.tcl``: 42.92% (0.8207 mm2 of cells,
 47,113 cells), MEASURE PASS. Views and sign-off were not run on this database.
 
-Narrow outline: placement at 43.6%. Global route did not converge. After 234 extra rounds, in which it dropped the non-default
+Narrow outline: placement at 43.5%. Global route did not converge. After 234 extra rounds, in which it dropped the non-default
 rule of four clock nets one at a time, it still overflowed, and the run was stopped 16 minutes into the stage. All overflow lay
 at the two ends of the lowest row-buffer channel, over the macros' pin edges (7.2 um cells; congestion report at round 40, in
 100 um squares)::
@@ -127,8 +127,8 @@ changed ``floorplan.tcl``, which is commit 1069976's content):
      - 114 cells, 2,471 um2
 
 The narrow outline's global route then converged after 10 extra rounds (0 overflow, Metal2 to Metal5 at 23.7% in total). Setup at
-global route, with the fitted layer RC and the 0.25 ns margin, was -0.900 ns before repair (-0.65 ns without the margin) and
-+0.070 ns after it (two endpoints left under the margin, RSZ-0062); hold was repaired to +0.031 ns.
+global route, with the fitted layer RC, was -0.900 ns before repair and +0.070 ns after it, with two endpoints left under the
+flow's 0.25 ns margin (RSZ-0062); hold was repaired to +0.031 ns.
 
 Run 1069976
 -----------
@@ -175,7 +175,7 @@ Run f16c470
 checks and sign-off with ``--record``), then ``make handoff`` for both outlines and ``signoff run ... --only rebuilt``.
 
 The ECO's port step moved the cells of 41 port nets on the base and 42 on the narrow outline beside their pins (all of them input
-nets over 100 um; on the ``map_in_data`` nets the first cell was a hold cell, which moved with its diode). Its first round ended at
+nets over 100 um; on the ``map_in_data`` nets the first cell was a hold cell, which moved with its diode where it had one). Its first round ended at
 setup +0.113 ns and hold +0.025 ns on the base, +0.001 ns and +0.009 ns on the narrow outline (its own parasitics), and the second
 round found nothing to repair on either.
 
@@ -220,8 +220,8 @@ The frame group of the narrow views now reads within 1 ps of flat timing without
 
 * Base: ``frame_start`` into the clock gate ``u_frame.u_config_gate``, +0.115 ns. The input buffer ``input7275`` now stands at the
   pin and is still an ``sg13g2_buf_1``; it drives the 1.1 mm net (230 fF) with a 1.45 ns transition and 1.08 ns of delay. The ECO's
-  repair left it, since it broke no limit and the path met setup. Before the port step the base's worst path had +0.182 ns
-  (routed, the ECO's own parasitics).
+  repair left it, since it broke no limit and the path met setup. Run 1069976's ECO, without the move, had ended at +0.256 ns on
+  its own parasitics.
 * Narrow: ``u_evidence.e4_cover[20]`` to ``u_evidence.cover_finalists[56]``, +0.001 ns, of which 1.8 ns is a chain of nine wire
   buffers from ``u_evidence.group_cover_best[18]`` across the evidence logic. The ECO had repaired it to +0.201 ns on its estimates;
   routing the changed nets took that margin. The flow repeats exactly at a fixed thread count, so a rebuild gives the same figure,

@@ -1,40 +1,40 @@
 # FINIAL-OCC occlusion classifier
 
-The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,190 standard cells as placed on the base outline and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,080 standard cells as placed on the base outline and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run a60908c; run 117f177 rebuilt the same database, byte for byte): six row-buffer SRAMs stacked in facing pairs at the north-west, 5 um apart back to back, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run f16c470): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.0 is commit 451fb4b. SIGNOFF PASS on both outlines with sign-off's release bars, and both outlines' hand-off views pass their check and are in `handoff/`.** The release run, `make signoff RELEASE=1` from a clean checkout of 451fb4b with `build/` linked to an empty folder, rebuilt both outlines from synthesis, wrote and checked their views, and gave SIGNOFF PASS for `signoff/occ.toml` (30 passed) and `signoff/occ_narrow.toml` (31 passed) with `--release`: every main figure within 2% of the record in `runs/signoff.csv` (18 of 18 each) and the committed views equal to the ones just written (10 of 10 each). Its final databases are byte for byte those of run 117f177, which recorded the figures below. Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: commit 875d7c5 moves both outlines to a core 11 rows shorter (2,800 x 1,357 um on the base), for the required 43% utilization on the base outline (42.85%). Run f16c470 signed it off: the project's checks and views check pass on both outlines, sign-off failed only on `rebuilt` before the new views were copied into `handoff/`, and `signoff run ... --only rebuilt` then passed (10 of 10) on both. Release 1.0 (commit 451fb4b, below) was signed off on the outline before the present one.** Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run 117f177, and the release run reproduced each: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The base outline's final database in run 117f177 is byte for byte the one of run a60908c (same SHA-256), so its figures are unchanged; the narrow outline's changed with the ECO's port step (records: Narrow outline, Views check and a detoured port net).
+Every figure below comes from run f16c470: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Run f16c470 is the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose core is 11 rows shorter than release 1.0's (record: Base outline at 43%).
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.313 ns (func); shift mode +2.75 ns | WNS +0.189 ns (func); shift mode +2.66 ns |
-| Hold, every corner | no miss | worst +0.0175 ns (fast corner) | worst +0.0022 ns (fast corner) |
-| Port-register skew, core clock | at most 0.5 ns | 0.427 ns at the slow corner | 0.379 ns at the slow corner |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.115 ns (func); shift mode +2.89 ns | WNS +0.001 ns (func); shift mode +2.95 ns |
+| Hold, every corner | no miss | worst +0.025 ns (fast corner) | worst +0.009 ns (fast corner) |
+| Port-register skew, core clock | at most 0.5 ns | 0.349 ns at the slow corner | 0.444 ns at the slow corner |
 | Row time | at most 260 cycles | 243 cycles | 243 cycles |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
 | Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | the base's netlist |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,190, by class in the specification, Size | 48,550 |
-| Utilization | 43% (base), at most 48% (narrow) | 41.71% (not met, see Open items) | 44.88% |
-| Die area | at most 4,008,700 um2 | 4,008,692 um2 (2,820.48 x 1,421.28 um) | 3,767,870 um2 (2,651.04 x 1,421.28 um) |
-| Static IR drop | 3% per rail | 0.18% (2.19 mV) at 138.2 mW | 0.23% (2.79 mV) at 140.9 mW |
-| Power (typical, workload activity) | none given | 138.2 mW, of which 49.2 mW in the clock network | 140.9 mW, of which 49.7 mW in the clock network |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 47,080, by class in the specification, Size | 48,537 |
+| Utilization | 43% (base), at most 48% (narrow) | 42.85% | 46.18% |
+| Die area | at most 4,008,700 um2 | 3,891,416 um2 (2,820.48 x 1,379.70 um) | 3,657,640 um2 (2,651.04 x 1,379.70 um) |
+| Static IR drop | 3% per rail | 0.12% (1.44 mV) at 136.2 mW | 0.15% (1.82 mV) at 138.5 mW |
+| Power (typical, workload activity) | none given | 136.2 mW, of which 47.5 mW in the clock network | 138.5 mW, of which 48.0 mW in the clock network |
 | Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, nothing above Metal5 | the same |
 | DRC and LVS | clean | clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells) | clean, the same |
 | Kept pins and macros (narrow) | unchanged | | `scripts/compare_pins.tcl` PASS; sign-off's frozen logic, pins and pin order pass |
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run f16c470, as in runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
 
 ## Using the repository
 
@@ -58,11 +58,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Script | Holds | Seen to fail on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | utilization, macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, and one with a row in a gap |
+| `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, and run 117f177's routed base database (41.71%, and the outline before the present one) |
 | `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
 | `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | copies with the reset of `error_first` in `occ_ahb_regs` or of `frame_done` removed |
 | `scripts/scan_shift.sh` (in `make signoff`) | each of the eight scan chains of the final netlist shifts its own pattern through unchanged, at the depth that the flow reported, one clock at a time (Icarus) | a copy with one chain one flop short, one with two scan inputs swapped, and a chain report that does not match the netlist |
-| `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
+| `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core; 42.5 up to 43.5% on the base outline, at most 48% on the narrow one), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, run 117f177's base database at 41.71%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
 | `scripts/check_views.tcl` (in `make views`) | each port group's worst setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, at three corners | a slow-corner view replaced by the fast one |
 | `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap; every cell pin on a port's net has antenna areas in the cells' LEF, which give the port's gate and diffusion areas | a database with one VDD strap copied onto Metal5; a copy of the cells' LEF without the gate area of `sg13g2_buf_1` |
@@ -86,7 +86,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is commit 451fb4b. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 19:37 to 21:14 on this machine, 1 h 37 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run 117f177's, and the views equal `handoff/`. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commit after 451fb4b adds this record to the documentation and changes no input of the flow.
+Release 1.0 is commit 451fb4b, on the outline before the present one (core 2,800 x 1,399 um, 41.71%). On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 19:37 to 21:14 on this machine, 1 h 37 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run 117f177's, and the views equal `handoff/`. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commit after 451fb4b adds this record to the documentation and changes no input of the flow.
 
 What the release holds, for each outline (`base`, `narrow`):
 
@@ -94,28 +94,25 @@ What the release holds, for each outline (`base`, `narrow`):
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, except the base outline's utilization (41.71% against 43%, Open items) and the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). Open: that utilization and the listed weaknesses below, none of which fails a check.
+Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.85% on the present outline, run f16c470; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
 
 To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 37 min for the release run here; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (23 minutes for 451fb4b beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
-`signoff/pending` is empty, and sign-off passes on both outlines. Open:
+`signoff/pending` is empty, and sign-off passes on both outlines. These weaknesses are listed; none fails a check:
 
-- Utilization on the base outline is 41.71%, not the requirements' 43%. The outline was fixed at RTL freeze for 43% of the routed design then, and the die-area goal (at most 4,008,700 um2) holds it; shared tie cells (0.039 mm2) and the shorter clock tree (0.042 mm2) came after it. Reaching 43% would take a smaller outline, a new floorplan and narrow outline, and full runs of both, which were not made.
-
-These weaknesses are listed; none fails a check:
-
-- The narrow outline's setup margin is +0.189 ns at the slow corner (run 117f177), against +0.043 ns in run a60908c and +0.136 ns in a hand run of the same ECO: routing the ECO's nets again moves it by up to about 0.15 ns.
-- Port cells stand far from their pins: on run a60908c's databases 40 ports of the base outline and 52 of the narrow one that reach a cell have none within 50 um of the pin, up to 990 um (`test_mode` on the base). Placement puts a port's buffer near its loads. The port's wire then lies inside the block and counts in its pin capacitance and in the views' arcs; the ECO moves a port's cells to the pin only where routing took the port net round a detour (`ahb_hready` on the narrow outline).
+- The narrow outline's setup margin is +0.001 ns at the slow corner (run f16c470). Its worst path runs from `u_evidence.e4_cover[20]` to `u_evidence.cover_finalists[56]`, 1.8 ns of it through nine wire buffers from `u_evidence.group_cover_best[18]`; the ECO had repaired it to +0.201 ns on its estimates, and routing its nets took that. The flow repeats exactly at a fixed thread count, so a rebuild gives the same figure, but a change anywhere in the narrow outline's flow can turn it into a miss. Earlier runs gave +0.189 ns (117f177) and +0.043 ns (a60908c).
+- The base outline's worst setup path (+0.115 ns) starts at `frame_start`, whose input buffer `input7275` the ECO moved to the pin in run f16c470. It is still an `sg13g2_buf_1` and drives the 1.1 mm net (230 fF) with a 1.45 ns transition and 1.08 ns of delay; the ECO's repair left it, since it broke no limit. Run 1069976's ECO, without the move, had ended at +0.256 ns on its own parasitics.
+- Output port drivers stand far from their pins: in run f16c470, `frame_done` is driven from 1,206 um of wire on the narrow outline, `irq` from 933 um on the base, and AHB read-data outputs from up to 888 um. The wire is inside the block's clock-to-output arcs, and the views check passes on every output group. Input port nets are at most 100 um long since the ECO's port step (41 nets moved on the base, 42 on the narrow outline).
 - The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
 - The views check compares each port group's worst slack. Before the minimum views, the base outline's views passed it although single outputs read hold up to 1.96 ns better than flat timing at the slow corner, because the group's worst output has one path; no per-port comparison is made.
-- The ECO's clock step feeds the vector port's clock gate from an earlier net of the tree, 634 um away on the base (588 um on the narrow outline). The long clock wire is outside the balanced tree, and a change in routing there moves the vector port's registers.
-- Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. On the base these nets met their limit; on the narrow outline 19 such pins broke it, and the ECO gave them ties of their own. The grouping itself was not changed, since that would change the base's placement.
-- Twenty clock buffers on the base and 19 on the narrow outline drive nothing: the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
-- SRAM clock pins arrive 0.54 ns after the register mean at the slow corner on the base (0.45 ns on the narrow outline), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
+- The ECO's clock step can feed a port's clock gate from an earlier net of the tree: in run 117f177 it fed the vector port's gate from a net 634 um away on the base (588 um on the narrow outline), outside the balanced tree. In run f16c470 it moved no gate.
+- Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. In run 117f177, 19 such pins on the narrow outline broke their slew limit and the ECO gave them ties of their own; in run f16c470 the ECO gave 2 map-bank input pins on the base and 4 on the narrow outline a driver of their own, on buffer nets. The grouping itself was not changed.
+- 22 clock buffers on the base and 24 on the narrow outline drive nothing (run f16c470): the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
+- SRAM clock pins arrive up to 0.30 ns after the register mean at the slow corner on the base (0.19 ns on the narrow outline, run f16c470, `scripts/measure.tcl`), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
-- The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.24 ns better than flat timing at the slow corner (views check, run a60908c). The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
+- The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.22 ns better than flat timing at the slow corner (views check, run f16c470). The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
 - The LEF's antenna data leave out the metal inside the block, and the Liberty views have no power tables (the hand-off notes, What the views leave out).
 - The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
 - `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
