@@ -9,7 +9,9 @@ floorplan is derived in the specification.
 
 Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check) come from
 run f16c470: the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose outline is 2,800 x
-1,357 um of core (records: Base outline at 43%). Figures marked *(estimate)* rest on our own calculation.
+1,357 um of core (records: Base outline at 43%). The release run of commit 875d7c5, from a clean checkout and an empty build,
+gave both final databases byte for byte again, and views equal to those in ``handoff/``. Figures marked *(estimate)* rest on our
+own calculation.
 
 Outline and pins
 ----------------

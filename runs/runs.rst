@@ -396,3 +396,15 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.838
      - 46.18%
      - Base outline at 43%
+   * - 875d7c5, release
+     - ``make signoff RELEASE=1`` from a clean checkout of commit 875d7c5 and an empty build, both outlines; final databases
+       byte for byte run f16c470's; SIGNOFF PASS on both with ``--release``
+     - +0.115 base, +0.001 narrow (sign-off)
+     - 0
+     - +0.025 base, +0.009 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,080 base, 48,537 narrow
+     - 0.818 base, 0.838 narrow
+     - 42.85% base, 46.18% narrow
+     - Base outline at 43%

@@ -226,3 +226,13 @@ The frame group of the narrow views now reads within 1 ps of flat timing without
   buffers from ``u_evidence.group_cover_best[18]`` across the evidence logic. The ECO had repaired it to +0.201 ns on its estimates;
   routing the changed nets took that margin. The flow repeats exactly at a fixed thread count, so a rebuild gives the same figure,
   but the margin is thin.
+
+Release run of commit 875d7c5
+-----------------------------
+
+``make signoff RELEASE=1`` on a clean checkout of commit 875d7c5 (run f16c470's record and views committed) with ``build/`` linked to
+an empty folder, from 00:44 to 02:04 (1 h 19 min), with CI on another clean checkout beside it for 18 minutes (5 of 5 passed).
+Both final databases have the SHA-256 of run f16c470's (base ``bcfc3f2c...``, narrow ``aa0ffdf0...``); the views check passed on
+both at every corner, and the small views equal ``handoff/`` (the manifests differ only in the GDS's hash). The project's checks
+passed, and ``signoff run ... --release`` gave SIGNOFF PASS for ``occ`` (30 passed) and ``occ_narrow`` (31 passed), with
+``record`` 18 of 18 and ``rebuilt`` 10 of 10 on each.

@@ -6,13 +6,13 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run f16c470): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: commit 875d7c5 moves both outlines to a core 11 rows shorter (2,800 x 1,357 um on the base), for the required 43% utilization on the base outline (42.85%). Run f16c470 signed it off: the project's checks and views check pass on both outlines, sign-off failed only on `rebuilt` before the new views were copied into `handoff/`, and `signoff run ... --only rebuilt` then passed (10 of 10) on both. Release 1.0 (commit 451fb4b, below) was signed off on the outline before the present one.** Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: release 1.1 is commit 875d7c5. SIGNOFF PASS on both outlines with sign-off's release bars, both outlines' hand-off views pass their check and are in `handoff/`, and the base outline holds the required 43% utilization (42.85%).** The release run, `make signoff RELEASE=1` from a clean checkout of 875d7c5 with `build/` linked to an empty folder, rebuilt both outlines from synthesis, wrote and checked their views, and gave SIGNOFF PASS for `signoff/occ.toml` (30 passed) and `signoff/occ_narrow.toml` (31 passed) with `--release`: every main figure within 2% of the record in `runs/signoff.csv` (18 of 18 each) and the committed views equal to the ones just written (10 of 10 each). Its final databases are byte for byte those of run f16c470, which recorded the figures below. Release 1.1 moves both outlines to a core 11 rows shorter than release 1.0's (commit 451fb4b, 41.71%). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run f16c470: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Run f16c470 is the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose core is 11 rows shorter than release 1.0's (record: Base outline at 43%).
+Every figure below comes from run f16c470, and the release run of 875d7c5 reproduced each: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Run f16c470 is the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose core is 11 rows shorter than release 1.0's (record: Base outline at 43%).
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
@@ -86,7 +86,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.0 is commit 451fb4b, on the outline before the present one (core 2,800 x 1,399 um, 41.71%). On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 19:37 to 21:14 on this machine, 1 h 37 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run 117f177's, and the views equal `handoff/`. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commit after 451fb4b adds this record to the documentation and changes no input of the flow.
+Release 1.1 is commit 875d7c5. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 00:44 to 02:04 on this machine, 1 h 19 min, with CI running beside it for 18 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run f16c470's, and the views equal `handoff/` (the manifests differ only in the GDS's hash, since the GDS header carries its write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commits after 875d7c5 change documentation only.
+
+Release 1.0 was commit 451fb4b, on the outline before the present one (core 2,800 x 1,399 um, 41.71%); its release run took 1 h 37 min.
 
 What the release holds, for each outline (`base`, `narrow`):
 
@@ -94,9 +96,9 @@ What the release holds, for each outline (`base`, `narrow`):
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.85% on the present outline, run f16c470; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
+Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.85%, run f16c470; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
 
-To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 37 min for the release run here; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (23 minutes for 451fb4b beside the release run, 33 minutes on an idle machine for an earlier commit).
+To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 19 min for release 1.1's release run here; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
