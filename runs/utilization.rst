@@ -51,10 +51,11 @@ before repair and +0.256 ns after it, with no endpoint under the flow's 0.25 ns 
 +0.032 ns (its own fitted parasitics) with no slew or capacitance miss. ``scripts/measure.tcl``: 42.92% (0.8207 mm2 of cells,
 47,113 cells), MEASURE PASS. Views and sign-off were not run on this database.
 
-Narrow outline: placement at 43.5%. Global route did not converge. After 234 extra rounds, in which it dropped the non-default
-rule of four clock nets one at a time, it still overflowed, and the run was stopped 16 minutes into the stage. All overflow lay
-at the two ends of the lowest row-buffer channel, over the macros' pin edges (7.2 um cells; congestion report at round 40, in
-100 um squares)::
+Narrow outline: placement at 43.5%. Global route did not converge. It ran five passes of up to 50 extra rounds, dropping the
+non-default rule of one clock net before each new pass, and was stopped 16 minutes into the stage, after 234 extra rounds. Its
+congestion reports, written every five rounds, still listed 61 to 86 overflowing edges from round 40 of the fourth pass on
+(765 at round 5 of the fifth, just after the rule was dropped), and 61 in the last one, at round 35 of the fifth pass. All overflow lay at the two ends of the lowest row-buffer channel, over the macros' pin edges (7.2 um
+cells; overflowing edges in 100 um squares at round 40 of the first pass, then the fourth pass's report)::
 
     26  x 700-800, y 500-600      17  x 100-200, y 500-600
     21  x 700-800, y 400-500      11  x 100-200, y 400-500
@@ -236,3 +237,5 @@ Both final databases have the SHA-256 of run f16c470's (base ``bcfc3f2c...``, na
 both at every corner, and the small views equal ``handoff/`` (the manifests differ only in the GDS's hash). The project's checks
 passed, and ``signoff run ... --release`` gave SIGNOFF PASS for ``occ`` (30 passed) and ``occ_narrow`` (31 passed), with
 ``record`` 18 of 18 and ``rebuilt`` 10 of 10 on each.
+
+After the release, a comment in ``flow/occ/floorplan.tcl`` was corrected to the overflow counts above; it changes no command.

@@ -82,7 +82,7 @@ foreach {lower upper} $map_banks {
 # The global placer filled the row-buffer channels with logic that only passes through, and global routing
 # then overflowed at the channels' ends over the macros' pin edges: on the 359-row core the lowest channel held
 # 20% more cells than on the 370-row core, whose stack stood 41.58 um higher, and the narrow outline's global
-# route did not converge (about 70 overflowing edges after 100 rounds, all at that channel's ends). A soft
+# route did not converge (61 overflowing edges after 234 extra rounds, all at that channel's ends). A soft
 # blockage keeps the global placer out of each channel, between the macros' halos. The capture registers and
 # SRAM input drivers are put at the pins after global placement, and legalization, repair and the tree may
 # still place cells there.

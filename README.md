@@ -86,7 +86,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.1 is commit 875d7c5. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 00:44 to 02:04 on this machine, 1 h 19 min, with CI running beside it for 18 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run f16c470's, and the views equal `handoff/` (the manifests differ only in the GDS's hash, since the GDS header carries its write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commits after 875d7c5 change documentation only.
+Release 1.1 is commit 875d7c5. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 00:44 to 02:04 on this machine, 1 h 19 min, with CI running beside it for 18 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run f16c470's, and the views equal `handoff/` (the manifests differ only in the GDS's hash, since the GDS header carries its write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commits after 875d7c5 change documentation and one comment in `flow/occ/floorplan.tcl`, which states the overflow that the release's records give; no result depends on it, but a build of a later commit redoes the stages from the floorplan on, since a stage follows its inputs' content.
 
 Release 1.0 was commit 451fb4b, on the outline before the present one (core 2,800 x 1,399 um, 41.71%); its release run took 1 h 37 min.
 
