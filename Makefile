@@ -40,8 +40,8 @@ all: eco
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(CONFIG) $(OUTLINE) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
   flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
-PLACE_INPUTS := $(CONFIG) flow/occ/global_place.tcl flow/lib/share_ties.tcl flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
-  flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl \
+PLACE_INPUTS := $(CONFIG) flow/occ/pre_global_place.tcl flow/lib/port_buffers.tcl flow/occ/global_place.tcl flow/lib/share_ties.tcl flow/occ/scan_stitch.tcl flow/lib/scan.tcl flow/lib/fastroute.tcl flow/lib/repair_timing.tcl \
+  flow/lib/supplies.tcl flow/occ/fanout_trees.tcl flow/lib/fanout_tree.tcl flow/lib/layer_rc.tcl \
   flow/occ/sram_pins.tcl
 # The narrow outline keeps the base's cell places and scan chains
 ifeq ($(VARIANT),narrow)
@@ -50,8 +50,8 @@ export SCAN_ORDER := build/$(DESIGN)/base/reports/scan_chains.txt
 PLACE_INPUTS += flow/occ/revision_place.tcl flow/lib/copy_placement.tcl $(PLACEMENT_FROM) $(SCAN_ORDER)
 endif
 CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_macros.tcl flow/occ/cts_tree.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl \
-  flow/lib/layer_rc.tcl flow/lib/electrical.tcl
-ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
+  flow/lib/layer_rc.tcl
+ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl
 FINAL_INPUTS := $(CONFIG)
 
 define input_hashes
@@ -134,7 +134,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/electrical.tcl
+ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 

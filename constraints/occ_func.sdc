@@ -33,6 +33,17 @@ set_load 0.020 $ahb_outputs
 set_load 0.010 $frame_outputs
 set_load 0.010 [concat $core_scan_outputs $fab_scan_outputs]
 
+# Block limits
+# The kit's Liberty allows 2.5 ns of transition, behind which a gate is about 0.35 ns slower at the slow corner
+# than behind a 0.1 ns edge. The block holds 1.0 ns on every net (behind 1.0 ns a gate is about 0.2 ns slower), and
+# the kit's fanout limit of 8, which the SRAM views leave out. Both bind the flow's repairs, sign-off and the chip.
+# At 0.75 ns placement repair added 1,276 buffers instead of 527, and global routing then overflowed.
+set_max_transition 1.0 [current_design]
+set_max_fanout 8 [current_design]
+
+# No SDC limit can name a pin, so the SRAM inputs keep their Liberty limit of 0.5952 ns. Each row-buffer input has
+# a driver beside its pin instead, and the flow's repair margin holds the map banks' inputs below it.
+
 # Scan controls
 # The flow reads this file with FLOW_SCAN_FREE set and leaves both controls free, so that the shift paths get
 # hold repair and scan_en gets a buffer tree. Sign-off holds them in each mode.

@@ -54,7 +54,6 @@ if { $round == 1 } {
 # hold by 0.13 ns that this session had seen as met. The constraints are read again here as sign-off reads them.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-source [file join [file dirname [info script]] electrical.tcl]
 set_propagated_clock [all_clocks]
 report_eco_slack before
 
@@ -108,7 +107,6 @@ proc eco_round { round } {
     if { [eco_clock::advance] } {
       # The port budgets count from the mean arrival, which the moved branches change
       source $::env(FLOW_SDC)
-      source [file join $::eco_dir electrical.tcl]
       set_propagated_clock [all_clocks]
       eco_clock::report "after the move, on estimates for the moved nets"
     }

@@ -1,8 +1,4 @@
 # Repair on the routed wire lengths
-set electrical [file join [file dirname [info script]] electrical.tcl]
-if { [file exists $electrical] } {
-  source $electrical
-}
 
 # Layer RC fitted to sign-off's extraction. With the platform's values, global route read up to 1.4 ns more setup
 # slack than sign-off on the base outline, and the margin below rests on the fitted ones.

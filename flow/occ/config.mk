@@ -68,6 +68,9 @@ export GPL_TIMING_DRIVEN = 1
 # channels meet the window (read and write data of six SRAMs through three 100 um mouths), and 150 rounds did
 # not clear it. At 0.45 it cleared within ten.
 export PLACE_DENSITY = 0.45
+# Every port's buffer stands beside its pin from global placement on (flow/lib/port_buffers.tcl).
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/occ/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/occ/global_place.tcl
 export PRE_RESIZE_TCL = flow/occ/fanout_trees.tcl
 # Repair keeps a fifth of every limit in hand for the wire that routing adds beyond each stage's estimate.

@@ -13,7 +13,6 @@ advance_late_branches core_clk 8
 # Port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-source [file join [file dirname [info script]] ../lib/electrical.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

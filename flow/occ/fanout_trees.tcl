@@ -5,6 +5,3 @@ source [file join [file dirname [info script]] ../lib/fanout_tree.tcl]
 build_fanout_tree core_rst_n_sync 8 sg13g2_buf_2 sg13g2_buf_4
 build_fanout_tree fab_rst_n 8 sg13g2_buf_2 sg13g2_buf_4
 build_fanout_tree $::env(SCAN_ENABLE) 8 sg13g2_buf_2 sg13g2_buf_4
-
-# Block limits for repair
-source [file join [file dirname [info script]] ../lib/electrical.tcl]

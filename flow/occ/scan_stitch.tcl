@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] ../lib/scan.tcl]
 scan_stitch $::env(SCAN_CHAINS) scan_in scan_out $::env(REPORTS_DIR)/scan_chains.txt
 
 # Scan port buffers
-# The flow buffers ports before global placement, when the scan ports still had no logic, and stitching
-# removes the output buffers of the tied-off scan outputs. Each scan port gets its buffer here, at its pin.
+# Ports are buffered before global placement, when the scan ports still had no logic, and stitching
+# removes the output buffers of the tied-off scan outputs. Each scan port gets its buffer here, which
+# global_place.tcl then sizes and fixes at the pin with the other port buffers.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
