@@ -1,10 +1,31 @@
-# Timing ECO on the final database, in up to two rounds, each a session of its own
-# Round 1 repairs the final database. Round 2 reads what round 1 wrote, and repairs only if round 1 left a setup or
-# hold miss, a macro pin over its slew limit or a detoured port net, on the extraction of its own routing.
+# Timing ECO on the final database, in up to three rounds, each a session of its own
+# Round 0 only extracts the final database as sign-off extracts it. Round 1 repairs the final database. Rounds 2
+# and 3 read what the round before wrote, and repair only if it left a setup slack under the design's margin, a
+# hold miss, a broken transition, capacitance or fanout limit, a macro pin over its slew limit or a detoured port
+# net, on the extraction of its own routing.
 # Extraction rewrites every wire and drops the router's patches, so a round extracts only once its database is
 # written, and the next round starts from that database in a new session.
 set round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Extraction as sign-off's
+# The database holds a tenth of the kit's resistance on every via layer above Cont (Via1 2 ohm where the technology
+# LEF gives 20), so each cut layer gets the LEF's figure per cut before extraction, as in sign-off. The flow's own
+# extraction of the final stage leaves them out, and read 0.1 to 0.2 ns better on long nets.
+proc extract_as_signoff { spef } {
+  foreach { name ohms } { Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2 } {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+if { $round == 0 } {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  extract_as_signoff $::env(OBJECTS_DIR)/eco0.spef
+  exit
+}
 if { $round == 1 } {
   load_design 6_final.odb 6_final.sdc
 } else {
@@ -40,10 +61,10 @@ proc report_eco_slack { when } {
     [sta::max_capacitance_violation_count]]
 }
 
-# Slack before the ECO
-# The final stage, or round 1, extracted these parasitics after writing the database.
+# Slack before the round
+# Round 0, or the round before, extracted these parasitics after writing the database.
 if { $round == 1 } {
-  read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+  read_corner_parasitics $::env(OBJECTS_DIR)/eco0.spef
 } else {
   read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
 }
@@ -74,9 +95,9 @@ source [file join [file dirname [info script]] eco_macro_pins.tcl]
 source [file join [file dirname [info script]] eco_ports.tcl]
 
 # One round: repair, legalize, route the changed nets again and extract
-# Round 1 repairs on the extracted parasitics with estimates for the nets that it changes. Round 2 runs only if
-# round 1 left a setup or hold miss, a macro pin over its slew limit or a detoured port net, on the extraction of
-# its own routing.
+# A round repairs on the extracted parasitics with estimates for the nets that it changes, so its own estimate can
+# read better than its routing: on run f16c470's narrow outline round 1 repaired to a 0.2 ns margin and its
+# extraction gave +0.001 ns. The next round then repairs on that extraction.
 proc eco_round { round } {
   global cells pins
   set block [ord::get_db_block]
@@ -113,7 +134,7 @@ proc eco_round { round } {
   }
   eco_ports::move_to_pins $::env(REPORTS_DIR)/eco_ports_round$round.rpt
   eco_macro_pins::repair $::env(REPORTS_DIR)/eco_slew_round$round.rpt
-  if { $round == 2 } {
+  if { $round >= 2 } {
     eco_scan_hold::repair
   }
 
@@ -193,9 +214,7 @@ proc eco_round { round } {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
   # Slack after the round
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco.spef
+  extract_as_signoff $::env(OBJECTS_DIR)/eco.spef
   read_corner_parasitics $::env(OBJECTS_DIR)/eco.spef
   report_eco_slack after
 }
@@ -204,14 +223,20 @@ set ::eco_dir [file dirname [info script]]
 if { $round == 1 } {
   eco_round 1
 } else {
-  set misses [expr { [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
-                     + [llength [eco_macro_pins::violators $::env(REPORTS_DIR)/eco_slew_before2.rpt]]
+  # The design's own setup margin at the slow corner, which a metal ECO at the chip may take
+  set margin 0.10
+  set misses [expr { [sta::endpoint_violation_count min] + [sta::max_slew_violation_count]
+                     + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]
+                     + [llength [eco_macro_pins::violators $::env(REPORTS_DIR)/eco_slew_before$round.rpt]]
                      + [llength [eco_ports::detoured]] }]
-  if { $misses > 0 } {
-    puts "ECO round 2: $misses setup or hold endpoints, macro pins over their limits and detoured port nets\
-      after round 1"
-    eco_round 2
+  set setup [sta::worst_slack -corner slow -max]
+  if { $misses > 0 || $setup < $margin } {
+    puts [format "ECO round %d: setup WNS %.3f ns against a margin of %.2f ns, and %d hold endpoints, broken limits,\
+      macro pins over their limits and detoured port nets after round %d" $round $setup $margin $misses \
+      [expr { $round - 1 }]]
+    eco_round $round
   } else {
-    puts "ECO round 2: nothing left to repair, and round 1's database stands"
+    puts "ECO round $round: nothing left to repair, and round [expr { $round - 1 }]'s database stands"
   }
 }
+eco_ports::report_wires $::env(REPORTS_DIR)/port_wires_round$round.csv

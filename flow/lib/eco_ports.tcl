@@ -104,15 +104,25 @@ namespace eval eco_ports {
           with [llength $iterms] cells on the net"
         continue
       }
+      # A port buffer stands FIRM at its pin from global placement on, so its net's detour lies in the routing
+      set fixed {}
+      foreach iterm $iterms {
+        if { [[$iterm getInst] isFixed] || [[[$iterm getInst] getMaster] isBlock] } {
+          lappend fixed [[$iterm getInst] getName]
+        }
+      }
+      if { [llength $fixed] } {
+        puts $channel "$figures left: [join $fixed { }] fixed"
+        puts "ECO ports: $name, [format %.0f $length] um routed over a span of [format %.0f $span] um, left\
+          with its fixed cells [join $fixed {, }]"
+        continue
+      }
       set pin [$bterm getBBox]
       set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
       set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
       set names {}
       foreach iterm $iterms {
         set inst [$iterm getInst]
-        if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
-          error "eco_ports: [$inst getName] on port net $name is fixed or a macro"
-        }
         set master [$inst getMaster]
         set left [expr { min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
         set bottom [expr { min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
@@ -127,5 +137,40 @@ namespace eval eco_ports {
     close $channel
     puts "ECO ports: $moved port nets' cells moved beside their pins"
     return $moved
+  }
+
+  # Every port's routed wire from its pin to its cells, with the cells and their distance from the pin
+  proc report_wires { path } {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set channel [open $path w]
+    puts $channel "port,direction,cells,masters,distance_um,wire_um"
+    set longest 0.0
+    foreach bterm [lsort -command compare_names [[ord::get_db_block] getBTerms]] {
+      set net [$bterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pin [$bterm getBBox]
+      set names {}
+      set masters {}
+      set distance 0
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend names [[$iterm getInst] getName]
+        lappend masters [[[$iterm getInst] getMaster] getName]
+        set distance [expr { max($distance, abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                                            + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) }]
+      }
+      set wire [routed_length $net]
+      set longest [expr { max($longest, $wire) }]
+      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f" [$bterm getName] [string tolower [$bterm getIoType]] [join $names " "] \
+        [join $masters " "] [expr { $distance / double($dbu) }] $wire]
+    }
+    close $channel
+    puts [format "ECO ports: the longest port wire is %.1f um (%s)" $longest $path]
+  }
+
+  proc compare_names { a b } {
+    return [string compare -dictionary [$a getName] [$b getName]]
   }
 }
