@@ -124,6 +124,7 @@ namespace eval port_buffers {
         error "port_buffers: no free site within $row_reach rows of [$bterm getName]"
       }
       lassign $best cost x y orient
+      $inst setPlacementStatus PLACED
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
