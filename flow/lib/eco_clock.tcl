@@ -171,6 +171,33 @@ proc eco_clock::report { when } {
   }
 }
 
+# A clock buffer whose net has lost its last load is taken out with that net, and so is every buffer above it
+# that is then left without a load. Nets are passed by name, since a net destroyed here may be named twice.
+proc eco_clock::remove_unloaded { names } {
+  set block [ord::get_db_block]
+  set removed 0
+  while { [llength $names] } {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [llength [loads $net]] || [llength [$net getBTerms]] } {
+      continue
+    }
+    set drv [driver $net]
+    if { $drv eq "NULL" || ![is_buffer [$drv getInst]] } {
+      continue
+    }
+    set buffer [$drv getInst]
+    set upstream [[input_of $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    if { $upstream ne "NULL" } {
+      lappend names [$upstream getName]
+    }
+  }
+  return $removed
+}
+
 proc eco_clock::advance { } {
   variable trigger
   variable setup_reserve
@@ -179,6 +206,7 @@ proc eco_clock::advance { } {
   set block [ord::get_db_block]
   set ports [port_registers]
   set moved 0
+  set emptied {}
 
   foreach clock [all_clocks] {
     if { [$clock is_virtual] } {
@@ -304,12 +332,16 @@ proc eco_clock::advance { } {
       lassign $best net time place
       $clk_iterm disconnect
       $clk_iterm connect $net
+      lappend emptied [$old_net getName]
       incr moved
       puts [format "ECO clock: %s (%d port registers, %.2f of the bound) moved from %s at %.3f ns to %s at %.3f ns, %.0f um away" \
         [$inst getName] [llength $at_ports] $ratio [$old_net getName] [expr { $now * 1e9 }] [$net getName] \
         [expr { $time * 1e9 }] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
     }
   }
-  puts "ECO clock: $moved clock gates fed from earlier nets"
+
+  # Only after every clock, since the candidate lists still name the nets
+  set removed [remove_unloaded $emptied]
+  puts "ECO clock: $moved clock gates fed from earlier nets, $removed emptied buffers taken out"
   return $moved
 }

@@ -157,6 +157,34 @@ proc add_leaf_buffer { master parent location sinks } {
   return $inst
 }
 
+# Emptied clock buffers
+# A clock buffer whose net has lost its last load is taken out with that net, and so is every buffer above it
+# that is then left without a load. Nets are passed by name, since a net destroyed here may be named twice.
+proc remove_unloaded_buffers { names } {
+  set block [ord::get_db_block]
+  set removed 0
+  while { [llength $names] } {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [llength [net_loads $net]] || [llength [$net getBTerms]] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set upstream [[input_of $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    if { $upstream ne "NULL" } {
+      lappend names [$upstream getName]
+    }
+  }
+  return $removed
+}
+
 # Far sinks of long leaves
 # The tree builder clusters no net of 200 sinks or fewer, and there a leaf buffer can drive registers several
 # hundred microns away, far beyond the clock slew limit at typical. Such sinks are grouped by location under a
@@ -170,6 +198,7 @@ proc split_far_sinks { reach_um max_fanout tolerance } {
   set added 0
   set raised 0
   set stacked 0
+  set emptied {}
 
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" || [string match clock_leaf_* [$net getName]] } {
@@ -192,6 +221,7 @@ proc split_far_sinks { reach_um max_fanout tolerance } {
     }
     set far [lmap entry [lsort -real -decreasing -index 0 $far] { lindex $entry 1 }]
     set parent_net [[input_of [$driver getInst]] getNet]
+    lappend emptied [$net getName]
 
     while { [llength $far] } {
       set seed [iterm_location [lindex $far 0]]
@@ -245,8 +275,12 @@ proc split_far_sinks { reach_um max_fanout tolerance } {
       incr moved [llength $group]
     }
   }
+
+  # Only once every group has its source, since the table still names the nets
+  set removed [remove_unloaded_buffers $emptied]
   puts "Clock tree: $moved sinks beyond $reach_um um of their leaf buffer moved to $added new leaves,\
-    $raised of them from a level up through two buffers and $stacked of them one level down"
+    $raised of them from a level up through two buffers and $stacked of them one level down,\
+    $removed emptied buffers taken out"
 }
 
 # Registers below a net, through buffers and clock gates
@@ -320,7 +354,6 @@ proc advance_late_branches { clock max_fanout } {
       set clock_pin [input_of $head]
     }
 
-    # A buffer left with no load goes
     while { $change > 0 } {
       set net [$clock_pin getNet]
       set driver [net_driver $net]
@@ -334,11 +367,7 @@ proc advance_late_branches { clock max_fanout } {
       }
       $clock_pin disconnect
       $clock_pin connect $upstream
-      if { [llength [net_loads $net]] == 0 } {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr removed
-      }
+      incr removed [remove_unloaded_buffers [list [$net getName]]]
       incr change -1
       incr skipped
     }
