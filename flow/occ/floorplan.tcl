@@ -98,3 +98,27 @@ foreach pair $channels {
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
   puts [format "soft blockage x %8.2f to %8.2f, y %8.2f to %8.2f" $x0 $x1 $y0 $y1]
 }
+
+# Pocket under the west map banks
+# The 150 um between the core's south edge and the lower west bank held about 2,300 cells of the evidence unit
+# on run f16c470, and candidates 0 to 3's cover group stood there, two macros south of the E6 argmax that takes
+# its finalists. The group's best score then crossed both banks through nine wire buffers (1.8 ns), the narrow
+# outline's worst path. A soft blockage keeps the global placer out of the pocket, up to 30 um west of the first
+# map-in pin, whose port logic keeps the rest.
+set map_in_x ""
+foreach bterm [$block getBTerms] {
+  if { [string match map_in_* [$bterm getName]] } {
+    set pin_x [expr { [[$bterm getBBox] xMin] / double($dbu) }]
+    set map_in_x [expr { $map_in_x eq "" ? $pin_x : min($map_in_x, $pin_x) }]
+  }
+}
+if { $map_in_x eq "" } {
+  error "the map-in pins are not placed"
+}
+set west_bank [lindex $map_banks 0]
+set bank_box [$west_bank getBBox]
+set x0 [expr { [$bank_box xMin] / double($dbu) }]
+set x1 [expr { min([$bank_box xMax] / double($dbu), $map_in_x - 30.0) }]
+set y1 [expr { [$bank_box yMin] / double($dbu) - $halo }]
+create_blockage -region [list $x0 $core_y0 $x1 $y1] -soft
+puts [format "soft blockage x %8.2f to %8.2f, y %8.2f to %8.2f" $x0 $x1 $core_y0 $y1]
