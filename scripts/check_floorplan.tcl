@@ -404,6 +404,32 @@ foreach inst $macros {
 }
 judge [expr { ![llength $over_banks] }] pins/east_height "[llength $over_banks] east pins level with a map bank[some $over_banks]"
 
+# Port cells stand beside their pins
+# Every cell on a signal port's net, the port buffer or a hold delay cell in front of it, lies within 50 um of the
+# pin (centre to pin, Manhattan), so that the views' pin capacitance and arcs hold at the chip.
+set port_reach 50.0
+set far_ports {}
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr { (abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                          + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) / double($dbu) }]
+    incr port_cells
+    if { $distance > $port_reach } {
+      lappend far_ports [format "%s (%s, %.0f um)" [$bterm getName] [[$iterm getInst] getName] $distance]
+    }
+  }
+}
+judge [expr { $port_cells > 0 && ![llength $far_ports] }] pins/port_cells [format \
+  "%d cells on port nets; %d more than %.0f um from their pin%s" $port_cells [llength $far_ports] $port_reach \
+  [some $far_ports]]
+
 # Scan chains
 proc is_scan_flop { inst } {
   return [expr { [$inst findITerm SCD] ne "NULL" }]
