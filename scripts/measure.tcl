@@ -6,7 +6,6 @@ if { $report_path ne "" } {
 }
 set lines {}
 set failed {}
-set over {}
 
 proc line { text } {
   global lines
@@ -84,7 +83,12 @@ if { "slow" ni $::env(CORNERS) || "fast" ni $::env(CORNERS) } {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's fitted layer values, so that an estimate here is the flow's own
+if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 line "database $::env(ODB), $outline outline, constraints $::env(SDC)"
 
 # Cell classes
@@ -253,7 +257,6 @@ source /opt/signoff/sdc.tcl
 if { [dict size $spefs] } {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set bare {}
-  set unloaded {}
   foreach text [split $annotation "\n"] {
     if { ![regexp {^ (\S+)$} $text -> name] } {
       continue
@@ -262,21 +265,79 @@ if { [dict size $spefs] } {
     if { $pin eq "NULL" } {
       stop "the annotation report names $name, which is no pin of the design"
     }
-    # A driver with no load has no wire to extract
+    # A driver with no load has no wire to extract, and the unloaded buffers' figure below counts it
     set net [$pin net]
     if { [sta::is_clock $pin] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1 } {
       lappend bare $name
-    } elseif { [sta::is_clock $pin] && $net ne "NULL" } {
-      lappend unloaded $name
     }
   }
   if { [llength $bare] } {
     stop "clock nets lack parasitics in the SPEF, [llength $bare] in all, first at [lindex $bare 0]"
   }
-  if { [llength $unloaded] } {
-    line [format "%-36s %-22s %-8s %s" clock_drivers_unloaded [llength $unloaded] - "INFO first at [lindex $unloaded 0]"]
+}
+
+# Unloaded clock buffers
+# A buffer or inverter on the clock network whose output reaches no sink, either with no net, no load or only
+# such buffers as loads. The tree builder's dummy loads (clkload*) drive nothing on purpose and are left out.
+proc clock_buffer_input { inst } {
+  if { ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]
+       || [string match clkload* [$inst getName]] } {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin ne "NULL" && [sta::is_clock $pin] } {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if { [clock_buffer_input $inst] ne "NULL" } {
+    dict set clock_buffers [$inst getName] $inst
   }
 }
+if { ![dict size $clock_buffers] } {
+  stop "no buffer on a clock network, so the tree is not built"
+}
+set unloaded {}
+set changed 1
+while { $changed } {
+  set changed 0
+  dict for { name inst } $clock_buffers {
+    if { [dict exists $unloaded $name] } {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    set live 0
+    if { $net ne "NULL" } {
+      set live [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && ![dict exists $unloaded [[$iterm getInst] getName]] } {
+          set live 1
+          break
+        }
+      }
+    }
+    if { !$live } {
+      dict set unloaded $name 1
+      set changed 1
+    }
+  }
+}
+set names [lsort -dictionary [dict keys $unloaded]]
+figure clock_buffers_unloaded [llength $names] 0 [expr { [llength $names] ? "FAIL" : "PASS" }] \
+  [expr { [llength $names] ? "of [dict size $clock_buffers] clock buffers, first [join [lrange $names 0 4] ", "]" \
+    : "of [dict size $clock_buffers] clock buffers" }]
 
 # Registers on port paths
 # Timed paths from the data inputs end at the registers that the inputs reach through logic, and the fan-in
@@ -314,8 +375,8 @@ if { ![dict size $sram_arrivals] } {
 
 # Clock arrivals
 # The layout holds SRAMs, so sign-off holds port registers within 3% of the period or 500 ps of the mean,
-# whichever is larger, and not within the 2% or 300 ps of a block without macros. The plan's SRAM budgets
-# take 0.10 ns between the clock at an SRAM and at its registers.
+# whichever is larger, and not within the 2% or 300 ps of a block without macros. The specification's SRAM
+# budgets (Budgets) allow 0.10 ns between the clock at each SRAM clock pin and the register mean.
 set clocks {}
 foreach clock [all_clocks] {
   if { ![$clock is_virtual] } {
@@ -395,11 +456,8 @@ foreach clock $clocks {
       [format "%.3f/%.3f/%.3f" [tcl::mathfunc::min {*}$times] \
         [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] [tcl::mathfunc::max {*}$times]] - INFO \
       "least, mean and most at [llength $times] SRAM clock pins"
-    if { abs($worst) > $sram_offset_limit } {
-      lappend over sram_clock_offset_${clock}_${corner}_ns
-    }
-    figure sram_clock_offset_${clock}_${corner}_ns [format %+.3f $worst] [format %.2f $sram_offset_limit] INFO \
-      "$worst_name against the register mean; the plan's estimate"
+    figure sram_clock_offset_${clock}_${corner}_ns [format %+.3f $worst] [format %.2f $sram_offset_limit] \
+      [expr { abs($worst) <= $sram_offset_limit ? "PASS" : "FAIL" }] "$worst_name against the register mean"
   }
 }
 
@@ -407,9 +465,6 @@ foreach clock $clocks {
 set notes {}
 if { [llength $failed] } {
   lappend notes "[join $failed ", "] failed"
-}
-if { [llength $over] } {
-  lappend notes "over the plan's estimates: [join $over ", "]"
 }
 set verdict [expr { [llength $failed] ? "MEASURE FAIL" : "MEASURE PASS" }]
 line [expr { [llength $notes] ? "$verdict ([join $notes "; "])" : $verdict }]
