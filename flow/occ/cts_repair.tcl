@@ -16,6 +16,10 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock pins against the register mean
+# A source net up to 200 um away, arriving at most 20 ps late by prediction
+balance_macro_clocks core_clk 8 200 {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} 0.02e-9
+
 # Setup, then hold at both corners
 # Every violating endpoint, as at placement: the worst path alone left undersized drivers elsewhere.
 repair_timing -setup -max_passes 1000 -repair_tns 100

@@ -375,3 +375,164 @@ proc advance_late_branches { clock max_fanout } {
   puts [format "Clock tree: late branches moved up %d stages of %.3f ns towards the mean of %.3f ns,\
     %d buffers taken out" $skipped $stage $target $removed]
 }
+
+# Clock arrival of a pin at each corner, midway between early and late, as sign-off takes it
+proc corner_arrivals { iterm clock } {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr { [dict exists $times $clock] ? [dict get $times $clock] : {} }
+}
+
+# Worst offset of a group of pins from the register mean over both corners, in seconds
+proc worst_offset { iterms clock means } {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach iterm $iterms {
+    set times [corner_arrivals $iterm $clock]
+    dict for { corner mean } $means {
+      if { ![dict exists $times $corner] } {
+        return 1.0
+      }
+      set worst [expr { max($worst, abs([dict get $times $corner] - $mean)) }]
+    }
+  }
+  return $worst
+}
+
+# Nets of the tree below an instance's output
+proc nets_below { inst } {
+  set found {}
+  set queue [list [[output_of $inst] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { $net eq "NULL" || [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [net_loads $net] {
+      set output [output_of [$iterm getInst]]
+      if { $output ne "NULL" } {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM clock pins
+# The tree builder balances each SRAM clock buffer like a clock gate, coarsely, and the late-branch pass moves
+# only whole delay stages of about 0.1 ns, so the SRAM clock pins came out 0.13 ns early to 0.14 ns late of the
+# register mean. Each SRAM buffer is first hung from the net of its own domain, within reach, whose arrival
+# brings its pins nearest the mean at both corners without making them late, and then takes the buffer size
+# that times nearest. A smaller buffer only adds delay. The buffers that then feed nothing go.
+proc balance_macro_clocks { clock max_fanout reach_um masters tolerance } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    error "$clock has no register arrivals to balance the SRAMs against"
+  }
+
+  # Candidate nets: driven by a clock buffer and outside every SRAM branch, with their arrival at each corner
+  set heads [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] clock_macro_buffer_*]
+  set branches {}
+  foreach head $heads {
+    set branches [dict merge $branches [nets_below [$block findInst $head]]]
+  }
+  set sources {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [dict exists $branches [$net getName]] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set times [corner_arrivals $driver $clock]
+    if { [dict size $times] != [dict size $means] } {
+      continue
+    }
+    dict set sources [$net getName] [list [clock_domain $net] $times [instance_center [$driver getInst]]]
+  }
+
+  set moved 0
+  set resized 0
+  set emptied {}
+  set before {}
+  set after {}
+  foreach head [lmap name $heads { $block findInst $name }] {
+    set sinks [subtree_sinks [[output_of $head] getNet]]
+    set input [input_of $head]
+    set old_net [$input getNet]
+    lappend before [worst_offset $sinks $clock $means]
+
+    # Source net by predicted offsets: the head keeps its own delay and that of the tree below it
+    set own [corner_arrivals $input $clock]
+    set sink_times [lmap iterm $sinks { corner_arrivals $iterm $clock }]
+    set domain [clock_domain $old_net]
+    set location [instance_center $head]
+    set best_net [$old_net getName]
+    set best ""
+    dict for { net_name entry } $sources {
+      lassign $entry net_domain times place
+      if { $net_domain ne $domain || [manhattan $place $location] > $reach } {
+        continue
+      }
+      if { $net_name ne [$old_net getName] && [llength [net_loads [$block findNet $net_name]]] >= $max_fanout } {
+        continue
+      }
+      set late -1.0
+      set worst 0.0
+      foreach sink $sink_times {
+        dict for { corner mean } $means {
+          set offset [expr { [dict get $sink $corner] - [dict get $own $corner] + [dict get $times $corner] - $mean }]
+          set late [expr { max($late, $offset) }]
+          set worst [expr { max($worst, abs($offset)) }]
+        }
+      }
+      if { $late <= $tolerance && ($best eq "" || $worst < $best) } {
+        set best $worst
+        set best_net $net_name
+      }
+    }
+
+    # Size, timed on the old net and on the new one; the new net stands only if it times better
+    set original [[$head getMaster] getName]
+    set choices {}
+    foreach net_name [lsort -unique [list [$old_net getName] $best_net]] {
+      if { [$input getNet] ne [$block findNet $net_name] } {
+        $input disconnect
+        $input connect [$block findNet $net_name]
+        estimate_parasitics -placement
+      }
+      foreach master_name $masters {
+        $head swapMaster [$db findMaster $master_name]
+        lappend choices [list [worst_offset $sinks $clock $means] $net_name $master_name]
+      }
+      $head swapMaster [$db findMaster $original]
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] best best_net best_master
+    if { [$input getNet] ne [$block findNet $best_net] } {
+      $input disconnect
+      $input connect [$block findNet $best_net]
+      estimate_parasitics -placement
+    }
+    if { $best_net ne [$old_net getName] } {
+      lappend emptied [$old_net getName]
+      incr moved
+    }
+    $head swapMaster [$db findMaster $best_master]
+    if { $best_master ne $original } {
+      incr resized
+    }
+    lappend after [worst_offset $sinks $clock $means]
+    puts [format "Clock tree: %s on %s as %s, SRAM pins at most %.3f ns from the mean, %.3f ns before" \
+      [$head getName] $best_net $best_master [expr { [lindex $after end] * 1e9 }] [expr { [lindex $before end] * 1e9 }]]
+  }
+  set removed [remove_unloaded_buffers $emptied]
+  estimate_parasitics -placement
+  puts [format "Clock tree: %d SRAM clock buffers moved and %d resized, SRAM pins at most %.3f ns from the register\
+    mean, %.3f ns before, %d emptied buffers taken out" $moved $resized [expr { [tcl::mathfunc::max {*}$after] * 1e9 }] \
+    [expr { [tcl::mathfunc::max {*}$before] * 1e9 }] $removed]
+}
