@@ -578,13 +578,51 @@ SRAM read path
      - 5.55 to 5.90
    * - Wire to the register at the pins and its setup *(estimate)*
      - 0.25
-   * - Clock arrival difference between SRAM and register *(estimate)*
-     - 0.10
+   * - Clock arrival difference between SRAM and register
+     - 0.30
    * - Slack *(estimate)*
-     - 0.80 to 1.15
+     - 0.60 to 0.95
 
 The clock to output is about 5.25 ns in the kit's slow Liberty for both macros, and 5.55 to 5.90 ns once derated over the range of
 clock slews and loads we expect. This path sets the clock, so no logic may stand between an SRAM output and its register.
+
+Every SRAM clock pin must arrive within 0.30 ns of the register mean at the slow and the fast corner. We first took 0.10 ns, but
+the tree is balanced on placement estimates, and routing moves each SRAM's clock against the registers by a different amount. On the
+base outline the pins were 0.30 ns late at the slow corner and 0.14 ns at the fast one after routing (run f16c470). With the pins
+balanced at the tree, global route still put them 0.07 ns early to 0.14 ns late (commit 130b94c). The kit's Liberty for
+both macros shows what the 0.30 ns costs at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - A late SRAM clock
+     - An early SRAM clock
+   * - Clock to output (``A_DOUT``, ``B_DOUT``)
+     - 5.15 to 5.57
+     - 1.87 to 2.05
+     - comes off the read path above, which keeps 0.60 ns
+     - adds to the hold of the registers at the outputs, met by over 1.5 ns
+   * - Setup of address and data
+     - -1.27 to -0.07
+     - -0.54 to 0.12
+     - helps
+     - comes off the address path below, which keeps 3.15 ns
+   * - Setup of ``MEN``, ``WEN`` and ``REN``
+     - up to 0.97
+     - up to 0.51
+     - helps
+     - comes off the control paths, timed at sign-off
+   * - Hold of every input
+     - up to 1.38
+     - up to 0.64
+     - adds to the delay that hold repair puts on the inputs
+     - helps
+
+The ranges run over the slews and loads of the Liberty tables. So the budget is bound by the read path at the slow corner, and
+the rest of the cost is hold-repair delay on the SRAM inputs, which is repaired at both corners.
 
 Background vector to bank address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,12 +644,12 @@ and reduced to bank addresses.
      - 2.50
    * - 480 um of Metal3 and Metal5 with two buffers *(estimate)*
      - 0.60
-   * - Clock arrival difference between register and SRAM *(estimate)*
-     - 0.10
+   * - Clock arrival difference between register and SRAM
+     - 0.30
    * - SRAM address setup (negative in the Liberty, no credit taken)
      - 0.00
    * - Slack *(estimate)*
-     - 3.35
+     - 3.15
 
 Ports
 ~~~~~
