@@ -421,8 +421,8 @@ proc nets_below { inst } {
 
 # SRAM clock pins
 # The tree builder balances each SRAM clock buffer like a clock gate, coarsely, and the late-branch pass moves
-# only whole delay stages of about 0.1 ns, so the SRAM clock pins came out 0.13 ns early to 0.14 ns late of the
-# register mean. Each SRAM buffer is first hung from the net of its own domain, within reach, whose arrival
+# only whole delay stages of about 0.1 ns, so the SRAM clock pins came out 0.13 ns early to 0.13 ns late of the
+# register mean (run f16c470, on placement estimates). Each SRAM buffer is first hung from the net of its own domain, within reach, whose arrival
 # brings its pins nearest the mean at both corners without making them late, and then takes the buffer size
 # that times nearest. A smaller buffer only adds delay. The buffers that then feed nothing go.
 proc balance_macro_clocks { clock max_fanout reach_um masters tolerance } {
