@@ -135,7 +135,6 @@ module occ_tb;
     frame_model candidates[$];
     bit viable[$];
     int beats;
-    int prior_words;
     int words_seen;
     bit measure;
     bit finished;
@@ -152,7 +151,6 @@ module occ_tb;
   int input_frame = 0;
   int output_frame = 0;
   int beats_taken = 0;
-  int prior_taken = 0;
 
   // Hub streams
   logic [45:0] vec_queue[$];
@@ -189,6 +187,16 @@ module occ_tb;
   bit reset_entered = 1'b0;
   int reset_end_edge = 0;
 
+  // Prior-map load of the running frame
+  frame_record map_frame;
+  int map_frame_start = 0;
+  int map_words_moved = 0;
+  int vector_accept_edges[$];
+  int fetched_row[];
+  bit ready_fits[];
+  bit map_ready_before = 1'b0;
+  bit map_valid_before = 1'b0;
+
   // Frame control as the specification states it
   bit predicted_busy = 1'b0;
   bit predicted_pending = 1'b0;
@@ -203,7 +211,7 @@ module occ_tb;
     input_frame = frames.size();
     output_frame = frames.size();
     beats_taken = 0;
-    prior_taken = 0;
+    map_frame = null;
     vec_queue.delete();
     map_in_queue.delete();
     predicted_busy = 1'b0;
@@ -252,6 +260,7 @@ module occ_tb;
       if (start_now) begin
         predicted_busy = 1'b1;
         if (frames_started >= frames.size()) fail("a frame starts with no frame queued at the hub");
+        else open_prior_map(frames[frames_started]);
         frames_started++;
       end
     end
@@ -284,10 +293,11 @@ module occ_tb;
           beats_taken = 0;
         end
       end
+      if (map_frame != null) vector_accept_edges.push_back(edge_count);
     end
     if (outputs_judged && map_in_moving) begin
       void'(map_in_queue.pop_front());
-      prior_taken++;
+      map_words_moved++;
     end
     if (outputs_judged && map_out_moving) map_out_moved();
     else if (outputs_judged && frame_done) fail("frame_done pulses with no map word moving at that edge");
@@ -307,6 +317,7 @@ module occ_tb;
       if (irq !== 1'b0) fail("irq is not low in core reset");
       outputs_judged = 1'b1;
     end else if (reset_seen) begin
+      check_map_in_ready();
       check_ready_outside_frame();
     end
 
@@ -368,6 +379,8 @@ module occ_tb;
     map_out_moving = map_out_valid === 1'b1 && map_out_ready;
     map_out_waiting = map_out_valid === 1'b1 && !map_out_ready;
     map_out_word = map_out_data;
+    map_ready_before = map_in_ready === 1'b1;
+    map_valid_before = map_in_valid;
   end
 
   function automatic bit last_word_offered();
@@ -378,38 +391,98 @@ module occ_tb;
   // Ready must stay low between the last input beat of a frame and the next start
   function automatic void check_ready_outside_frame();
     bit vec_allowed;
-    bit map_allowed;
     frame_record record;
     if (candidates_mode) return;
     vec_allowed = 1'b0;
-    map_allowed = 1'b0;
     if (input_frame < frames_started && input_frame < frames.size()) begin
       record = frames[input_frame];
       vec_allowed = beats_taken < record.beats;
     end
-    if (input_frame < frames.size()) begin
-      for (int f = 0; f < frames.size() && f < frames_started; f++) begin
-        if (frame_prior_open(f)) map_allowed = 1'b1;
-      end
-    end
     if (vec_in_ready === 1'b1 && !vec_allowed) fail("vec_in_ready is high outside a frame's input beats");
     if (vec_in_ready === 1'bx) fail("vec_in_ready is unknown");
-    if (map_in_ready === 1'b1 && !map_allowed) fail("map_in_ready is high outside a frame's prior-map words");
-    if (map_in_ready === 1'bx) fail("map_in_ready is unknown");
     if (map_out_valid === 1'bx) fail("map_out_valid is unknown");
     if (frame_done === 1'bx) fail("frame_done is unknown");
     if (irq === 1'bx) fail("irq is unknown");
   endfunction
 
-  // Prior-map words are counted over all frames, so find the frame that the next word belongs to
-  function automatic bit frame_prior_open(int index);
-    int earlier;
-    earlier = 0;
-    for (int f = 0; f < index; f++) begin
-      if (!frames[f].lost) earlier += frames[f].prior_words;
+  // map_in_ready, cycle by cycle
+  // A label row has been fetched from the banks once the words of its first window are captured, at
+  // E9 of the vector (r+2, 2) that completes that window. The row being loaded may then run up to
+  // nine rows past it (rows 0 to 8 before the first fetch). Ready comes from a flop that cannot see
+  // whether a beat moves at this edge, so a high ready with valid low still counts as a beat taken,
+  // and the word judged is the one after it.
+  localparam int FETCH_EDGE = 9;
+  localparam int LOAD_LEAD = 9;
+
+  function automatic void open_prior_map(frame_record record);
+    map_frame = record;
+    map_frame_start = edge_count;
+    map_words_moved = 0;
+    vector_accept_edges.delete();
+    fetched_row = new[record.candidates.size()];
+    ready_fits = new[record.candidates.size()];
+    foreach (fetched_row[k]) begin
+      fetched_row[k] = -1;
+      ready_fits[k] = 1'b1;
     end
-    if (frames[index].lost || frames[index].prior_words == 0) return 1'b0;
-    return prior_taken >= earlier && prior_taken < earlier + frames[index].prior_words;
+  endfunction
+
+  function automatic int next_map_word();
+    return map_words_moved + int'(map_ready_before && !map_valid_before);
+  endfunction
+
+  function automatic bit map_ready_rule(int candidate);
+    frame_model model;
+    int words_per_row;
+    model = map_frame.candidates[candidate];
+    if (!model.setup.prior_en) return 1'b0;
+    words_per_row = model.setup.width / 8;
+    while (fetched_row[candidate] < model.setup.height - 3) begin
+      int beat;
+      beat = (fetched_row[candidate] + 3) * model.setup.width + 2;
+      if (beat >= vector_accept_edges.size() || vector_accept_edges[beat] + FETCH_EDGE > edge_count) break;
+      fetched_row[candidate]++;
+    end
+    if (next_map_word() >= model.setup.height * words_per_row) return 1'b0;
+    return next_map_word() / words_per_row <= fetched_row[candidate] + LOAD_LEAD;
+  endfunction
+
+  // Ready is low at the start edge, and may still be low at the next one
+  function automatic void check_map_in_ready();
+    bit actual;
+    bit fits[];
+    bit any_fits;
+    int first;
+    if (map_in_ready !== 1'b0 && map_in_ready !== 1'b1) begin
+      fail("map_in_ready is unknown");
+      return;
+    end
+    actual = map_in_ready;
+    if (map_frame == null || edge_count == map_frame_start) begin
+      if (actual) fail("map_in_ready is high outside a frame");
+      return;
+    end
+
+    // Of several configurations, those whose ready matched so far
+    fits = new[map_frame.candidates.size()];
+    any_fits = 1'b0;
+    first = -1;
+    foreach (fits[k]) begin
+      fits[k] = 1'b0;
+      if (!map_frame.viable[k] || !ready_fits[k]) continue;
+      if (first < 0) first = k;
+      fits[k] = actual == map_ready_rule(k) || (edge_count == map_frame_start + 1 && !actual);
+      if (fits[k]) any_fits = 1'b1;
+    end
+    if (first < 0) begin
+      fail($sformatf("frame %s: no configuration is left to judge map_in_ready by", map_frame.name));
+    end else if (!any_fits) begin
+      fail($sformatf("frame %s: map_in_ready is %b, expected %b for prior-map word %0d (row %0d) with label row %0d fetched last",
+                     map_frame.name, actual, map_ready_rule(first), next_map_word(),
+                     next_map_word() / (map_frame.candidates[first].setup.width / 8), fetched_row[first]));
+    end else begin
+      ready_fits = fits;
+    end
   endfunction
 
   // Compare one map word with every configuration the frame may have used
@@ -861,7 +934,6 @@ module occ_tb;
     record.candidates.push_back(model);
     record.viable.push_back(1'b1);
     record.beats = model.vectors.size();
-    record.prior_words = model.setup.prior_en ? model.prior_words.size() : 0;
     record.measure = measure;
     if (measure) begin
       record.accept_edge = new[record.beats];
@@ -1246,7 +1318,6 @@ module occ_tb;
     record = new();
     record.name = $sformatf("fabric-reset-transfer-%0d", trial);
     record.beats = beats.size();
-    record.prior_words = prior.size();
 
     // Reset at a random phase of the transfer, with the frame started in the reset or soon after it
     fab_cycles($urandom_range(7));
@@ -1297,7 +1368,6 @@ module occ_tb;
     frames_started = frames.size();
     predicted_busy = 1'b0;
     beats_taken = 0;
-    prior_taken = 0;
     restart_streams = 1'b1;
     core_cycles(2);
     last_model = null;
