@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement, and scan_out is tied low in the RTL"
 
+# Prior-map ready fault
+[[fault]]
+name = "map_in_ready_lead"
+patch = "tests/cases/map_in_ready_fault.patch"
+fails = "bench:run/test=workload"
+
 # Register port bits outside the register map
 [[allow]]
 what = "constant_output"
