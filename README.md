@@ -34,7 +34,7 @@ Every figure below comes from run f16c470, and the release run of 875d7c5 reprod
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run f16c470, as in runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim).
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run f16c470, as in runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
 
 ## Using the repository
 
