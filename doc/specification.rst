@@ -589,7 +589,7 @@ clock slews and loads we expect. This path sets the clock, so no logic may stand
 Every SRAM clock pin must arrive within 0.30 ns of the register mean at the slow and the fast corner. We first took 0.10 ns, but
 the tree is balanced on placement estimates, and routing moves each SRAM's clock against the registers by a different amount. On the
 base outline the pins were 0.30 ns late at the slow corner and 0.14 ns at the fast one after routing (run f16c470). With the pins
-balanced at the tree, global route still put them 0.07 ns early to 0.14 ns late (commit 130b94c). The kit's Liberty for
+balanced at the tree, global route still put them 0.07 ns early to 0.14 ns late (commit 1a12bd3, at the tree built with four threads). The kit's Liberty for
 both macros shows what the 0.30 ns costs at each corner:
 
 .. list-table::
