@@ -322,9 +322,9 @@ signoff-narrow:
 
 # Hand-off views
 # Each outline is handed over with views written from the ECO stage's final database: GDS, netlist, abstract LEF,
-# Liberty models and their minimum clock-to-output copies, SPEF at three corners, the mode SDCs and the pin file.
-# The small views are then copied into handoff/<outline>/, and the large ones are listed in a manifest with their
-# size and SHA-256.
+# Liberty models and their minimum clock-to-output copies, SPEF at three corners, an SDC for each mode and corner,
+# and the pin file. The small views are then copied into handoff/<outline>/, and the large ones are listed in a
+# manifest with their size and SHA-256.
 VIEWS := build/$(DESIGN)/$(VARIANT)-views
 VIEWS_TOP := occ_top
 VIEWS_CORNERS := slow typ fast
@@ -332,7 +332,7 @@ VIEWS_SDC := $(VIEWS)/$(DESIGN)_func_views.sdc
 VIEWS_LARGE := $(VIEWS_TOP).gds $(VIEWS_TOP).v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).spef) \
   $(VIEWS_TOP)_scan_chains.txt
 VIEWS_SMALL := $(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib $(VIEWS_TOP)_$(corner)_min.lib) \
-  $(notdir $(MODE_SDCS)) \
+  $(foreach sdc,$(MODE_SDCS),$(foreach corner,$(VIEWS_CORNERS),$(basename $(notdir $(sdc)))_$(corner).sdc)) \
   $(VIEWS_TOP)_pins.csv manifest.txt
 VIEWS_ENV := ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) DESIGN_NAME=$(VIEWS_TOP) VIEWS_SDC=$(VIEWS_SDC) \
   FLOW_HOME=$(FLOW_HOME)
@@ -342,7 +342,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 views_session = $(VIEWS_ENV) $(2) $(VIEWS_OPENROAD) $(1) > $(VIEWS)/$(3).log 2>&1 || \
   { tail -n 20 $(VIEWS)/$(3).log; exit 1; }
 
-.PHONY: views views-check handoff
+.PHONY: views views-check handoff-sdc-check handoff
 views:
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "No final database at $(ECO_RESULTS)/6_final.odb"; exit 1; }
 	rm -rf $(VIEWS)
@@ -350,7 +350,6 @@ views:
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_TOP).gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_TOP).v
 	cp $(REPORTS)/scan_chains.txt $(VIEWS)/$(VIEWS_TOP)_scan_chains.txt
-	for sdc in $(MODE_SDCS); do { echo "# Copied by make views from $$sdc"; cat $$sdc; } > $(VIEWS)/$$(basename $$sdc); done
 # write_timing_model counts the input ports' driving cell into every arc, so the models are written from a copy of
 # the functional SDC without it.
 	grep -v '^set_driving_cell ' $(SDC) > $(VIEWS_SDC)
@@ -360,9 +359,18 @@ views:
 	for corner in $(VIEWS_CORNERS); do \
 	  $(call views_session,flow/lib/views_model.tcl,CORNER=$$corner,model_$$corner); \
 	done
+# The hand-off SDCs read without sign-off's procedures: one for each mode and corner, with the mean register
+# arrival resolved to a number.
+	for sdc in $(MODE_SDCS); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(call views_session,flow/lib/views_sdc.tcl,CORNER=$$corner MODE_SDC=$$sdc,sdc_$$(basename $$sdc .sdc)_$$corner); \
+	  done; \
+	done
+	cat $(VIEWS)/sdc_*.log
 	$(call views_session,flow/lib/views_abstract.tcl,,abstract)
 	cat $(VIEWS)/abstract.log
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory handoff-sdc-check
 	{ echo "# Large views of $(VIEWS_TOP), written by make views from $(ECO_RESULTS)/6_final.odb"; \
 	  echo "# $$(sha256sum < $(ECO_RESULTS)/6_final.odb | cut -d ' ' -f 1)  source database"; \
 	  echo "file,bytes,sha256"; \
@@ -371,16 +379,23 @@ views:
 	  done; } > $(VIEWS)/manifest.txt
 	cat $(VIEWS)/manifest.txt
 
-# Each port group's worst slack from the Liberty models against the flat netlist with its SPEF
+# Each port's slack from the Liberty models against the flat netlist with its SPEF
 views-check:
 	$(VIEWS_ENV) THREADS=$(NUM_CORES) $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS)/check.txt 2>&1; \
 	  status=$$?; cat $(VIEWS)/check.txt; exit $$status
+
+# Each port group's slack under the hand-off SDCs against the sign-off SDCs, on the flat netlist with its SPEF
+handoff-sdc-check:
+	$(VIEWS_ENV) MODE_SDCS="$(MODE_SDCS)" THREADS=$(NUM_CORES) $(VIEWS_OPENROAD) scripts/check_handoff_sdc.tcl \
+	  > $(VIEWS)/check_sdc.txt 2>&1; status=$$?; cat $(VIEWS)/check_sdc.txt; exit $$status
 
 # The small views go into handoff/<outline>/ once the check has passed, for the outline whose die they have.
 OUTLINE_NAME = $(patsubst outline_%.mk,%,$(notdir $(OUTLINE)))
 handoff:
 	@tail -n 1 $(VIEWS)/check.txt 2>/dev/null | grep -q '^VIEWS CHECK PASS' || \
 	  { echo "No passed views check in $(VIEWS)"; exit 1; }
+	@tail -n 1 $(VIEWS)/check_sdc.txt 2>/dev/null | grep -q '^HANDOFF SDC PASS' || \
+	  { echo "No passed hand-off SDC check in $(VIEWS)"; exit 1; }
 	@die=$$(sed -n 's/^export DIE_AREA = //p' $(OUTLINE)); \
 	  size=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/\1 \2/p' $(VIEWS)/$(VIEWS_TOP).lef); \
 	  echo "$$die $$size" | awk '{ exit !(NF == 6 && $$1 == 0 && $$2 == 0 && $$3 == $$5 && $$4 == $$6) }' || \

@@ -267,11 +267,23 @@ built = "build/occ/$variant-views/occ_top_typ_min.lib"
 committed = "handoff/base/occ_top_fast_min.lib"
 built = "build/occ/$variant-views/occ_top_fast_min.lib"
 [[rebuilt]]
-committed = "handoff/base/occ_func.sdc"
-built = "build/occ/$variant-views/occ_func.sdc"
+committed = "handoff/base/occ_func_slow.sdc"
+built = "build/occ/$variant-views/occ_func_slow.sdc"
 [[rebuilt]]
-committed = "handoff/base/occ_shift.sdc"
-built = "build/occ/$variant-views/occ_shift.sdc"
+committed = "handoff/base/occ_func_typ.sdc"
+built = "build/occ/$variant-views/occ_func_typ.sdc"
+[[rebuilt]]
+committed = "handoff/base/occ_func_fast.sdc"
+built = "build/occ/$variant-views/occ_func_fast.sdc"
+[[rebuilt]]
+committed = "handoff/base/occ_shift_slow.sdc"
+built = "build/occ/$variant-views/occ_shift_slow.sdc"
+[[rebuilt]]
+committed = "handoff/base/occ_shift_typ.sdc"
+built = "build/occ/$variant-views/occ_shift_typ.sdc"
+[[rebuilt]]
+committed = "handoff/base/occ_shift_fast.sdc"
+built = "build/occ/$variant-views/occ_shift_fast.sdc"
 [[rebuilt]]
 committed = "handoff/base/occ_top_pins.csv"
 built = "build/occ/$variant-views/occ_top_pins.csv"
