@@ -1,4 +1,4 @@
-# Worst port-group slack of each Liberty view against the flat block's (openroad -exit scripts/check_views.tcl)
+# Each port's slack from the Liberty views against the flat block's (openroad -exit scripts/check_views.tcl)
 
 source [file join [file dirname [info script]] .. flow lib views_corners.tcl]
 
@@ -13,65 +13,41 @@ file mkdir $work
 # core_rst_n and fab_rst_n stay out. Their bounds into the core's synchronizers count from the pin without
 # clock latency, while the view folds the latency into the pin's setup arc, so the two differ by about the
 # insertion delay (on base-r6, 3.415 ns flat against 5.632 ns in the slow view for fab_rst_n).
-set groups {
-  vec_in { vec_in_* }
-  map_in { map_in_* }
-  map_out { map_out_* }
-  ahb { ahb_* }
-  frame { frame_start frame_done irq }
-  scan { scan_in* scan_out* }
-}
+set left_out { core_rst_n fab_rst_n }
 
 # Limits
-# With the derates at 1 the view must give the flat figure within 50 ps. write_timing_model sets the SDC's
-# derates aside, so the view's setup and hold arcs carry no on-chip variation, and with the 5% derates the
-# view may read up to 0.25 ns better than the flat block at an input: 5% of the longest clock insertion
-# delay and input path at the slow corner (about 2.9 and 2 ns). It must never read more than 50 ps worse.
-set tolerance 0.050
-set variation_allowance 0.250
+# The views carry the on-chip variation of the SDC's 5% derates in their arcs, so with those derates each port's
+# slack from the view must lie between 50 ps worse and 10 ps better than the flat block's.
+set worse_limit 0.050
+set better_limit 0.010
 
-# Worst setup (max) or hold (min) slack over paths starting at the ports, or ending there, empty with none
-proc worst_slack { ports option side } {
+# Worst setup (max) or hold (min) slack over paths starting at the port, or ending there, empty with none
+proc worst_slack { port option side } {
   set worst ""
-  if { [llength $ports] } {
-    foreach end [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -sort_by_slack] {
-      set slack [get_property $end slack]
-      if { $worst eq "" || $slack < $worst } {
-        set worst $slack
-      }
+  foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
     }
   }
   return $worst
 }
 
-# One line for each derate setting, group and direction: the worst setup and hold slack
-proc write_slacks { output derates } {
-  dict for { group patterns } $::groups {
-    set inputs {}
-    set outputs {}
-    foreach pattern $patterns {
-      foreach port [get_ports -quiet $pattern] {
-        switch [sta::port_direction $port] {
-          input { lappend inputs $port }
-          output { lappend outputs $port }
-        }
-      }
-    }
-    foreach direction { input output } ports [list $inputs $outputs] option { -from -to } {
-      puts $output [list $derates $group $direction [worst_slack $ports $option max] [worst_slack $ports $option min]]
-    }
-  }
-}
-
-# Both settings: the SDC's derates, then none
+# One line a port: direction, worst setup and hold slack under the SDC's derates
 proc write_results { path {arrivals {}} } {
   set output [open $path w]
   dict for { clock arrival } $arrivals {
     puts $output [list arrival $clock $arrival]
   }
-  write_slacks $output variation
-  unset_timing_derate
-  write_slacks $output nominal
+  foreach port [lsort -dictionary -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]] {
+    lassign $port name object
+    set direction [sta::port_direction $object]
+    if { $name in $::left_out || $direction ni { input output } } {
+      continue
+    }
+    set option [expr { $direction eq "input" ? "-from" : "-to" }]
+    puts $output [list port $name $direction [worst_slack $object $option max] [worst_slack $object $option min]]
+  }
   close $output
 }
 
@@ -152,18 +128,16 @@ if { [info exists ::env(CHECK_SIDE)] } {
   exit 0
 }
 
-# {derates group direction check} -> worst slack, empty with no path; {arrival clock} -> mean clock arrival
+# {port name} -> {direction setup hold}, empty slack with no path; {arrival clock} -> mean clock arrival
 proc read_results { path } {
   set input [open $path r]
   set found {}
   foreach line [split [string trim [read $input]] \n] {
-    if { [lindex $line 0] eq "arrival" } {
-      dict set found arrival [lindex $line 1] [lindex $line 2]
-      continue
+    switch [lindex $line 0] {
+      arrival { dict set found arrival [lindex $line 1] [lindex $line 2] }
+      port { dict set found port [lindex $line 1] [lrange $line 2 end] }
+      default { error "$path: unread line '$line'" }
     }
-    lassign $line derates group direction setup hold
-    dict set found [list $derates $group $direction setup] $setup
-    dict set found [list $derates $group $direction hold] $hold
   }
   close $input
   return $found
@@ -176,11 +150,11 @@ proc shown { slack } {
   return [format %.3f $slack]
 }
 
-puts "Port delays count from the clock edge at the block's clock pin in both sessions."
+puts "Port delays count from the clock edge at the block's clock pin in both sessions, under the SDC's derates."
 set failures 0
-set row "%-6s %-8s %-6s %-6s  %8s %8s %8s  %8s %8s %8s  %s"
-puts [format $row "" "" "" "" "" "no derate" "" "" "5% derate" "" ""]
-puts [format $row corner group ports check flat view gap flat view gap verdict]
+set row "%-6s %-20s %-6s  %8s %8s %7s  %8s %8s %7s  %s"
+puts [format $row "" "" "" "setup" "" "" "hold" "" "" ""]
+puts [format $row corner port dir flat view gap flat view gap verdict]
 foreach corner $corners {
   foreach side { flat model } {
     set result $work/${corner}_$side.txt
@@ -195,55 +169,69 @@ foreach corner $corners {
     set results($side) [read_results $result]
   }
 
-  dict for { group _ } $groups {
-    foreach direction { input output } {
-      foreach check { setup hold } {
-        set figures {}
-        set passed 1
-        foreach derates { nominal variation } most [list $tolerance $variation_allowance] {
-          set key [list $derates $group $direction $check]
-          set flat [dict get $results(flat) $key]
-          set view [dict get $results(model) $key]
-          if { $flat eq "" && $view eq "" } {
-            lappend figures none none ""
-          } elseif { $flat eq "" || $view eq "" } {
-            lappend figures [shown $flat] [shown $view] ""
-            set passed 0
-          } else {
-            set gap [expr { $view - $flat }]
-            lappend figures [shown $flat] [shown $view] [shown $gap]
-            if { $gap < -$tolerance || $gap > $most } {
-              set passed 0
-            }
-          }
+  set flat_ports [dict get $results(flat) port]
+  set view_ports [dict get $results(model) port]
+  set untimed {}
+  set compared 0
+  set largest_better ""
+  set largest_worse ""
+  foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat_ports] [dict keys $view_ports]]]] {
+    if { ![dict exists $flat_ports $name] || ![dict exists $view_ports $name] } {
+      puts "$corner: port $name is in only one session"
+      incr failures
+      continue
+    }
+    lassign [dict get $flat_ports $name] direction flat_setup flat_hold
+    lassign [dict get $view_ports $name] _ view_setup view_hold
+    if { "$flat_setup$flat_hold$view_setup$view_hold" eq "" } {
+      lappend untimed $name
+      continue
+    }
+    set figures {}
+    set passed 1
+    foreach flat [list $flat_setup $flat_hold] view [list $view_setup $view_hold] {
+      if { $flat eq "" && $view eq "" } {
+        lappend figures none none ""
+      } elseif { $flat eq "" || $view eq "" } {
+        lappend figures [shown $flat] [shown $view] ""
+        set passed 0
+      } else {
+        set gap [expr { $view - $flat }]
+        lappend figures [shown $flat] [shown $view] [format %+.3f $gap]
+        if { $gap < -$worse_limit || $gap > $better_limit } {
+          set passed 0
         }
-        if { !$passed } {
-          incr failures
+        if { $largest_better eq "" || $gap > $largest_better } {
+          set largest_better $gap
         }
-        puts [format $row $corner $group $direction $check {*}$figures [expr { $passed ? "PASS" : "FAIL" }]]
+        if { $largest_worse eq "" || $gap < $largest_worse } {
+          set largest_worse $gap
+        }
       }
     }
-
-    # A group with no timed path at all has nothing to compare.
-    set timed 0
-    foreach key [dict keys $results(flat) [list nominal $group *]] {
-      if { [dict get $results(flat) $key] ne "" } {
-        set timed 1
-      }
-    }
-    if { !$timed } {
-      puts "$corner: no timed path at the $group ports"
+    incr compared
+    if { !$passed } {
       incr failures
     }
+    puts [format $row $corner $name $direction {*}$figures [expr { $passed ? "PASS" : "FAIL" }]]
   }
+  if { !$compared } {
+    puts "$corner: no port has a timed path"
+    incr failures
+  } else {
+    puts [format "%s: %d ports compared, view minus flat from %+.3f to %+.3f ns" $corner $compared \
+      $largest_worse $largest_better]
+  }
+  puts "$corner: no timed path in either session at [llength $untimed] ports: [join $untimed {, }]"
+  puts "$corner: left out [join $left_out {, }]"
   dict for { clock arrival } [dict get $results(flat) arrival] {
     puts "$corner: mean $clock arrival at the registers [format %.3f $arrival] ns after the clock pin"
   }
 }
 
 if { $failures } {
-  puts "VIEWS CHECK FAIL: $failures figures missing or outside the limits"
+  puts "VIEWS CHECK FAIL: $failures ports missing or outside the limits"
   exit 1
 }
-puts "VIEWS CHECK PASS: every port group at [join $corners {, }] within [format %.3f $tolerance] ns without derates,\
-  and within [format %.3f $tolerance] ns worse or [format %.3f $variation_allowance] ns better with them"
+puts "VIEWS CHECK PASS: every port at [join $corners {, }] between [format %.3f $worse_limit] ns worse and\
+  [format %.3f $better_limit] ns better in the view than flat, with the SDC's derates"
