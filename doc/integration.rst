@@ -10,8 +10,9 @@ floorplan is derived in the specification.
 Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check) come from
 run f16c470: the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose outline is 2,800 x
 1,357 um of core (records: Base outline at 43%). The release run of commit 875d7c5, from a clean checkout and an empty build,
-gave both final databases byte for byte again, and views equal to those in ``handoff/``. Figures marked *(estimate)* rest on our
-own calculation.
+gave both final databases byte for byte again, and views equal to those in ``handoff/``. The hand-off SDCs, the input
+constraints of the views and both views checks come from the views that commit 2bff5d9 wrote from those same databases, which
+are not yet in ``handoff/``. Figures marked *(estimate)* rest on our own calculation.
 
 Outline and pins
 ----------------
@@ -80,8 +81,9 @@ Ports and budgets
 
 The block's constraints allow each port the delay outside the block given below. It counts from the mean clock arrival at the
 block's registers, which the constraint files take from the routed clock tree, and that arrival lies one insertion delay after the
-``core_clk`` pin (see `Clocks and resets`_). So a hub input may reach our pin up to 2.55 ns after the clock edge reaches our
-registers, which leaves 7.27 - 0.22 - 2.55 = 4.50 ns inside the block. The chip's clock tree should clock the hub's registers at about the time ours
+``core_clk`` pin (see `Clocks and resets`_). The hand-off SDCs give it as a number at each corner (see `Hand-off
+constraints`_). So a hub input may reach our pin up to 2.55 ns after the clock edge reaches our registers, which leaves
+7.27 - 0.22 - 2.55 = 4.50 ns inside the block. The chip's clock tree should clock the hub's registers at about the time ours
 are clocked, allowing for the insertion delay that the Liberty views give at ``core_clk``.
 
 .. list-table::
@@ -282,8 +284,9 @@ database.
      - ``occ_top_slow.spef``, ``occ_top_typ.spef``, ``occ_top_fast.spef``
      - extracted parasitics at each corner
    * - SDC
-     - ``occ_func.sdc``, ``occ_shift.sdc``
-     - the block's constraints in each mode
+     - ``occ_func_<corner>.sdc``, ``occ_shift_<corner>.sdc``
+     - the block's constraints in each mode at each corner, with the port delays counted from the clock pins (see
+       `Hand-off constraints`_)
    * - Pin file
      - ``occ_top_pins.csv``
      - every signal pin with its direction, edge, layer, centre and size
@@ -314,18 +317,30 @@ shortest path, and single AHB read-data outputs of the base outline up to 1.96 n
 the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.04 ns on the base outline
 and 2.12 ns on the narrow one at the slow corner in run f16c470). Every path to an output ends in the same port driver, which carries the
 table's change with load, so the lowered table keeps the model's shape; at the SDC's load it equals flat timing by this
-construction, and at other loads it differs by the effect of the driver's input transition, which was not measured. The chip
-reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and ``read_liberty -min occ_top_<corner>_min.lib``.
+construction, less the 15 ps margin below, and at other loads it differs by the effect of the driver's input transition,
+which was not measured. The chip reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and
+``read_liberty -min occ_top_<corner>_min.lib``.
 
-The views check (``make views-check``, ``scripts/check_views.tcl``) times every port group at each corner twice with the same SDC,
-once from the Liberty views under a top that only instantiates the block (with the abstract LEF), hold from the minimum copy, and
-once flat from the netlist and its SPEF. Port delays count from the clock edge at the block's pin in both. Without derates the view
-must match the flat block within 50 ps, and with the SDC's 5% derates it may read up to 0.25 ns better at an input and never more
-than 50 ps worse. It was seen to fail on a slow-corner view replaced by the fast one. The two resets, ``core_rst_n`` and
-``fab_rst_n``, are left out, because their views hold the ``core_clk`` insertion delay that their bounds inside the block ignore
-(see the asynchronous inputs under `What the views leave out`_). It compares each group's worst slack, not each port's, and the
-outputs' hold agrees by the minimum copies' construction at the SDC's load, so for the outputs' hold it shows that the copies are
-written and read as meant. On run f16c470 every group of both outlines passes at every corner; the table gives the figures.
+``write_timing_model`` also sets the SDC's 5% derates aside, so the setup and hold constraints that it writes at the inputs hold
+the clock insertion delay and the path inside at their nominal values, while the chip's derates reach only the clock-to-output
+arcs. With those derates, release 1.1's views (run f16c470) read single inputs up to 0.22 ns better than the flat block at the
+slow corner (``map_out_ready``), and ``frame_start`` 0.17 ns better. The session that writes a view therefore times each input
+flat, edge by edge and clock by clock, with and without the derates, and raises the input's setup and hold constraints by the
+difference (0.013 to 0.215 ns at the slow corner on the base outline). The tables of ``write_timing_model`` themselves
+also differ from flat timing at single ports by up to 12 ps in either direction (narrow outline: ``map_in_data[21]`` hold at the slow corner,
+``ahb_hrdata[15]`` setup at the typical and fast corners). So every input constraint is raised, and every clock-to-output table
+raised in the model and lowered in the minimum copy, by a further 15 ps.
+
+The views check (``make views-check``, ``scripts/check_views.tcl``) times every port at each corner twice with the same SDC and its
+5% derates, once from the Liberty views under a top that only instantiates the block (with the abstract LEF), hold from the
+minimum copy, and once flat from the netlist and its SPEF. Port delays count from the clock edge at the block's pin in both. Each
+port's setup and hold slack from the view must lie between 50 ps worse and 10 ps better than the flat block's. Ports that have no
+timed path in either session are listed: the clock pins, ``test_mode`` and ``scan_en`` (held in ``func``), and 17 AHB pins that
+reach no register or are driven by a constant. The two resets, ``core_rst_n`` and ``fab_rst_n``, are left out, because their views
+hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under `What the views
+leave out`_). The check fails on release 1.1's base views at every corner (393 ports over the three corners outside the
+limits, inputs up to 0.215 ns better at the slow corner), and the narrow outline's views failed it on three ports by 1 to 2 ps before the 15 ps
+margin. On the views of commit 2bff5d9 both outlines pass at every corner; the table gives the range of view minus flat.
 
 On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
 Its cause was ``ahb_hready``'s port net, which global routing had taken 3,396 um round a 445 um span (0.632 pF); flat timing without
@@ -345,56 +360,124 @@ nets on the base outline and 42 on the narrow one in run f16c470), so each input
 
    * - Corner
      - Outline
-     - Largest difference without derates
-     - Inputs with 5% derates, setup and hold
-     - Outputs with 5% derates
+     - Inputs, view minus flat
+     - Outputs, view minus flat
      - Verdict
    * - slow
      - base
-     - within 2 ps
-     - 0.22 ns (map-out group) and 0.15 ns (``frame_start``) better
-     - within 2 ps
+     - -0.027 to -0.006 ns
+     - -0.018 to -0.012 ns
      - pass
    * - slow
      - narrow
-     - within 10 ps
-     - 0.22 ns (map-out group) and 0.15 ns (``frame_start``) better
-     - within 2 ps
+     - -0.028 to -0.003 ns
+     - -0.023 to -0.006 ns
      - pass
    * - typical
      - base
-     - within 2 ps
-     - 0.14 ns and 0.09 ns better
-     - within 2 ps
+     - -0.022 to -0.010 ns
+     - -0.018 to -0.013 ns
      - pass
    * - typical
      - narrow
-     - within 1 ps
-     - 0.14 ns and 0.09 ns better
-     - within 2 ps
+     - -0.022 to -0.008 ns
+     - -0.024 to -0.005 ns
      - pass
    * - fast
      - base
-     - within 1 ps
-     - 0.09 ns and 0.06 ns better
-     - within 1 ps
+     - -0.019 to -0.012 ns
+     - -0.017 to -0.013 ns
      - pass
    * - fast
      - narrow
-     - within 3 ps
-     - 0.09 ns and 0.06 ns better
-     - within 3 ps
+     - -0.020 to -0.011 ns
+     - -0.025 to -0.004 ns
      - pass
+
+Hand-off constraints
+--------------------
+
+The block's sign-off SDCs (``constraints/occ_func.sdc`` and ``occ_shift.sdc`` in the repository) start every port delay at a
+register whose clock arrival is nearest the mean, named as a ``-reference_pin`` by a procedure of the sign-off tool, so they read
+only where that tool is installed. ``make views`` therefore writes one SDC for each mode and corner, ``occ_func_<corner>.sdc`` and
+``occ_shift_<corner>.sdc``, which needs no other file. Each is the sign-off SDC with that register's clock arrival at the corner
+resolved to a number, and with the flow's scan switch resolved as sign-off reads the file.
+
+OpenSTA starts an input delay with a reference pin at the pin's late clock arrival for ``-max`` and at its early one for ``-min``,
+both under the SDC's 5% derates. An output delay with a reference pin moves the capture edge to that arrival in the same way. So
+in the hand-off files every input delay is the budget plus the arrival and every output delay is the budget less it, counted from
+the clock edge at the block's clock pin. For example, at the slow corner of the base outline a hub input's 2.55 ns becomes
+4.664 ns for setup and 1.913 ns for hold, and a hub output's 2.55 ns becomes 0.436 ns for setup and -1.913 ns for hold. The figures
+hold only with the clock tree propagated, so each file sets ``set_propagated_clock [all_clocks]`` after its clocks, and each names
+its reference register and figures in a comment.
+
+The arrivals below are the same in both modes. They come from the views that commit 2bff5d9 wrote from the final databases of
+run f16c470.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Corner
+     - ``core_clk``, late and early
+     - ``fab_clk``, late and early
+   * - base
+     - slow
+     - 2.114 ns, 1.913 ns
+     - 0.594 ns, 0.538 ns
+   * - base
+     - typical
+     - 1.359 ns, 1.230 ns
+     - 0.375 ns, 0.339 ns
+   * - base
+     - fast
+     - 0.932 ns, 0.843 ns
+     - 0.248 ns, 0.225 ns
+   * - narrow
+     - slow
+     - 2.148 ns, 1.943 ns
+     - 0.594 ns, 0.537 ns
+   * - narrow
+     - typical
+     - 1.382 ns, 1.251 ns
+     - 0.380 ns, 0.343 ns
+   * - narrow
+     - fast
+     - 0.951 ns, 0.860 ns
+     - 0.257 ns, 0.233 ns
+
+To time the block flat at one corner, read the kit's cell and SRAM Liberty of that corner, the netlist, the corner's SPEF and the
+corner's SDC, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog occ_top.v
+   link_design occ_top
+   read_spef occ_top_slow.spef
+   read_sdc occ_func_slow.sdc
+   report_checks
+
+The netlist's antenna diodes have no Liberty view, so plain ``sta`` leaves them unlinked and warns about their entries in the
+SPEF. The check below reads the files the same way and agrees with sign-off's timing within 1 ps.
+
+The hand-off SDC check (``scripts/check_handoff_sdc.tcl``, run by ``make views`` after the views check) times the netlist with
+its SPEF at each corner in both modes twice: with the sign-off SDC in OpenROAD, read as sign-off reads it, and with the hand-off
+SDC in plain ``sta``, which refuses any other file that the SDC would read. Every port group's worst setup and hold slack, inputs
+and outputs apart, must agree within 5 ps. On the views of commit 2bff5d9 both outlines pass in both modes at every corner, with
+every group within 1 ps. It was seen to fail on release 1.1's ``handoff/base/occ_func.sdc``, which reads sign-off's procedures, and
+on a copy of ``occ_func_slow.sdc`` with the hub inputs' setup delay 0.1 ns larger.
 
 What the views leave out
 ------------------------
 
-* On-chip variation in the input constraints. ``write_timing_model`` sets the SDC's derates aside, so each setup and hold constraint
-  holds the clock insertion delay and the path inside at their nominal values for the corner. The chip's own derates do reach the
-  clock-to-output arcs. An input therefore reads up to the amounts in the table above better than the flat block. The chip should add
-  them as setup and hold uncertainty on paths that end at the block's inputs, or time the hub streams flat.
+* On-chip variation at other derates. The input constraints hold the variation inside the block at the SDC's 5% derates,
+  folded in with an ideal transition at the pin, whatever derates the chip sets. The clock-to-output arcs take the chip's own
+  derates. Both carry the 15 ps margin described under `Hand-off views`_.
 * The ``shift`` mode. The views hold ``test_mode`` and ``scan_en`` at 0, so those pins have no arcs, and the scan ports are timed as
-  in ``func``. Shift timing at the chip needs the netlist and SPEF with ``occ_shift.sdc``.
+  in ``func``. Shift timing at the chip needs the netlist and SPEF with ``occ_shift_<corner>.sdc``.
 * Paths inside the block. The block's own sign-off times them, and the views carry only the arcs at its ports.
 * The asynchronous inputs. ``core_rst_n`` gets a setup constraint against ``core_clk`` that holds the insertion delay, although its
   3.0 ns bound inside the block ignores it. ``fab_rst_n`` likewise gets a setup constraint against ``core_clk`` from the core's copy

@@ -64,7 +64,8 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `scripts/scan_shift.sh` (in `make signoff`) | each of the eight scan chains of the final netlist shifts its own pattern through unchanged, at the depth that the flow reported, one clock at a time (Icarus) | a copy with one chain one flop short, one with two scan inputs swapped, and a chain report that does not match the netlist |
 | `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core; 42.5 up to 43.5% on the base outline, at most 48% on the narrow one), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, run 117f177's base database at 41.71%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
-| `scripts/check_views.tcl` (in `make views`) | each port group's worst setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, at three corners | a slow-corner view replaced by the fast one |
+| `scripts/check_views.tcl` (in `make views`) | each port's setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, with the SDC's 5% derates, at three corners: at most 50 ps worse and 10 ps better | a slow-corner view replaced by the fast one; release 1.1's base views (inputs up to 0.215 ns better) |
+| `scripts/check_handoff_sdc.tcl` (in `make views`) | each port group's worst setup and hold slack under the hand-off SDCs in plain `sta` against the sign-off SDCs in OpenROAD, on the flat netlist with its SPEF, in both modes at three corners, within 5 ps | release 1.1's `handoff/base/occ_func.sdc`, which reads sign-off's procedures; a copy of `occ_func_slow.sdc` with the hub inputs' setup delay 0.1 ns larger |
 | `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap; every cell pin on a port's net has antenna areas in the cells' LEF, which give the port's gate and diffusion areas | a database with one VDD strap copied onto Metal5; a copy of the cells' LEF without the gate area of `sg13g2_buf_1` |
 
 `scripts/power_sources.tcl` lists sign-off's supply feed points from the database, and `scripts/congestion_shapes.py` adds global-route overflow to the layout picture.
@@ -92,7 +93,7 @@ Release 1.0 was commit 451fb4b, on the outline before the present one (core 2,80
 
 What the release holds, for each outline (`base`, `narrow`):
 
-- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1 and the signal pins' gate and diffusion antenna areas, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver) with a minimum clock-to-output copy of each (`occ_top_<corner>_min.lib`, for `read_liberty -min`), the SDC of each mode, the pin file (name, direction, edge, layer, coordinates) and a manifest.
+- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1 and the signal pins' gate and diffusion antenna areas, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver) with a minimum clock-to-output copy of each (`occ_top_<corner>_min.lib`, for `read_liberty -min`), the SDC of each mode (from the next release, one for each mode and corner that reads without the sign-off tool, written by `make views`), the pin file (name, direction, edge, layer, coordinates) and a manifest.
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
@@ -106,15 +107,14 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 - The narrow outline's setup margin is +0.001 ns at the slow corner (run f16c470). Its worst path runs from `u_evidence.e4_cover[20]` to `u_evidence.cover_finalists[56]`, 1.8 ns of it through nine wire buffers from `u_evidence.group_cover_best[18]`; the ECO had repaired it to +0.201 ns on its estimates, and routing its nets took that. The flow repeats exactly at a fixed thread count, so a rebuild gives the same figure, but a change anywhere in the narrow outline's flow can turn it into a miss. Earlier runs gave +0.189 ns (117f177) and +0.043 ns (a60908c).
 - The base outline's worst setup path (+0.115 ns) starts at `frame_start`, whose input buffer `input7275` the ECO moved to the pin in run f16c470. It is still an `sg13g2_buf_1` and drives the 1.1 mm net (230 fF) with a 1.45 ns transition and 1.08 ns of delay; the ECO's repair left it, since it broke no limit. Run 1069976's ECO, without the move, had ended at +0.256 ns on its own parasitics.
-- Output port drivers stand far from their pins: in run f16c470, `frame_done` is driven from 1,206 um of wire on the narrow outline, `irq` from 933 um on the base, and AHB read-data outputs from up to 888 um. The wire is inside the block's clock-to-output arcs, and the views check passes on every output group. Input port nets are at most 100 um long since the ECO's port step (41 nets moved on the base, 42 on the narrow outline).
+- Output port drivers stand far from their pins: in run f16c470, `frame_done` is driven from 1,206 um of wire on the narrow outline, `irq` from 933 um on the base, and AHB read-data outputs from up to 888 um. The wire is inside the block's clock-to-output arcs, and the views check passes on every output. Input port nets are at most 100 um long since the ECO's port step (41 nets moved on the base, 42 on the narrow outline).
 - The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
-- The views check compares each port group's worst slack. Before the minimum views, the base outline's views passed it although single outputs read hold up to 1.96 ns better than flat timing at the slow corner, because the group's worst output has one path; no per-port comparison is made.
 - The ECO's clock step can feed a port's clock gate from an earlier net of the tree: in run 117f177 it fed the vector port's gate from a net 634 um away on the base (588 um on the narrow outline), outside the balanced tree. In run f16c470 it moved no gate.
 - Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. In run 117f177, 19 such pins on the narrow outline broke their slew limit and the ECO gave them ties of their own; in run f16c470 the ECO gave 2 map-bank input pins on the base and 4 on the narrow outline a driver of their own, on buffer nets. The grouping itself was not changed.
 - 22 clock buffers on the base and 24 on the narrow outline drive nothing (run f16c470): the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
 - SRAM clock pins arrive up to 0.30 ns after the register mean at the slow corner on the base (0.19 ns on the narrow outline, run f16c470, `scripts/measure.tcl`), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
-- The Liberty views leave on-chip variation out of their input arcs (`write_timing_model` sets the SDC's derates aside), so with 5% derates they read the block's inputs up to 0.22 ns better than flat timing at the slow corner (views check, run f16c470). The hand-off notes tell the chip to add that as uncertainty or to time the hub streams flat.
+- The views in `handoff/` are release 1.1's: their input constraints leave out on-chip variation, so with 5% derates they read single inputs up to 0.215 ns better than flat timing at the slow corner, and their SDCs read only with the sign-off tool installed. `make views` at commit 2bff5d9 writes views whose input constraints carry the variation at the SDC's 5% derates, with a 15 ps margin on every input constraint and clock-to-output table, and an SDC for each mode and corner that reads in plain `sta`; on run f16c470's databases both outlines pass both checks. They reach `handoff/` with the next release run, which was not made.
 - The LEF's antenna data leave out the metal inside the block, and the Liberty views have no power tables (the hand-off notes, What the views leave out).
 - The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
 - `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
