@@ -161,7 +161,7 @@ foreach sdc $modes {
                       {*}$program -no_init -no_splash -threads $threads -exit [info script] > $log 2>@1 }]
            || ![file exists $result] } {
         puts "$corner $mode: the $side session failed, see $log"
-        foreach line [lrange [split [string trim [exec tail -n 3 $log]] \n] 0 end] {
+        foreach line [split [string trim [exec tail -n 3 $log]] \n] {
           puts "  $line"
         }
         set failed 1

@@ -68,6 +68,8 @@ while { [llength $pending] } {
     }
     if { $negated eq "!" } {
       set pending [concat [lmap body_line [split $body \n] { regsub {^  } $body_line "" }] $pending]
+    } elseif { [lindex $lines end] eq "" && [lindex $pending 0] eq "" } {
+      set pending [lrange $pending 1 end]
     }
     continue
   }
