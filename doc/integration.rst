@@ -11,7 +11,7 @@ Measured figures of both outlines (cells, utilization, power, IR drop, views, cl
 run f16c470: the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose outline is 2,800 x
 1,357 um of core (records: Base outline at 43%). The release run of commit 875d7c5, from a clean checkout and an empty build,
 gave both final databases byte for byte again, and views equal to those in ``handoff/``. The hand-off SDCs, the input
-constraints of the views and both views checks come from the views that commit 0c76c24 wrote from those same databases, which
+constraints of the views and both views checks come from the views that commit 74a895d wrote from those same databases, which
 are not yet in ``handoff/``. Figures marked *(estimate)* rest on our own calculation.
 
 Outline and pins
@@ -340,7 +340,7 @@ reach no register or are driven by a constant. The two resets, ``core_rst_n`` an
 hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under `What the views
 leave out`_). The check fails on release 1.1's base views at every corner (393 ports over the three corners outside the
 limits, inputs up to 0.215 ns better at the slow corner), and the narrow outline's views failed it on three ports by 1 to 2 ps before the 15 ps
-margin (records: Hand-off SDCs and on-chip variation in the views). On the views of commit 0c76c24 both outlines pass at every
+margin (records: Hand-off SDCs and on-chip variation in the views). On the views of commit 74a895d both outlines pass at every
 corner; the table gives the range of view minus flat.
 
 On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
@@ -412,7 +412,7 @@ the clock edge at the block's clock pin. For example, at the slow corner of the 
 hold only with the clock tree propagated, so each file sets ``set_propagated_clock [all_clocks]`` after its clocks, and each names
 its reference register and figures in a comment.
 
-The arrivals below are the same in both modes. They come from the views that commit 0c76c24 wrote from the final databases of
+The arrivals below are the same in both modes. They come from the views that commit 74a895d wrote from the final databases of
 run f16c470.
 
 .. list-table::
@@ -467,7 +467,7 @@ SPEF. The check below reads the files the same way and agrees with sign-off's ti
 The hand-off SDC check (``scripts/check_handoff_sdc.tcl``, run by ``make views`` after the views check) times the netlist with
 its SPEF at each corner in both modes twice: with the sign-off SDC in OpenROAD, read as sign-off reads it, and with the hand-off
 SDC in plain ``sta``, which refuses any other file that the SDC would read. Every port group's worst setup and hold slack, inputs
-and outputs apart, must agree within 5 ps. On the views of commit 0c76c24 both outlines pass in both modes at every corner, with
+and outputs apart, must agree within 5 ps. On the views of commit 74a895d both outlines pass in both modes at every corner, with
 every group within 1 ps. It was seen to fail on release 1.1's ``handoff/base/occ_func.sdc``, which reads sign-off's procedures, and
 on a copy of ``occ_func_slow.sdc`` with the hub inputs' setup delay 0.1 ns larger.
 

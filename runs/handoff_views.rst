@@ -53,7 +53,7 @@ passed and the narrow one failed on three ports by 1 to 2 ps, where ``write_timi
    fast   ahb_hrdata[15]       output     3.282    3.294  +0.012     0.620    0.609  -0.011  FAIL
 
 Every input constraint and clock-to-output table therefore carries a further 15 ps margin, raised in the model and lowered in
-its minimum copy. ``make views`` at commit 0c76c24 on run f16c470's databases then passed both checks on both outlines.
+its minimum copy. ``make views`` at commit 74a895d on run f16c470's databases then passed both checks on both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +68,12 @@ its minimum copy. ``make views`` at commit 0c76c24 on run f16c470's databases th
      - -0.002 to +0.215 ns
      - fail, 393 ports
      - fail, reads ``/opt/signoff/sdc.tcl``
-   * - commit 0c76c24
+   * - commit 74a895d
      - base
      - -0.027 to -0.006 ns
      - pass
      - pass, every group within 1 ps
-   * - commit 0c76c24
+   * - commit 74a895d
      - narrow
      - -0.028 to -0.003 ns
      - pass

@@ -114,7 +114,7 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 - 22 clock buffers on the base and 24 on the narrow outline drive nothing (run f16c470): the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
 - SRAM clock pins arrive up to 0.30 ns after the register mean at the slow corner on the base (0.19 ns on the narrow outline, run f16c470, `scripts/measure.tcl`), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
-- The views in `handoff/` are release 1.1's: their input constraints leave out on-chip variation, so with 5% derates they read single inputs up to 0.215 ns better than flat timing at the slow corner, and their SDCs read only with the sign-off tool installed. `make views` at commit 0c76c24 writes views whose input constraints carry the variation at the SDC's 5% derates, with a 15 ps margin on every input constraint and clock-to-output table, and an SDC for each mode and corner that reads in plain `sta`; on run f16c470's databases both outlines pass both checks. They reach `handoff/` with the next release run, which was not made.
+- The views in `handoff/` are release 1.1's: their input constraints leave out on-chip variation, so with 5% derates they read single inputs up to 0.215 ns better than flat timing at the slow corner, and their SDCs read only with the sign-off tool installed. `make views` at commit 74a895d writes views whose input constraints carry the variation at the SDC's 5% derates, with a 15 ps margin on every input constraint and clock-to-output table, and an SDC for each mode and corner that reads in plain `sta`; on run f16c470's databases both outlines pass both checks. They reach `handoff/` with the next release run, which was not made.
 - The LEF's antenna data leave out the metal inside the block, and the Liberty views have no power tables (the hand-off notes, What the views leave out).
 - The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
 - `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
