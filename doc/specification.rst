@@ -334,7 +334,8 @@ and 37 and 38 in the even-row banks.
 
 Port A takes the map-in writes and port B the fetch. They never meet on one address, because a prior row is loaded only into the slot
 of a row that no label row in flight still reads, and a row being loaded is never read. ``map_in_ready`` is high only while the row
-being loaded is at most nine rows past the label row being fetched, or past the next one while none is.
+being loaded is at most nine rows past the label row of the window last fetched from the banks, and rows 0 to 8 may load before the
+first fetch of a frame, as *Interface* (Frames) gives it.
 
 The BIST inputs are tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1. Every SRAM output goes straight into a register placed at
 its pins. The kit's Liberty gives an input hold of about 0.85 ns at the slow corner and 0.34 ns at the fast one, so hold on every
