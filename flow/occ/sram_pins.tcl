@@ -21,6 +21,37 @@ proc beside_pin { iterm master rows_out halo row_height } {
   return [list $x $y]
 }
 
+# Loads of an SRAM output, with every buffer in front of them taken out; returns the count taken out
+proc take_out_buffers { net } {
+  set taken 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if { ![$load isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+        continue
+      }
+      set output [[$buffer findITerm X] getNet]
+      if { $output eq "NULL" || [llength [$output getBTerms]] } {
+        continue
+      }
+      foreach moved [$output getITerms] {
+        if { [$moved getInst] ne $buffer } {
+          $moved disconnect
+          $moved connect $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr taken
+      set found 1
+      break
+    }
+  }
+  return $taken
+}
+
 proc net_driver_master { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -32,6 +63,7 @@ proc net_driver_master { net } {
 
 set registers 0
 set drivers 0
+set unbuffered 0
 foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } {
     continue
@@ -44,8 +76,11 @@ foreach macro [$block getInsts] {
 
     # Capture registers, in the first row outside the halo
     # Global placement pulls them toward the logic they feed, but the read leaves little of the period and
-    # an SRAM output may drive only 64 fF.
+    # an SRAM output may drive only 64 fF. Timing-driven placement can put a buffer between an output and its
+    # register, which then hid the register from this step: on the base outline of run 1d119b7 20 capture
+    # registers stayed up to 640 um from their pins and the read path kept +0.045 ns. Such a buffer is taken out.
     if { [$iterm isOutputSignal] } {
+      incr unbuffered [take_out_buffers $net]
       foreach load [$net getITerms] {
         set register [$load getInst]
         if { [$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [$register findITerm CLK] ne "NULL" } {
@@ -78,7 +113,8 @@ foreach macro [$block getInsts] {
     incr drivers
   }
 }
-puts "SRAM pins: $registers capture registers moved to their output pins, $drivers row-buffer inputs given a driver"
+puts "SRAM pins: $registers capture registers moved to their output pins, $unbuffered buffers taken out in front of them,\
+  $drivers row-buffer inputs given a driver"
 if { $registers == 0 || $drivers == 0 } {
   error "no capture register or row-buffer input found at the SRAM pins"
 }
