@@ -502,6 +502,12 @@ South pins run west to east in the hub's order, and within each stream valid, re
 three groups take 226, 158 and 158 um, so each fits under its own logic. The AHB logic, register file and fabric synchronizers lie in a
 column between the west edge and the stack.
 
+Every signal port has one buffer, placed in the row beside its pin before global placement and fixed there, so that placement, the
+tree and every repair see the port where it is. Once global placement has placed their loads, each input buffer is sized to the
+smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose output transition at the slow corner stays within 0.25 ns, and each output
+buffer to at least ``sg13g2_buf_4``, the driving cell that the constraints assume at the block's inputs. Hold repair may put a delay
+cell in front of an input buffer, beside it. No cell on a port's net stands more than 50 um from the pin.
+
 The strip line is the narrow outline's core edge. The narrow die is 94% of the base die width rounded down to the 0.48 um site grid,
 2,651.04 um, with the base's core margins, so its core ends at x = 2,640.96 um. Every macro with its 10 um halo, and every north and
 south pin, lies at least 10 um west of that line, and the strip east of it holds only standard cells. The narrow revision therefore
@@ -525,7 +531,9 @@ pins before the tree is built, and the tree builder balances that buffer with th
 drives more than eight sinks, because the kit's fanout limit of 8 binds clock nets too. The tree builder clusters only nets of more
 than 200 sinks, so the smaller gated nets (the row buffers' staging clock among them) got leaves up to 950 um from their registers.
 After the tree, every register more than 100 um from its leaf gets a leaf of its own, and a gated branch that arrives more than
-0.11 ns after the mean is moved up its delay chain. Buffers stand 300 um apart in clusters of 100 um. The fabric tree is local to the
+0.11 ns after the mean is moved up its delay chain. A clock buffer that either step leaves without a load is removed with its net.
+Each SRAM clock buffer is then hung from a nearby clock net and sized so that its SRAM pins come nearest the register mean at both
+corners, within the 0.30 ns derived under SRAM read path. Buffers stand 300 um apart in clusters of 100 um. The fabric tree is local to the
 west column.
 
 Scan
