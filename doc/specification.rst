@@ -697,6 +697,10 @@ Port budgets count from the mean clock arrival at the port registers, and every 
      - 3.75 ns
      - pin register only
 
+The constraints of both modes also hold every net of the block to a transition of 1.0 ns and a fanout of 8. The kit's Liberty allows
+2.5 ns, behind which a gate is about 0.35 ns slower at the slow corner than behind a 0.1 ns edge; behind 1.0 ns it is about 0.2 ns
+slower. The fanout limit is the kit's, which the SRAM views leave out. Both limits go to the chip with the hand-off constraints.
+
 Latency
 ~~~~~~~
 
