@@ -145,7 +145,12 @@ namespace eval eco_ports {
     set channel [open $path w]
     puts $channel "port,direction,cells,masters,distance_um,wire_um"
     set longest 0.0
-    foreach bterm [lsort -command compare_names [[ord::get_db_block] getBTerms]] {
+    set bterms {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      dict set bterms [$bterm getName] $bterm
+    }
+    foreach name [lsort -dictionary [dict keys $bterms]] {
+      set bterm [dict get $bterms $name]
       set net [$bterm getNet]
       if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
         continue
@@ -161,16 +166,13 @@ namespace eval eco_ports {
         set distance [expr { max($distance, abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
                                             + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) }]
       }
+      # An unread input has no cell and no wire
       set wire [routed_length $net]
       set longest [expr { max($longest, $wire) }]
-      puts $channel [format "%s,%s,%s,%s,%.1f,%.1f" [$bterm getName] [string tolower [$bterm getIoType]] [join $names " "] \
-        [join $masters " "] [expr { $distance / double($dbu) }] $wire]
+      puts $channel [format "%s,%s,%s,%s,%.1f,%s" [$bterm getName] [string tolower [$bterm getIoType]] [join $names " "] \
+        [join $masters " "] [expr { $distance / double($dbu) }] [expr { $wire < 0 ? "" : [format %.1f $wire] }]]
     }
     close $channel
     puts [format "ECO ports: the longest port wire is %.1f um (%s)" $longest $path]
-  }
-
-  proc compare_names { a b } {
-    return [string compare -dictionary [$a getName] [$b getName]]
   }
 }
