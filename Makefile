@@ -134,7 +134,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl
+ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/eco_drivers.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 

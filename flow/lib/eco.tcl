@@ -93,6 +93,7 @@ proc net_pins { net } {
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_macro_pins.tcl]
 source [file join [file dirname [info script]] eco_ports.tcl]
+source [file join [file dirname [info script]] eco_drivers.tcl]
 
 # One round: repair, legalize, route the changed nets again and extract
 # A round repairs on the extracted parasitics with estimates for the nets that it changes, so its own estimate can
@@ -112,6 +113,9 @@ proc eco_round { round } {
       set pins([$net getName]) [net_pins $net]
     }
   }
+
+  # Drivers over the transition limit, on this round's extraction
+  eco_drivers::upsize
 
   # Repair
   # Without a parasitics source the resizer times the nets it changes with no wire at all. The placement
