@@ -533,7 +533,7 @@ than 200 sinks, so the smaller gated nets (the row buffers' staging clock among 
 After the tree, every register more than 100 um from its leaf gets a leaf of its own, and a gated branch that arrives more than
 0.11 ns after the mean is moved up its delay chain. A clock buffer that either step leaves without a load is removed with its net.
 Each SRAM clock buffer is then hung from a nearby clock net and sized so that its SRAM pins come nearest the register mean at both
-corners, within the 0.30 ns derived under SRAM read path. Buffers stand 300 um apart in clusters of 100 um. The fabric tree is local to the
+corners, within the 0.50 ns derived under SRAM read path. Buffers stand 300 um apart in clusters of 100 um. The fabric tree is local to the
 west column.
 
 Scan
@@ -588,18 +588,20 @@ SRAM read path
    * - Wire to the register at the pins and its setup *(estimate)*
      - 0.25
    * - Clock arrival difference between SRAM and register
-     - 0.30
+     - 0.50
    * - Slack *(estimate)*
-     - 0.60 to 0.95
+     - 0.40 to 0.75
 
 The clock to output is about 5.25 ns in the kit's slow Liberty for both macros, and 5.55 to 5.90 ns once derated over the range of
 clock slews and loads we expect. This path sets the clock, so no logic may stand between an SRAM output and its register.
 
-Every SRAM clock pin must arrive within 0.30 ns of the register mean at the slow and the fast corner. We first took 0.10 ns, but
-the tree is balanced on placement estimates, and routing moves each SRAM's clock against the registers by a different amount. On the
-base outline the pins were 0.30 ns late at the slow corner and 0.14 ns at the fast one after routing (run f16c470). With the pins
-balanced at the tree, global route still put them 0.07 ns early to 0.14 ns late (commit 1a12bd3, at the tree built with four threads). The kit's Liberty for
-both macros shows what the 0.30 ns costs at each corner:
+Every SRAM clock pin must arrive within 0.50 ns of the register mean at the slow and the fast corner. We first took 0.10 ns, then
+0.30 ns, but the tree is balanced on placement estimates, and routing moves each SRAM's clock against the registers by a different
+amount. The estimates read the registers' latency, which is mostly wire, about 0.6 ns longer than routing gives, and the SRAM
+branches, which hang from delay chains and are mostly cell delay, nearly right, so balanced SRAM pins come out late. On the base
+outline of run 8bb7a76 the pins were balanced within 0.09 ns at the tree, and after routing arrived up to 0.486 ns after the mean at
+the slow corner and 0.313 ns at the fast one (0.332 and 0.188 ns on the narrow outline). Release 1.1's tree, without the balancing,
+had 0.295 ns on the base outline (run f16c470). The kit's Liberty for both macros shows what the 0.50 ns costs at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -612,13 +614,13 @@ both macros shows what the 0.30 ns costs at each corner:
    * - Clock to output (``A_DOUT``, ``B_DOUT``)
      - 5.15 to 5.57
      - 1.87 to 2.05
-     - comes off the read path above, which keeps 0.60 ns
+     - comes off the read path above, which keeps 0.40 ns
      - adds to the hold of the registers at the outputs, met by over 1.5 ns
    * - Setup of address and data
      - -1.27 to -0.07
      - -0.54 to 0.12
      - helps
-     - comes off the address path below, which keeps 3.15 ns
+     - comes off the address path below, which keeps 2.95 ns
    * - Setup of ``MEN``, ``WEN`` and ``REN``
      - up to 0.97
      - up to 0.51
@@ -654,11 +656,11 @@ and reduced to bank addresses.
    * - 480 um of Metal3 and Metal5 with two buffers *(estimate)*
      - 0.60
    * - Clock arrival difference between register and SRAM
-     - 0.30
+     - 0.50
    * - SRAM address setup (negative in the Liberty, no credit taken)
      - 0.00
    * - Slack *(estimate)*
-     - 3.15
+     - 2.95
 
 Ports
 ~~~~~

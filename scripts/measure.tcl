@@ -376,7 +376,7 @@ if { ![dict size $sram_arrivals] } {
 # Clock arrivals
 # The layout holds SRAMs, so sign-off holds port registers within 3% of the period or 500 ps of the mean,
 # whichever is larger, and not within the 2% or 300 ps of a block without macros. The specification's SRAM
-# budgets (Budgets, SRAM read path) allow 0.30 ns between the clock at each SRAM clock pin and the register mean.
+# budgets (Budgets, SRAM read path) allow 0.50 ns between the clock at each SRAM clock pin and the register mean.
 set clocks {}
 foreach clock [all_clocks] {
   if { ![$clock is_virtual] } {
@@ -388,7 +388,7 @@ if { ![llength $clocks] } {
 }
 set share 0.03
 set least 0.5
-set sram_offset_limit 0.30
+set sram_offset_limit 0.50
 foreach clock $clocks {
   lassign [::clock_arrival::measure $clock] clock pins means
   if { ![dict size $pins] } {
