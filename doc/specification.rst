@@ -599,7 +599,7 @@ Every SRAM clock pin must arrive within 0.50 ns of the register mean at the slow
 0.30 ns, but the tree is balanced on placement estimates, and routing moves each SRAM's clock against the registers by a different
 amount. The estimates read the registers' latency, which is mostly wire, about 0.6 ns longer than routing gives, and the SRAM
 branches, which hang from delay chains and are mostly cell delay, nearly right, so balanced SRAM pins come out late. On the base
-outline of run 8bb7a76 the pins were balanced within 0.09 ns at the tree, and after routing arrived up to 0.486 ns after the mean at
+outline of run aeab685 the pins were balanced within 0.09 ns at the tree, and after routing arrived up to 0.486 ns after the mean at
 the slow corner and 0.313 ns at the fast one (0.332 and 0.188 ns on the narrow outline). Release 1.1's tree, without the balancing,
 had 0.295 ns on the base outline (run f16c470). The kit's Liberty for both macros shows what the 0.50 ns costs at each corner:
 
