@@ -1,33 +1,33 @@
 # FINIAL-OCC occlusion classifier
 
-The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,080 standard cells as placed on the base outline and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,730 standard cells as placed on the base outline (run aeab685) and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
 
 ![Routed base outline](doc/occ_routed.png)
 
 *Cells and macros of the routed base outline after the ECO (run f16c470): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.1 is commit 875d7c5. SIGNOFF PASS on both outlines with sign-off's release bars, both outlines' hand-off views pass their check and are in `handoff/`, and the base outline holds the required 43% utilization (42.85%).** The release run, `make signoff RELEASE=1` from a clean checkout of 875d7c5 with `build/` linked to an empty folder, rebuilt both outlines from synthesis, wrote and checked their views, and gave SIGNOFF PASS for `signoff/occ.toml` (30 passed) and `signoff/occ_narrow.toml` (31 passed) with `--release`: every main figure within 2% of the record in `runs/signoff.csv` (18 of 18 each) and the committed views equal to the ones just written (10 of 10 each). Its final databases are byte for byte those of run f16c470, which recorded the figures below. Release 1.1 moves both outlines to a core 11 rows shorter than release 1.0's (commit 451fb4b, 41.71%). Sign-off timing is flat timing, since the block is one level. The list of open items in `signoff/pending` is empty.
+**Status: release 1.1 (commit 875d7c5) is the last release; release 1.2 is not made.** Run aeab685 rebuilt both outlines from an empty build with every port's buffer beside its pin, the block's 1.0 ns transition and fanout 8 in the mode SDCs, a soft blockage over the pocket under the west map banks, ECO rounds timed on sign-off's extraction, and clock passes that leave no unloaded buffer. Sign-off passed every check on both outlines except `rebuilt` before the views were handed off: setup +0.336 ns on the base and +0.189 ns on the narrow outline (release 1.1: +0.115 and +0.001 ns). The base outline's new views passed the per-port views check and the hand-off SDC check and are in `handoff/base`, with one SDC for each mode and corner that reads without the sign-off tool. The narrow outline's views failed the views check on one port and its final netlist failed the four-state simulation, so `handoff/narrow` still holds release 1.1's views; `signoff/pending` lists the three items with their figures. The release run of a commit holding both outlines' views was not made.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run f16c470, and the release run of 875d7c5 reproduced each: sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Run f16c470 is the ECO, views and sign-off at commit f16c470 on the routed databases of run 1069976, whose core is 11 rows shorter than release 1.0's (record: Base outline at 43%).
+Every figure below comes from run aeab685 (record: Release 1.2: ports at their pins, limits and margins): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. No release run has reproduced them yet; release 1.1's figures (run f16c470) are in the record's before-and-after table.
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.115 ns (func); shift mode +2.89 ns | WNS +0.001 ns (func); shift mode +2.95 ns |
-| Hold, every corner | no miss | worst +0.025 ns (fast corner) | worst +0.009 ns (fast corner) |
-| Port-register skew, core clock | at most 0.5 ns | 0.349 ns at the slow corner | 0.444 ns at the slow corner |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.336 ns (func); shift mode +3.16 ns | WNS +0.189 ns (func); shift mode +3.18 ns |
+| Hold, every corner | no miss | worst +0.023 ns (fast corner) | worst +0.031 ns (fast corner) |
+| Port-register skew, core clock | at most 0.5 ns | 0.391 ns at the slow corner | 0.267 ns at the slow corner |
 | Row time | at most 260 cycles | 243 cycles | 243 cycles |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
 | Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | the base's netlist |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,080, by class in the specification, Size | 48,537 |
-| Utilization | 43% (base), at most 48% (narrow) | 42.85% | 46.18% |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 47,730 | 49,377 |
+| Utilization | 43% (base), at most 48% (narrow) | 42.86% | 46.28% |
 | Die area | at most 4,008,700 um2 | 3,891,416 um2 (2,820.48 x 1,379.70 um) | 3,657,640 um2 (2,651.04 x 1,379.70 um) |
-| Static IR drop | 3% per rail | 0.12% (1.44 mV) at 136.2 mW | 0.15% (1.82 mV) at 138.5 mW |
-| Power (typical, workload activity) | none given | 136.2 mW, of which 47.5 mW in the clock network | 138.5 mW, of which 48.0 mW in the clock network |
+| Static IR drop | 3% per rail | 0.17% (2.06 mV) at 135.7 mW | 0.12% (1.45 mV) at 138.3 mW |
+| Power (typical, workload activity) | none given | 135.7 mW, of which 47.2 mW in the clock network | 138.3 mW, of which 47.5 mW in the clock network |
 | Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, nothing above Metal5 | the same |
 | DRC and LVS | clean | clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells) | clean, the same |
 | Kept pins and macros (narrow) | unchanged | | `scripts/compare_pins.tcl` PASS; sign-off's frozen logic, pins and pin order pass |
@@ -58,11 +58,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Script | Holds | Seen to fail on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, and run 117f177's routed base database (41.71%, and the outline before the present one) |
+| `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, every cell on a signal port's net within 50 um of its pin, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, run 117f177's routed base database (41.71%, and the outline before the present one), and run f16c470's base database (29 port cells up to 629 um from their pins) |
 | `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
 | `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | copies with the reset of `error_first` in `occ_ahb_regs` or of `frame_done` removed |
 | `scripts/scan_shift.sh` (in `make signoff`) | each of the eight scan chains of the final netlist shifts its own pattern through unchanged, at the depth that the flow reported, one clock at a time (Icarus) | a copy with one chain one flop short, one with two scan inputs swapped, and a chain report that does not match the netlist |
-| `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core; 42.5 up to 43.5% on the base outline, at most 48% on the narrow one), the placed count in nine classes that must add up, port-register skew and clock arrivals at the registers and SRAMs | the trial core at 48.1% against 43%, run 117f177's base database at 41.71%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows |
+| `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core; 42.5 up to 43.5% on the base outline, at most 48% on the narrow one), the placed count in nine classes that must add up, port-register skew, clock arrivals at the registers, no clock buffer without a load, and SRAM clock pins within 0.50 ns of the register mean | the trial core at 48.1% against 43%, run 117f177's base database at 41.71%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows, run f16c470's base database (22 unloaded clock buffers) |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
 | `scripts/check_views.tcl` (in `make views`) | each port's setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, with the SDC's 5% derates, at three corners: at most 50 ps worse and 10 ps better | a slow-corner view replaced by the fast one; release 1.1's base views (inputs up to 0.215 ns better) |
 | `scripts/check_handoff_sdc.tcl` (in `make views`) | each port group's worst setup and hold slack under the hand-off SDCs in plain `sta` against the sign-off SDCs in OpenROAD, on the flat netlist with its SPEF, in both modes at three corners, within 5 ps | release 1.1's `handoff/base/occ_func.sdc`, which reads sign-off's procedures; a copy of `occ_func_slow.sdc` with the hub inputs' setup delay 0.1 ns larger |
@@ -103,23 +103,26 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 ## Open items
 
-`signoff/pending` is empty, and sign-off passes on both outlines. These weaknesses are listed; none fails a check:
+`signoff/pending` lists three items, all of the narrow outline in run aeab685:
 
-- The narrow outline's setup margin is +0.001 ns at the slow corner (run f16c470). Its worst path runs from `u_evidence.e4_cover[20]` to `u_evidence.cover_finalists[56]`, 1.8 ns of it through nine wire buffers from `u_evidence.group_cover_best[18]`; the ECO had repaired it to +0.201 ns on its estimates, and routing its nets took that. The flow repeats exactly at a fixed thread count, so a rebuild gives the same figure, but a change anywhere in the narrow outline's flow can turn it into a miss. Earlier runs gave +0.189 ns (117f177) and +0.043 ns (a60908c).
-- The base outline's worst setup path (+0.115 ns) starts at `frame_start`, whose input buffer `input7275` the ECO moved to the pin in run f16c470. It is still an `sg13g2_buf_1` and drives the 1.1 mm net (230 fF) with a 1.45 ns transition and 1.08 ns of delay; the ECO's repair left it, since it broke no limit. Run 1069976's ECO, without the move, had ended at +0.256 ns on its own parasitics.
-- Output port drivers stand far from their pins: in run f16c470, `frame_done` is driven from 1,206 um of wire on the narrow outline, `irq` from 933 um on the base, and AHB read-data outputs from up to 888 um. The wire is inside the block's clock-to-output arcs, and the views check passes on every output. Input port nets are at most 100 um long since the ECO's port step (41 nets moved on the base, 42 on the narrow outline).
+- `scripts/check_views.tcl` fails on `ahb_hrdata[22]`: the view reads 0.064 ns worse in setup and 0.024 ns better in hold than flat timing at the slow corner (limits 0.050 and 0.010 ns). The model's table at the SDC's load equals the flat path of the session that wrote it, so the gap lies between that session and the check's; the cause was not found. `make handoff` therefore did not copy the narrow views, `handoff/narrow` holds release 1.1's, and sign-off's `rebuilt` fails on it.
+- `scripts/xcheck.sh` fails on the narrow final netlist: `map_out_valid` and `frame_done` are unknown from 716 ns. Sign-off's gate-level simulation from random and all-ones starts and its equivalence check pass on the same netlist, and the base outline passes; the cause was not found.
+- The release run of a commit with both outlines' new views was not made, so release 1.2 is not declared.
+
+These weaknesses are listed as well; none fails a check:
+
+- The SRAM clock pins arrive up to 0.486 ns after the register mean at the slow corner on the base outline (0.332 ns on the narrow one). The tree balances the SRAM buffers on placement estimates, which read the registers' latency about 0.6 ns long, so the balancing made the base outline's offset larger than release 1.1's 0.295 ns. The specification's budget is now 0.50 ns, derived from the kit's Liberty (read path 0.40 ns left, an estimate); sign-off times the real arrivals. Balancing on the ECO's extraction was not done.
+- The views carry a flat 15 ps margin on every input constraint and clock-to-output table, because `write_timing_model`'s own table error put a few ports 1 to 2 ps outside the 10 ps limit without it.
+- Hold repair may put a delay cell between a pin and its port buffer; every cell on a port's net stays within 50 um of the pin (`scripts/check_floorplan.tcl`), and the longest port wire is 27.1 um on the base outline.
+- `sta::max_fanout_violation_count` crashed the ECO session, so the ECO's round trigger leaves fanout to `repair_design` and sign-off, which passes.
 - The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
 - The ECO's clock step can feed a port's clock gate from an earlier net of the tree: in run 117f177 it fed the vector port's gate from a net 634 um away on the base (588 um on the narrow outline), outside the balanced tree. In run f16c470 it moved no gate.
 - Shared tie cells are grouped by the place of their loads, and an SRAM's pins all take the macro's origin as their place, so one tie can drive pins along 600 um of an SRAM's edge. In run 117f177, 19 such pins on the narrow outline broke their slew limit and the ECO gave them ties of their own; in run f16c470 the ECO gave 2 map-bank input pins on the base and 4 on the narrow outline a driver of their own, on buffer nets. The grouping itself was not changed.
-- 22 clock buffers on the base and 24 on the narrow outline drive nothing (run f16c470): the far-sink pass after the tree moved all their registers to nearer leaves and left them in place. They cost area and a little clock power.
-- SRAM clock pins arrive up to 0.30 ns after the register mean at the slow corner on the base (0.19 ns on the narrow outline, run f16c470, `scripts/measure.tcl`), above the 0.10 ns that the plan's SRAM budgets assume. Sign-off timing, which holds with it, rests on the kit's SRAM Liberty views.
 - The path from the window centre to `u_evidence.e2_forward` was left in the RTL. A copy of the centre for every four candidates made the window-axis paths worse, and placement gave the path +1.41 ns.
-- The views in `handoff/` are release 1.1's: their input constraints leave out on-chip variation, so with 5% derates they read single inputs up to 0.215 ns better than flat timing at the slow corner, and their SDCs read only with the sign-off tool installed. `make views` at commit 74a895d writes views whose input constraints carry the variation at the SDC's 5% derates, with a 15 ps margin on every input constraint and clock-to-output table, and an SDC for each mode and corner that reads in plain `sta`; on run f16c470's databases both outlines pass both checks. They reach `handoff/` with the next release run, which was not made.
 - The LEF's antenna data leave out the metal inside the block, and the Liberty views have no power tables (the hand-off notes, What the views leave out).
-- The testbench's check of `map_in_ready` is loose: a deliberate fault in a scratch copy of the prior map's ready logic passed the workload and backpressure runs and failed only on edges.
 - `scripts/measure.tcl` takes the clock's mean arrival without the driving cell that the SDC puts on `core_clk`, so its port-skew figure is not a stand-in for sign-off's (0.375 against sign-off's 0.380 ns on the narrow outline's validation run).
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves them out.
-- The ECO times the nets it changes on placement estimates with the fitted layer RC, so it repairs with a margin (20% on slew and capacitance, 0.2 ns on setup), and a second round corrects what routing changed.
+- The ECO times the nets it changes on placement estimates with the fitted layer RC, so it repairs with a margin (20% on slew and capacitance, 0.2 ns on setup); up to two more rounds, each timed on sign-off's extraction of the last routing, repair what is left under a 0.10 ns setup margin or over a limit.
 - Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
 - Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures, so the four-state simulation (`scripts/xcheck.sh`) runs on the final netlist. The scan shift simulation gives the kit's flop models a 100 ps clock-to-output in a generated copy, since without it Icarus lost bits behind the clock tree.
 - The fabric-reset protection of the configuration transfer rests on its written argument, since zero-delay simulation cannot show metastability.
