@@ -4,7 +4,7 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run f16c470): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run aeab685): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
 **Status: release 1.1 (commit 875d7c5) is the last release; release 1.2 is not made.** Run aeab685 rebuilt both outlines from an empty build with every port's buffer beside its pin, the block's 1.0 ns transition and fanout 8 in the mode SDCs, a soft blockage over the pocket under the west map banks, ECO rounds timed on sign-off's extraction, and clock passes that leave no unloaded buffer. Sign-off passed every check on both outlines except `rebuilt` before the views were handed off: setup +0.336 ns on the base and +0.189 ns on the narrow outline (release 1.1: +0.115 and +0.001 ns). The base outline's new views passed the per-port views check and the hand-off SDC check and are in `handoff/base`, with one SDC for each mode and corner that reads without the sign-off tool. The narrow outline's views failed the views check on one port and its final netlist failed the four-state simulation, so `handoff/narrow` still holds release 1.1's views; `signoff/pending` lists the three items with their figures. The release run of a commit holding both outlines' views was not made.
 
