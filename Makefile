@@ -348,7 +348,6 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/$(VIEWS_TOP).gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/$(VIEWS_TOP).v
 	cp $(REPORTS)/scan_chains.txt $(VIEWS)/$(VIEWS_TOP)_scan_chains.txt
 # write_timing_model counts the input ports' driving cell into every arc, so the models are written from a copy of
 # the functional SDC without it.

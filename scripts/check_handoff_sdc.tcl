@@ -85,6 +85,7 @@ proc signoff_side { corner sdc path } {
     read_liberty $library
   }
   read_spef $folder/${design}_$corner.spef
+  require_full_annotation $folder/${design}_$corner.spef
   analysis_settings
   set ::clock_tree_built 1
   source $sdc
@@ -103,6 +104,7 @@ proc handoff_side { corner sdc path } {
   read_verilog $netlist
   link_design $design
   read_spef $folder/${design}_$corner.spef
+  require_full_annotation $folder/${design}_$corner.spef
   analysis_settings
   rename source hidden_source
   proc source { args } {

@@ -71,6 +71,7 @@ proc flat_side { corner path } {
     read_liberty $library
   }
   read_spef $folder/${design}_$corner.spef
+  require_full_annotation $folder/${design}_$corner.spef
   source $constraints
   set_propagated_clock [all_clocks]
   analysis_settings

@@ -39,12 +39,22 @@ models=(
   "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$memories/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$cells/sg13g2_stdcell.v"
   "$cells/sg13g2_udp.v"
 )
 
 mkdir -p "$out"
 rm -f "$out/xcheck.vvp" "$out/compile.log" "$out/run.log"
+
+# Every flop and latch gets 100 ps on Q in a copy of the cell models, as in scripts/scan_shift.sh. With no delay, a
+# flop or SRAM that sits behind more clock buffers than the flop that feeds it takes that flop's new Q at the same
+# edge, so data can move a cycle early and an SRAM can read a word that was never written, which is unknown.
+delayed=$out/sg13g2_stdcell_delayed.v
+sed 's/^\([[:space:]]*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' "$cells/sg13g2_stdcell.v" > "$delayed"
+if ! grep -q "buf #0.1 (Q, int_fwire_IQ);" "$delayed"; then
+  echo "XCHECK FAIL: no flop output to delay in $cells/sg13g2_stdcell.v" >&2
+  exit 1
+fi
+models+=("$delayed")
 
 # The cell models' specify blocks draw "sorry" notes from Icarus, which do not stop the build
 if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \

@@ -47,6 +47,23 @@ proc analysis_settings {} {
   sta::set_gated_clk_checks_enabled 1
 }
 
+# Fails unless the corner's SPEF annotates every driver's net in full in this session. A netlist without a cell that
+# the SPEF names leaves that cell's nets partly annotated, with the wire to their other loads missing: run 1e9a9dd's
+# narrow netlist without its antenna diodes lost the wire to the next cell on 41 nets, ahb_hrdata[22]'s among them.
+proc require_full_annotation { spef } {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
+    error "report_parasitic_annotation gave no counts for $spef:\n$text"
+  }
+  if { $partial > 0 } {
+    error "$spef leaves $partial drivers partly annotated in this session"
+  }
+  puts "$spef: every annotated driver in full ($unannotated drivers without parasitics)"
+}
+
 # Puts a comment line at the head of a generated file
 proc stamp_file { path opening closing text } {
   set input [open $path r]

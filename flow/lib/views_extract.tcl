@@ -12,6 +12,44 @@ foreach file [list $database $rules] {
 
 read_db $database
 
+# Hand-off netlist
+# The flow's final netlist leaves out every cell without logic, the antenna diodes with the fill, but the SPEF names
+# the diodes' pins, so a chip that reads that netlist with the SPEF loses the wire beyond each diode. The hand-off
+# netlist keeps the diodes and leaves out only cells without signal pins (fill, decap, taps).
+set removed {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [$master getType] eq "CORE_ANTENNACELL" || [$master isBlock] } {
+      continue
+    }
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni { POWER GROUND } } {
+        set signal 1
+        break
+      }
+    }
+    if { !$signal } {
+      lappend removed [$master getName]
+    }
+  }
+}
+set netlist $folder/$design.v
+write_verilog -remove_cells $removed $netlist
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } {
+    incr diodes
+  }
+}
+set input [open $netlist r]
+set written [regexp -all -line {^\s*sg13g2_antennanp\s} [read $input]]
+close $input
+if { $written != $diodes } {
+  error "$netlist holds $written antenna diodes of the database's $diodes"
+}
+puts "Wrote $netlist with $diodes antenna diodes"
+
 # The database holds a tenth of the kit's resistance on every via layer above Cont (Via1 2 ohm where the
 # technology LEF gives 20), so each cut layer gets the LEF's figure per cut, as in sign-off.
 set via_ohms { Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2 }

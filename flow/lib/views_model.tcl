@@ -15,6 +15,7 @@ foreach library [corner_libraries $corner] {
   read_liberty $library
 }
 read_spef $parasitics
+require_full_annotation $parasitics
 source $constraints
 set_propagated_clock [all_clocks]
 analysis_settings

@@ -14,6 +14,7 @@ foreach library [corner_libraries $corner] {
   read_liberty $library
 }
 read_spef $parasitics
+require_full_annotation $parasitics
 analysis_settings
 
 # Sign-off reads the SDC with the tree built, so its port delays take a reference pin.
