@@ -155,3 +155,25 @@ Sign-off: ``occ`` 29 passed, failed only ``rebuilt`` before ``make handoff``; ``
 The project's checks passed on the base outline (measure after the budget change). On the narrow outline the views check failed on
 ``ahb_hrdata[22]`` and the four-state simulation on ``map_out_valid``, both listed in ``signoff/pending`` with their figures. The
 release run of this commit was not made.
+
+Run 1e9a9dd
+-----------
+
+``make signoff`` at commit 1e9a9dd, at eight threads, from an empty build on a new machine (2 h 46 min). The base outline's final
+database has the SHA-256 of run aeab685's (the views' manifest gives it), and sign-off's ``--record`` left ``runs/signoff.csv``
+unchanged on both outlines, so every figure above stands for this run too. The narrow outline failed the same two checks of our own,
+and both were faults of the checks:
+
+- The views check's flat session read the flow's final netlist, which leaves out the antenna diodes, with the SPEF, which names
+  their pins. The session lost the wire beyond each diode on 41 nets (``report_parasitic_annotation``: 41 drivers partly
+  annotated); on ``ahb_hrdata[22]`` the wire from the ``sg13g2_a21oi_2`` to the next buffer read 0 ps against 25 ps, so flat timing
+  read the port 0.049 ns early. ``flow/lib/views_extract.tcl`` now writes the hand-off netlist with the 306 diodes, and every views
+  session fails on a partly annotated driver (seen on the old netlist: 41). The chip would have met the same loss with the old netlist.
+- ``scripts/xcheck.sh`` simulated the flops with no delay on Q, so a flop behind more clock buffers took the new Q of the flop
+  before it. It now gives flops 100 ps on Q, as ``scripts/scan_shift.sh`` does, and passes on both outlines; a copy of the narrow
+  netlist with ``u_ahb.error_first``'s reset tied off fails.
+
+With commit ca2d261's checks the views of both outlines pass the views check (view minus flat from -0.016 to -0.014 ns at every
+corner on both) and the hand-off SDC check, and are in ``handoff/``. ``make signoff-base`` and ``make signoff-narrow`` at commit 72c4fcb,
+on this run's databases: SIGNOFF PASS ``occ`` (30 passed) and ``occ_narrow`` (31 passed), with ``signoff/pending`` empty. The release
+run was not made.

@@ -6,7 +6,7 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run aeab685): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.1 (commit 875d7c5) is the last release; release 1.2 is not made.** Run aeab685 rebuilt both outlines from an empty build with every port's buffer beside its pin, the block's 1.0 ns transition and fanout 8 in the mode SDCs, a soft blockage over the pocket under the west map banks, ECO rounds timed on sign-off's extraction, and clock passes that leave no unloaded buffer. Sign-off passed every check on both outlines except `rebuilt` before the views were handed off: setup +0.336 ns on the base and +0.189 ns on the narrow outline (release 1.1: +0.115 and +0.001 ns). The base outline's new views passed the per-port views check and the hand-off SDC check and are in `handoff/base`, with one SDC for each mode and corner that reads without the sign-off tool. The narrow outline's views failed the views check on one port and its final netlist failed the four-state simulation, so `handoff/narrow` still holds release 1.1's views; `signoff/pending` lists the three items with their figures. The release run of a commit holding both outlines' views was not made.
+**Status: release 1.1 (commit 875d7c5) is the last release; release 1.2 is not made.** Run aeab685 rebuilt both outlines from an empty build with every port's buffer beside its pin, the block's 1.0 ns transition and fanout 8 in the mode SDCs, a soft blockage over the pocket under the west map banks, ECO rounds timed on sign-off's extraction, and clock passes that leave no unloaded buffer: setup +0.336 ns on the base and +0.189 ns on the narrow outline (release 1.1: +0.115 and +0.001 ns). Run 1e9a9dd rebuilt both outlines from an empty build to the same final databases (the base's has the same SHA-256 as run aeab685's, and `runs/signoff.csv` came out unchanged). Its narrow outline's two failures were faults of our own checks, fixed at commit ca2d261: the hand-off netlist left out the antenna diodes that the SPEF names, so the check's flat session lost the wire beyond each diode on 41 nets (`ahb_hrdata[22]` read 0.064 ns fast), and the four-state simulation ran zero-delay flops, which race behind a clock tree. With those fixes both outlines' views pass the per-port views check and the hand-off SDC check and are in `handoff/`, and `make signoff-base` and `make signoff-narrow` at commit 72c4fcb on run 1e9a9dd's databases gave SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), every check of our own passing. The release run (`make signoff RELEASE=1` on a clean checkout) of a commit holding both outlines' views was not made; a full build took 2 h 46 min on this machine in run 1e9a9dd.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
@@ -60,11 +60,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 |---|---|---|
 | `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, every cell on a signal port's net within 50 um of its pin, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, run 117f177's routed base database (41.71%, and the outline before the present one), and run f16c470's base database (29 port cells up to 629 um from their pins) |
 | `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
-| `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | copies with the reset of `error_first` in `occ_ahb_regs` or of `frame_done` removed |
+| `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | a copy of run 1e9a9dd's narrow netlist with the reset of `u_ahb.error_first` tied off (`ahb_hresp` unknown); the narrow netlist itself before the flops had a delay on Q (unknowns from 716 ns, a race). A copy with `frame_done`'s reset tied off passes, since that flop loads a known value at the first edge after reset, before the check starts |
 | `scripts/scan_shift.sh` (in `make signoff`) | each of the eight scan chains of the final netlist shifts its own pattern through unchanged, at the depth that the flow reported, one clock at a time (Icarus) | a copy with one chain one flop short, one with two scan inputs swapped, and a chain report that does not match the netlist |
 | `scripts/measure.tcl` (in `make signoff`) | utilization as the plan defines it (cells without fill and decap, plus SRAMs, over the core; 42.5 up to 43.5% on the base outline, at most 48% on the narrow one), the placed count in nine classes that must add up, port-register skew, clock arrivals at the registers, no clock buffer without a load, and SRAM clock pins within 0.50 ns of the register mean | the trial core at 48.1% against 43%, run 117f177's base database at 41.71%, a missing parasitics file, a clock net left out of the parasitics, a database with one buffer under a name that no class knows, run f16c470's base database (22 unloaded clock buffers) |
 | `scripts/compare_pins.tcl` (in `make signoff-narrow`) | the north, south and west pins of the narrow outline's final database against the base's, pin by pin (name, layer, shape, place), the east pins on the moved edge, and every macro's master, place and orientation | a database with `map_in_data[0]` one track east, and one with a map bank one site west (written by `tests/cases/narrow_bad_databases.tcl`) |
-| `scripts/check_views.tcl` (in `make views`) | each port's setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, with the SDC's 5% derates, at three corners: at most 50 ps worse and 10 ps better | a slow-corner view replaced by the fast one; release 1.1's base views (inputs up to 0.215 ns better) |
+| `scripts/check_views.tcl` (in `make views`) | each port's setup and hold slack from the Liberty views (hold from their minimum copies), under a top that only instantiates the block, against the flat netlist with its SPEF, with the SDC's 5% derates, at three corners: at most 50 ps worse and 10 ps better | a slow-corner view replaced by the fast one; release 1.1's base views (inputs up to 0.215 ns better); the flat session fails on a netlist without the antenna diodes (41 drivers partly annotated on run 1e9a9dd's narrow outline) |
 | `scripts/check_handoff_sdc.tcl` (in `make views`) | each port group's worst setup and hold slack under the hand-off SDCs in plain `sta` against the sign-off SDCs in OpenROAD, on the flat netlist with its SPEF, in both modes at three corners, within 5 ps | release 1.1's `handoff/base/occ_func.sdc`, which reads sign-off's procedures; a copy of `occ_func_slow.sdc` with the hub inputs' setup delay 0.1 ns larger |
 | `flow/lib/views_abstract.tcl` (in `make views`) | the abstract LEF's supply pins are VDD and VSS on TopMetal1 only, with every strap; every cell pin on a port's net has antenna areas in the cells' LEF, which give the port's gate and diffusion areas | a database with one VDD strap copied onto Metal5; a copy of the cells' LEF without the gate area of `sg13g2_buf_1` |
 
@@ -103,10 +103,8 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 ## Open items
 
-`signoff/pending` lists three items, all of the narrow outline in run aeab685:
+`signoff/pending` is empty: sign-off lists no open item on either outline (run 1e9a9dd's databases, commit 72c4fcb).
 
-- `scripts/check_views.tcl` fails on `ahb_hrdata[22]`: the view reads 0.064 ns worse in setup and 0.024 ns better in hold than flat timing at the slow corner (limits 0.050 and 0.010 ns). The model's table at the SDC's load equals the flat path of the session that wrote it, so the gap lies between that session and the check's; the cause was not found. `make handoff` therefore did not copy the narrow views, `handoff/narrow` holds release 1.1's, and sign-off's `rebuilt` fails on it.
-- `scripts/xcheck.sh` fails on the narrow final netlist: `map_out_valid` and `frame_done` are unknown from 716 ns. Sign-off's gate-level simulation from random and all-ones starts and its equivalence check pass on the same netlist, and the base outline passes; the cause was not found.
 - The release run of a commit with both outlines' new views was not made, so release 1.2 is not declared.
 
 These weaknesses are listed as well; none fails a check:
