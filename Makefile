@@ -36,7 +36,8 @@ all: eco
 
 # Stage inputs
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage's list of
-# input hashes sits beside its output, and the next stage's list takes it in.
+# input hashes sits beside its output, and the next stage's list takes it in. The list is first written to a file
+# named with the shell's process number, since the two outlines' sign-off targets check the base's stamps side by side.
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC) $(CONFIG) flow/lib/synth.tcl
 FLOORPLAN_INPUTS := $(CONFIG) $(OUTLINE) flow/occ/floorplan.tcl flow/occ/pins.tcl flow/occ/pdn.tcl flow/occ/scan_swap.tcl \
   flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/rows.tcl
@@ -56,8 +57,8 @@ FINAL_INPUTS := $(CONFIG)
 
 define input_hashes
 	@mkdir -p $(STAMPS)
-	@{ echo "NUM_CORES=$(NUM_CORES)"; echo "FLOW_HOME=$(FLOW_HOME)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+	@{ echo "NUM_CORES=$(NUM_CORES)"; echo "FLOW_HOME=$(FLOW_HOME)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
 # The narrow outline takes the base's netlist (Narrow outline, below)
