@@ -408,3 +408,39 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.818 base, 0.838 narrow
      - 42.85% base, 46.18% narrow
      - Base outline at 43%
+   * - aeab685, base
+     - ``make place``, both layouts, their views and sign-off with the flow of commit aeab685, from an empty build: port
+       buffers at their pins, the block's transition and fanout limits in the SDC, ECO rounds on sign-off's extraction
+     - +0.336 (sign-off)
+     - 0
+     - +0.023 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,730
+     - 0.819
+     - 42.86%
+     - Release 1.2: ports at their pins, limits and margins
+   * - aeab685, narrow
+     - the same run, narrow outline; the views check and the four-state simulation failed, both on faults of those checks
+     - +0.189 (sign-off)
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 49,377
+     - 0.842
+     - 46.28%
+     - Release 1.2: ports at their pins, limits and margins
+   * - 1e9a9dd, both
+     - ``make signoff`` at commit 1e9a9dd from an empty build on a new machine; base final database byte for byte run
+       aeab685's, sign-off figures unchanged on both outlines; SIGNOFF PASS on both at commit 72c4fcb with the checks' faults
+       fixed
+     - +0.336 base, +0.189 narrow (sign-off)
+     - 0
+     - +0.023 base, +0.031 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,730 base, 49,377 narrow
+     - 0.819 base, 0.842 narrow
+     - 42.86% base, 46.28% narrow
+     - Release 1.2: ports at their pins, limits and margins
