@@ -23,23 +23,8 @@ analysis_settings
 set model $folder/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
-# Index of the brace that closes the group opened at index open in text
-proc group_end { text open } {
-  set depth 0
-  set length [string length $text]
-  for { set index $open } { $index < $length } { incr index } {
-    switch -- [string index $text $index] {
-      "\{" { incr depth }
-      "\}" {
-        incr depth -1
-        if { $depth == 0 } {
-          return $index
-        }
-      }
-    }
-  }
-  error "unbalanced braces after index $open"
-}
+# group_end and sort_timing_groups
+source [file join [file dirname [info script]] liberty_order.tcl]
 
 # Supply pins
 # write_timing_model lists the supply ports as plain inputs. They become pg_pin groups at the corner's
@@ -211,6 +196,10 @@ foreach port [get_ports *] {
   set text "[string range $text 0 [expr { $begin - 1 }]]$block[string range $text [expr { $close + 1 }] end]"
 }
 puts [format "Clock-to-output tables: %d raised by %.3f ns" $raised $margin]
+
+# The timing groups of each pin in a fixed order, which the minimum view below keeps
+set text [sort_timing_groups $text reordered]
+puts "Timing groups: $reordered pins reordered"
 
 set output [open $model w]
 puts -nonewline $output $text
