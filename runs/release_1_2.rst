@@ -177,3 +177,27 @@ With commit ca2d261's checks the views of both outlines pass the views check (vi
 corner on both) and the hand-off SDC check, and are in ``handoff/``. ``make signoff-base`` and ``make signoff-narrow`` at commit 72c4fcb,
 on this run's databases: SIGNOFF PASS ``occ`` (30 passed) and ``occ_narrow`` (31 passed), with ``signoff/pending`` empty. The release
 run was not made.
+
+Run 43d9749
+-----------
+
+``make signoff RELEASE=1`` from a clean checkout of commit 43d9749 and an empty build, at eight threads, from 18:05 to 21:15 on a
+new machine (3 h 10 min; CI ran beside it for 39 minutes, and the next release run for its last 20). Commit 43d9749 writes each
+stage's list of input hashes to a file named by process, since the two outlines' sign-off targets, which run side by side, both
+check the base's stamps and had raced on one temporary file.
+
+- Both final databases have the SHA-256 that the views' manifests give (run 1e9a9dd's), so every layout figure of run aeab685
+  stands again.
+- The project's checks passed: floorplan, measure, scan shift and four-state simulation on both outlines, and the pin comparison
+  on the narrow one. The views check passed on both (204 ports at each corner; inputs -0.015 ns, outputs -0.016 to -0.014 ns,
+  view minus flat), and so did the hand-off SDC check (every group's difference 0.000 ns).
+- Sign-off with ``--release``: ``occ`` 30 passed and ``occ_narrow`` 31 passed, ``record`` 18 of 18 on each; both failed only
+  ``rebuilt``. On the base the typical view and its minimum copy differed from ``handoff/base/``, and on the narrow outline the slow
+  and typical views and their minimum copies, each in four entries, all in ``fab_rst_n``'s timing groups.
+
+The cause: ``fab_rst_n`` has setup and hold constraints against both clocks, and ``write_timing_model`` wrote its four timing
+groups in either order on the same database and the same corner (the values are equal, group for group). A view must follow from
+its database alone, so ``flow/lib/liberty_order.tcl`` now sorts each pin's timing groups by related pin, timing type and text before
+the view and its minimum copy are written (commit 34cc549). Sorted so, this run's views and those committed from run 1e9a9dd are
+equal file for file (compared with ``diff``), and the committed views were put in that order. The release run of commit 34cc549
+follows.
