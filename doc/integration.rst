@@ -10,7 +10,8 @@ floorplan is derived in the specification.
 Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check and the
 hand-off SDC check) come from run 43d9749: ``make signoff RELEASE=1`` from a clean checkout of commit 43d9749 and an empty build,
 whose final databases have the SHA-256 of run 1e9a9dd's (and the base's that of run aeab685's), so the views that it wrote equal
-those in ``handoff/`` but for the order of ``fab_rst_n``'s timing groups (see `Hand-off views`_). Its outline is 2,800 x 1,357 um
+those in ``handoff/`` but for the order of ``fab_rst_n``'s timing groups (see `Hand-off views`_). The release run of commit 34cc549 (release 1.2) rebuilt the
+same databases byte for byte and views equal to ``handoff/``. Its outline is 2,800 x 1,357 um
 of core (records: Base outline at 43%; Release 1.2: ports at their pins, limits and margins). Figures marked *(estimate)* rest on
 our own calculation.
 

@@ -201,3 +201,12 @@ its database alone, so ``flow/lib/liberty_order.tcl`` now sorts each pin's timin
 the view and its minimum copy are written (commit 34cc549). Sorted so, this run's views and those committed from run 1e9a9dd are
 equal file for file (compared with ``diff``), and the committed views were put in that order. The release run of commit 34cc549
 follows.
+
+Release run of 34cc549
+----------------------
+
+``make signoff RELEASE=1`` from a clean checkout of commit 34cc549 and an empty build, at eight threads, from 20:53 to 00:23 on this
+machine (3 h 29 min; the last 20 minutes of the release run of 43d9749 ran beside it). Both final databases have the SHA-256 that the
+views' manifests give (run 1e9a9dd's). The project's checks passed on both outlines, and so did the views check and the hand-off SDC
+check. Sign-off with ``--release``: SIGNOFF PASS for ``occ`` (31 passed) and ``occ_narrow`` (32 passed), ``record`` 18 of 18 and
+``rebuilt`` 14 of 14 on each. This is release 1.2.

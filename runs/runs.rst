@@ -444,3 +444,27 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.819 base, 0.842 narrow
      - 42.86% base, 46.28% narrow
      - Release 1.2: ports at their pins, limits and margins
+   * - 43d9749, release
+     - ``make signoff RELEASE=1`` from a clean checkout of commit 43d9749 and an empty build, both outlines; final databases byte
+       for byte run 1e9a9dd's; SIGNOFF FAIL on both, only ``rebuilt`` (order of ``fab_rst_n``'s timing groups in the views)
+     - +0.336 base, +0.189 narrow (sign-off)
+     - 0
+     - +0.023 base, +0.031 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,730 base, 49,377 narrow
+     - 0.819 base, 0.842 narrow
+     - 42.86% base, 46.28% narrow
+     - Release 1.2: ports at their pins, limits and margins
+   * - 34cc549, release 1.2
+     - ``make signoff RELEASE=1`` from a clean checkout of commit 34cc549 and an empty build, both outlines; final databases byte
+       for byte run 1e9a9dd's; SIGNOFF PASS on both with ``--release``
+     - +0.336 base, +0.189 narrow (sign-off)
+     - 0
+     - +0.023 base, +0.031 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,730 base, 49,377 narrow
+     - 0.819 base, 0.842 narrow
+     - 42.86% base, 46.28% narrow
+     - Release 1.2: ports at their pins, limits and margins

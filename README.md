@@ -6,13 +6,13 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run aeab685): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.1 (commit 875d7c5) is the last release; release 1.2 is not made.** Run aeab685 rebuilt both outlines from an empty build with every port's buffer beside its pin, the block's 1.0 ns transition and fanout 8 in the mode SDCs, a soft blockage over the pocket under the west map banks, ECO rounds timed on sign-off's extraction, and clock passes that leave no unloaded buffer: setup +0.336 ns on the base and +0.189 ns on the narrow outline (release 1.1: +0.115 and +0.001 ns). Run 1e9a9dd rebuilt both outlines from an empty build to the same final databases (the base's has the same SHA-256 as run aeab685's, and `runs/signoff.csv` came out unchanged). Its narrow outline's two failures were faults of our own checks, fixed at commit ca2d261: the hand-off netlist left out the antenna diodes that the SPEF names, so the check's flat session lost the wire beyond each diode on 41 nets (`ahb_hrdata[22]` read 0.064 ns fast), and the four-state simulation ran zero-delay flops, which race behind a clock tree. With those fixes both outlines' views pass the per-port views check and the hand-off SDC check and are in `handoff/`, and `make signoff-base` and `make signoff-narrow` at commit 72c4fcb on run 1e9a9dd's databases gave SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), every check of our own passing. The release run (`make signoff RELEASE=1` on a clean checkout) of a commit holding both outlines' views was not made; a full build took 2 h 46 min on this machine in run 1e9a9dd.
+**Status: release 1.2 is commit 34cc549, signed off on both outlines.** `make signoff RELEASE=1` on a clean checkout of it and an empty build (the release run, 20:53 to 00:23 on this machine, 3 h 29 min) rebuilt both outlines to final databases with the same SHA-256 as run 1e9a9dd's (the base's also run aeab685's), wrote their views equal to `handoff/`, passed every check of our own, and gave SIGNOFF PASS with `--release` for `occ` (31 passed) and `occ_narrow` (32 passed). Against release 1.1: every port's buffer stands beside its pin from before placement (longest port wire 27.1 um on the base, against 1,206 um), the block's 1.0 ns transition and fanout 8 are in the mode SDCs, setup is +0.336 ns on the base and +0.189 ns on the narrow outline (+0.115 and +0.001 ns), no clock buffer drives nothing (22 and 24), the hand-off SDCs read without the sign-off tool, each input's view holds its on-chip variation and agrees with flat timing port by port, the hand-off netlist keeps its antenna diodes, and the bench checks `map_in_ready` cycle by cycle. What stays open is under Open items.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
 
 ## Targets and measured results
 
-Every figure below comes from run aeab685 (record: Release 1.2: ports at their pins, limits and margins): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. No release run has reproduced them yet; release 1.1's figures (run f16c470) are in the record's before-and-after table.
+Every figure below comes from run aeab685 (record: Release 1.2: ports at their pins, limits and margins): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The release run of commit 34cc549 (release 1.2) rebuilt the same final databases byte for byte and its sign-off compared every recorded figure with `runs/signoff.csv` (18 of 18 equal on each outline); release 1.1's figures (run f16c470) are in the record's before-and-after table.
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Every figure below comes from run aeab685 (record: Release 1.2: ports at their p
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run f16c470, as in runs a60908c and 117f177). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
+The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (release run of 34cc549, as in runs a60908c, 117f177 and f16c470). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
 
 ## Using the repository
 
@@ -45,7 +45,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow stage by stage, in `build/occ/base/`, to the GDS, and the scripted ECO on the routed database (`build/occ/base-eco/`). A stage reruns only when the content of its inputs changes. |
 | `make <stage> VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk` | The same on the narrow outline, in `build/occ/narrow/`, from the base's synthesized netlist, cell places and scan chains. |
-| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, the hand-off views of both with their check, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Run a60908c took about 2.5 hours on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
+| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, the hand-off views of both with their check, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Release 1.2's release run took 3 h 29 min on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
 | `make views VARIANT=...`, `make handoff VARIANT=...` | The hand-off views of one outline from its final database, with their check, and the copy of the small ones into `handoff/<outline>/`. |
 | `make check-place` | The floorplan and scan check on the placed database. |
 | `signoff run signoff/occ.toml` | The full sign-off of the base outline (`signoff/occ_narrow.toml` for the narrow one). Only SIGNOFF PASS is signed off. `-D variant=NAME` judges the flow variant `build/occ/NAME/`. |
@@ -87,25 +87,36 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-Release 1.1 is commit 875d7c5. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 00:44 to 02:04 on this machine, 1 h 19 min, with CI running beside it for 18 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run f16c470's, and the views equal `handoff/` (the manifests differ only in the GDS's hash, since the GDS header carries its write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commits after 875d7c5 change documentation and one comment in `flow/occ/floorplan.tcl`, which states the overflow that the release's records give; no result depends on it, but a build of a later commit redoes the stages from the floorplan on, since a stage follows its inputs' content.
+Release 1.2 is commit 34cc549. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 20:53 to 00:23 on this machine, 3 h 29 min) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The release before it, run 43d9749's, failed only `rebuilt`, since `write_timing_model` wrote `fab_rst_n`'s timing groups in either order; commit 34cc549 writes each pin's groups in a fixed order (record: Release 1.2: ports at their pins, limits and margins, Run 43d9749).
+
+What changed since release 1.1 (record: Release 1.2: ports at their pins, limits and margins; Hand-off SDCs and on-chip variation in the views):
+
+- Hand-off SDCs for each mode and corner that read in plain OpenSTA with only the kit and the hand-off files, their port delays counted from the clock pin with the reference arrival resolved to a number, and a check that times the block with both SDC sets at every corner (port groups within 5 ps).
+- Liberty views whose input constraints hold each input's on-chip variation, and a views check port by port (at most 50 ps worse and 10 ps better than flat timing with the derates).
+- Every port's buffer, input and output, beside its pin before global placement, fixed and sized; the ECO's port step moved nothing.
+- The block's 1.0 ns transition and fanout 8 in the SDC of each mode, so sign-off holds them on every net.
+- A soft blockage over the pocket under the west map banks, and ECO rounds timed on sign-off's extraction: setup +0.336 ns on the base and +0.189 ns on the narrow outline.
+- No clock buffer without a load, which `scripts/measure.tcl` now fails on; the SRAM clock budget derived again (0.50 ns).
+- The bench checks `map_in_ready` in every cycle from the rule in the interface specification, and sign-off's faults check plants a fault in the prior map's ready logic, which the workload run catches.
+- The hand-off netlist keeps the antenna diodes that the SPEF names, every views session fails on a partly annotated net, the four-state simulation gives flops 100 ps on Q, and each view's timing groups stand in a fixed order.
+
+Release 1.1 was commit 875d7c5 (release run 1 h 19 min; setup +0.115 ns on the base and +0.001 ns on the narrow outline). On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 00:44 to 02:04 on this machine, 1 h 19 min, with CI running beside it for 18 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, at every corner), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (30 passed) and `occ_narrow` (31 passed), which fails on any open item, compares every main figure with `runs/signoff.csv` (`record`, 18 of 18 within 2%) and the committed views with the ones just written (`rebuilt`, 10 of 10). Both final databases have the SHA-256 of run f16c470's, and the views equal `handoff/` (the manifests differ only in the GDS's hash, since the GDS header carries its write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it; `signoff lock` in the working tree gives LOCK PASS. The commits after 875d7c5 change documentation and one comment in `flow/occ/floorplan.tcl`, which states the overflow that the release's records give; no result depends on it, but a build of a later commit redoes the stages from the floorplan on, since a stage follows its inputs' content.
 
 Release 1.0 was commit 451fb4b, on the outline before the present one (core 2,800 x 1,399 um, 41.71%); its release run took 1 h 37 min.
 
 What the release holds, for each outline (`base`, `narrow`):
 
-- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1 and the signal pins' gate and diffusion antenna areas, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver) with a minimum clock-to-output copy of each (`occ_top_<corner>_min.lib`, for `read_liberty -min`), the SDC of each mode (from the next release, one for each mode and corner that reads without the sign-off tool, written by `make views`), the pin file (name, direction, edge, layer, coordinates) and a manifest.
+- In `handoff/<outline>/`, committed: the abstract LEF with the supply pins on TopMetal1 and the signal pins' gate and diffusion antenna areas, Liberty timing models of the func mode at the slow, typical and fast corners (each written in a session of its own, from an SDC without the port driver) with a minimum clock-to-output copy of each (`occ_top_<corner>_min.lib`, for `read_liberty -min`), the SDC of each mode and corner, which reads without the sign-off tool (written by `make views`), the pin file (name, direction, edge, layer, coordinates) and a manifest.
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.85%, run f16c470; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
+Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.86%, release 1.2; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
 
-To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 19 min for release 1.1's release run here; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
+To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (3 h 29 min for release 1.2's release run here, 1 h 19 min for release 1.1's; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
-`signoff/pending` is empty: sign-off lists no open item on either outline (run 1e9a9dd's databases, commit 72c4fcb).
-
-- The release run of a commit with both outlines' new views was not made, so release 1.2 is not declared.
+`signoff/pending` is empty: sign-off lists no open item on either outline (release 1.2's release run).
 
 These weaknesses are listed as well; none fails a check:
 
