@@ -30,7 +30,7 @@ ifeq ($(VARIANT),narrow)
 ORFS += POST_GLOBAL_PLACE_TCL=flow/occ/revision_place.tcl
 endif
 
-.PHONY: all synth floorplan place cts route final eco ci ci-sources ci-place ci-early ci-floorplan ci-narrow check-place clean FORCE \
+.PHONY: all synth floorplan place cts route final eco ci ci-sources ci-crossing ci-place ci-early ci-floorplan ci-narrow check-place clean FORCE \
   signoff signoff-floorplan signoff-measure signoff-scan signoff-xcheck
 all: eco
 
@@ -184,7 +184,7 @@ check-place: $(RESULTS)/3_place.odb
 # Continuous integration
 # Every step runs even after one has failed, and the last line counts them. A step that needs the placed
 # database fails when there is none, and never starts the flow again.
-CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-narrow
+CI_STEPS := ci-sources ci-crossing ci-place ci-early ci-floorplan ci-narrow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -195,6 +195,10 @@ ci:
 
 ci-sources:
 	signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/occ.ci
+
+# Status and enable crossings with a synchronizer model whose first stage resolves late bits at random
+ci-crossing:
+	scripts/crossing_sim.sh --out build/crossing
 
 ci-place: check-place
 

@@ -31,7 +31,8 @@
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=fabric_reset",
-                 "+test=interrupts", "+test=edges", "+test=registers", "+test=scores"]
+                 "+test=interrupts", "+test=edges", "+test=registers", "+test=scores",
+                 "+test=crossing"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/occ_model.sv",

@@ -120,8 +120,8 @@ Second review
      - Interrupt enables in the core domain are cleared by a core reset and missed by a fabric reset, so neither reset alone gives
        the reset values that the register map states.
      - medium
-     - Enables stay in the fabric register file and reach the core as levels through synchronizers. Pending bits are cleared by a
-       core reset and held clear while the fabric is in reset. A clear during a core reset has no lasting effect and never stalls
+     - Enables stay in the fabric register file and reach the core in the configuration's set, and the core clears its copy while
+       the fabric is in reset. Pending bits are cleared by a core reset and held clear while the fabric is in reset. A clear during a core reset has no lasting effect and never stalls
        the bus.
      - ``test=interrupts``, ``test=core_reset``, ``test=fabric_reset``, pass
    * - E
@@ -206,3 +206,32 @@ Narrow revision
      - The ECO moves the cells of every input port net longer than 100 um beside the pin.
      - ``scripts/check_views.tcl`` on the narrow outline: failed on run 1069976 (frame inputs at every corner), passes on run
        f16c470
+
+Status crossing
+---------------
+
+A later reading of the crossings against *Interface*, Requests that meet, found one more fault. The fix changed the architecture of
+``occ_cfg_sync``, and the table gives it in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - ``STATUS``, ``IRQ_STATUS`` and the interrupt enables crossed bit by bit through separate synchronizers. At the edge at which
+       a remembered frame starts, BUSY rises and START_PENDING falls together (0x2 to 0x1), and a fabric edge that samples within
+       the skew between the two wires can read 0x0 or 0x3. Core reset entry (0x1 to 0x4), DONE and OVERRUN set or cleared at one
+       edge, and an ``IRQ_ENABLE`` write from 1 to 2, which left the core with no enable for one cycle and dropped ``irq``, fail
+       the same way.
+     - high
+     - The status bits and pending bits cross with the counters in the snapshot that the counter handshake already carries
+       whole, and the enables travel in the configuration's set. Only CORE_RESET crosses alone, and while it reads 1 the other
+       bits read 0, as the core holds them. Each clear bit keeps its own toggle, since it acts on its own pending bit.
+     - ``scripts/crossing_sim.sh`` (``test=crossing`` with a synchronizer model whose first stage takes a late bit old or new at
+       random, and a monitor of every read and every fall of ``irq``): fails on all eight seeds on release 1.2's RTL, passes on
+       the present RTL

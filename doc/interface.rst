@@ -206,7 +206,7 @@ Latency is counted in core cycles from the edge at which the last vector of a bl
 
 Label rows ``H-2`` and ``H-1`` are the exception. Their last window vector is in input row ``H-1``, the same as for row ``H-3``, and at one label per clock in raster order they can only follow row ``H-3``. Their latency is ``W+3`` to ``2*(W+3)`` cycles longer, about 254 and 497 cycles at full size. No design with raster output at one label per clock can do better. The testbench reports it as ``bottom_label_latency``.
 
-A row of labels takes ``W + 3`` core cycles in steady state with no back-pressure: ``W`` vector beats, two flush steps for the right edge, and one idle step. The idle step is needed because the next row's first column is read from the single-port row buffer that takes the last column of the current row one edge earlier. At full width a row takes 243 cycles, within the 260 that the throughput target allows. The testbench reports the largest number of core cycles between the map-out register writes of the first labels of two consecutive rows as ``row_cycles``.
+A row of labels takes ``W + 3`` core cycles in steady state with no back-pressure: ``W`` vector beats, two flush steps for the right edge, and one idle step. The idle step is needed because the next row's first column is read from the single-port row buffer that takes the last column of the current row one edge earlier. At full width a row takes 243 cycles, within the 260 that the throughput target allows. With ``WIDTH_WORDS`` 1 and ``PRIOR_EN`` 1 a row takes 15 cycles, since prior row r+9, which label row r+1 needs, loads only after label row r's first window is fetched. The testbench reports the largest number of core cycles between the map-out register writes of the first labels of two consecutive rows as ``row_cycles``.
 
 Flow control
 ~~~~~~~~~~~~
@@ -367,17 +367,19 @@ Reads and writes of a mapped register complete with no wait state and an OKAY re
 
 Bits not listed read 0 and ignore writes. ``W = 8*WIDTH_WORDS`` and ``H = HEIGHT_ROWS``. The core clamps ``WIDTH_WORDS`` to 1 to 30 and ``HEIGHT_ROWS`` to 3 to 135 when it latches a frame's configuration. The register reads back what was written.
 
-``STATUS`` reads 0 after reset with the core idle and out of reset. ``STATUS`` and the three counters are read through synchronizers from the core domain, so a read shows a value that is up to 12 fabric cycles old. ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset. ``IRQ_STATUS`` reads the pending bits, which live in the core domain.
+``STATUS`` reads 0 after reset with the core idle and out of reset. BUSY is 1 from the edge at which a frame starts to the edge at which its last map word moves, and START_PENDING from the edge that remembers a start to the edge that begins its frame. ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset. ``IRQ_STATUS`` reads the pending bits, which live in the core domain. ``FRAME_COUNT``, ``COVERED_COUNT`` and ``UNCOVERED_COUNT`` take a frame at the edge that ends its ``frame_done`` pulse.
+
+BUSY, START_PENDING, the pending bits and the three counters come to the fabric together, as one snapshot of a single core cycle, by a four-phase handshake. A read therefore never mixes bits of two core cycles, and at the rated clocks it shows a value that is up to 17 fabric cycles older than the edge that ends its address phase. The figure is the sum of the handshake's four crossings and the capture of the next snapshot, each crossing at its constrained delay (7.27 ns from core to fabric, 10 ns from fabric to core) and at its worst phase. ``STATUS.CORE_RESET`` crosses alone, since the snapshot stops while the core is in reset. While it reads 1, BUSY, START_PENDING and the pending bits read 0, as the core holds them.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric keeps sending its whole configuration (``CTRL``, ``GEOMETRY``, thresholds, ``CONF_MIN`` and ``FLIP_LIMIT``) to the core by a four-phase handshake. A write therefore reaches the core's copy within 12 fabric cycles plus 12 core cycles after its data phase, and a frame started after that uses it. The core takes a whole set or nothing, so a frame never sees half of a write, nor a mixture of old and reset values when the fabric is reset during a transfer. A write during a frame does not change that frame. ``IRQ_ENABLE`` is passed to the core as a level through a synchronizer on each bit.
+The fabric keeps sending its whole configuration (``CTRL``, ``GEOMETRY``, thresholds, ``CONF_MIN`` and ``FLIP_LIMIT``) to the core by a four-phase handshake. A write therefore reaches the core's copy within 12 fabric cycles plus 12 core cycles after its data phase, and a frame started after that uses it. The core takes a whole set or nothing, so a frame never sees half of a write, nor a mixture of old and reset values when the fabric is reset during a transfer. A write during a frame does not change that frame. ``IRQ_ENABLE`` travels in the same set, so the core takes both enable bits at one edge.
 
 Interrupts
 ~~~~~~~~~~
 
-``IRQ_STATUS.DONE`` is set at the edge where ``frame_done`` pulses, and ``IRQ_STATUS.OVERRUN`` when a ``frame_start`` is dropped. ``irq`` is high while any pending bit is set together with its enable. It follows a write to ``IRQ_ENABLE`` within 4 fabric cycles plus 8 core cycles. Writing 1 to a pending bit clears it in the core within 4 fabric cycles plus 4 core cycles, and ``irq`` falls one core cycle later unless another enabled bit is pending. A bit that is set again by an event after the clear has reached the core stays set. Writing 0 has no effect.
+``IRQ_STATUS.DONE`` is set at the edge where ``frame_done`` pulses, and ``IRQ_STATUS.OVERRUN`` when a ``frame_start`` is dropped. ``irq`` is high while any pending bit is set together with its enable. ``irq`` is a register, so it follows the pending bits and enables one core cycle later. A write to ``IRQ_ENABLE`` reaches the core's enables within 12 fabric cycles plus 12 core cycles after its data phase, as the configuration does. Writing 1 to a pending bit clears it in the core within 4 fabric cycles plus 4 core cycles, and ``irq`` falls one core cycle later unless another enabled bit is pending. A bit that is set again by an event after the clear has reached the core stays set. Writing 0 has no effect. Each bit's clear crosses on its own, so a write of 3 can clear the two bits in different core cycles.
 
 Resets
 ------
@@ -387,9 +389,9 @@ Each domain has its own active-low reset, and either can be asserted alone.
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` is sampled by a two-flop synchronizer on ``core_clk``. The core logic enters reset at the second rising edge after the pin falls, and leaves it at the third rising edge after the pin rises: the end of reset. At the end-of-reset edge ``vec_in_ready``, ``map_in_ready`` and ``map_out_valid`` are still low. ``frame_start`` is sampled from that edge on, so a pulse that is high at the end-of-reset edge starts a frame there. The ready outputs can rise at the next edge at the earliest, so the first beat of the frame moves two edges after the start or later. The hub must wait for ready and must not assume a fixed delay.
+``core_rst_n`` is sampled by a two-flop synchronizer on ``core_clk``. The core logic enters reset at the second rising edge after the pin falls, and leaves it at the third rising edge after the pin rises: the end of reset. At the end-of-reset edge ``vec_in_ready``, ``map_in_ready`` and ``map_out_valid`` are still low. ``frame_start`` is sampled from that edge on, so a pulse that is high at the end-of-reset edge starts a frame there. As after any start, ``vec_in_ready`` can rise at that edge, so the first beat can move at the next one. The hub must wait for ready and must not assume a fixed delay.
 
-While the core is in reset, ``vec_in_ready``, ``map_in_ready``, ``map_out_valid``, ``frame_done`` and ``irq`` are low, every pipeline, row-buffer pointer, credit and remembered start is cleared, the pending bits are 0, ``FRAME_COUNT`` and both label counts read 0 once ``STATUS.CORE_RESET`` reads 1, and the core's copy of the configuration returns to the reset values until the next transfer lands. A frame that was running is lost, and the hub must restart its streams from the first beat of a frame. The register file stays readable and writable, with ``STATUS.CORE_RESET`` at 1. A clear written to ``IRQ_STATUS`` then has no lasting effect, since the pending bits are already 0, and the bus never waits for it.
+While the core is in reset, ``vec_in_ready``, ``map_in_ready``, ``map_out_valid``, ``frame_done`` and ``irq`` are low, every pipeline, row-buffer pointer, credit and remembered start is cleared, the pending bits are 0, ``FRAME_COUNT`` and both label counts read 0 once ``STATUS.CORE_RESET`` reads 1, and the core's copy of the configuration and enables returns to the reset values until the next transfer lands, within 12 fabric cycles plus 12 core cycles after the end of reset. A frame that was running is lost, and the hub must restart its streams from the first beat of a frame. The register file stays readable and writable, with ``STATUS.CORE_RESET`` at 1. A clear written to ``IRQ_STATUS`` then has no lasting effect, since the pending bits are already 0, and the bus never waits for it.
 
 With ``test_mode`` at 1 the synchronizer is bypassed and the core follows ``core_rst_n`` directly. That is for test only.
 
@@ -398,7 +400,7 @@ Fabric reset
 
 ``fab_rst_n`` is the AHB-Lite HRESETn. It must stay low for at least two ``fab_clk`` cycles. It is asserted asynchronously and released on a ``fab_clk`` edge by the fabric, and the register file uses it directly, so the first transfer whose address phase follows the release is taken.
 
-While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and the registers return to their reset values. The core keeps running. A frame already running finishes with the configuration it latched. The configuration that the core holds for the next frame is either the last set transferred before the fabric reset or the reset values, never a mixture. The reset values arrive within 12 fabric cycles plus 12 core cycles after the release. Because ``IRQ_ENABLE`` resets to 0, ``irq`` falls within 4 core cycles. The pending bits are cleared as well, within 4 core cycles of the assertion, and stay clear while the reset lasts.
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and the registers return to their reset values. The core keeps running. A frame already running finishes with the configuration it latched. The configuration that the core holds for the next frame is either the last set transferred before the fabric reset or the reset values, never a mixture. The reset values arrive within 12 fabric cycles plus 12 core cycles after the release. The core clears its enables and pending bits within 4 core cycles of the assertion, so ``irq`` falls within 4 core cycles too. The pending bits stay clear while the reset lasts and for up to 5 core cycles after the release. A later event sets its bit. After the release ``STATUS``, ``IRQ_STATUS`` and the counters read 0 until the core's values come through, within 17 fabric cycles.
 
 Requests that meet
 ------------------

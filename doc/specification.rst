@@ -44,7 +44,9 @@ Clocks, resets and modes
 The two clocks are asynchronous. Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5%
 derates early and late. Note that the kit's fast SRAM views are characterised at -55 C while the cell library's fast corner is at
 -40 C. Only the configuration, the interrupt enables and clears, and the status cross between the domains, all through
-``occ_cfg_sync``.
+``occ_cfg_sync``. Every value of more than one bit that can change several bits at one edge crosses whole under a handshake:
+the configuration and enables as one set to the core, and the status and pending bits with the counters as one snapshot to the
+fabric.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +93,10 @@ crossing make that safe:
   idle and after a settle delay that follows the end of a fabric reset, and the request flop is reset by ``fab_rst_n``. A fabric
   reset in mid-transfer leaves the shadow as it was, so the core captures the last whole set or nothing, and the reset values
   follow in a transfer of their own.
-* The interrupt enables stay in the fabric register file and reach the core as levels through synchronizers. The pending bits and
-  the ``irq`` flop are in the core. They are cleared by a core reset, and held clear while ``core_fabric_reset`` shows the fabric in
-  reset. A clear written during a core reset returns at once on the bus and has no lasting effect.
+* The interrupt enables stay in the fabric register file and reach the core in the configuration's set, and the core clears its
+  copy while ``core_fabric_reset`` shows the fabric in reset. The pending bits and the ``irq`` flop are in the core. They are
+  cleared by a core reset, and held clear while ``core_fabric_reset`` shows the fabric in reset. A clear written during a core
+  reset returns at once on the bus and has no lasting effect.
 
 The resulting behaviour at the ports is given in *Interface*, Resets.
 
@@ -180,8 +183,9 @@ Nothing stalls after E1. The evidence label is carried from E6 to E10 alongside 
 Row timing
 ~~~~~~~~~~
 
-A row takes W + 3 steps, 243 cycles at full width: W vector steps, two flush steps for the right edge, and one idle step. The
-vectors in columns 0 and 1 only fill the window. Columns 2 to W-1 complete the windows of columns 0 to W-3, and the two flush steps
+A row takes W + 3 steps, 243 cycles at full width: W vector steps, two flush steps for the right edge, and one idle step. With
+``WIDTH_WORDS`` 1 and ``PRIOR_EN`` 1 a row takes 15 cycles, since prior row r+9, which label row r+1 needs, loads only after label
+row r's first window is fetched. The vectors in columns 0 and 1 only fill the window. Columns 2 to W-1 complete the windows of columns 0 to W-3, and the two flush steps
 complete W-2 and W-1 by replicating the last column.
 
 The idle step is there because the row buffers have a single port. Say the last vector of input row r+2 is taken at edge t. It is

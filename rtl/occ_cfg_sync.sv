@@ -1,9 +1,10 @@
 // Crossings between the fabric and core clocks.
-// The configuration registers reach the core by a four-phase handshake that runs all the time. The
-// fabric loads a shadow register, raises a request one cycle later and holds both until the core has
-// taken the whole set and acknowledged it. The counters come back to the fabric by the same handshake
-// the other way, single bits and interrupt enables pass through synchronizers, and every interrupt clear
-// is a toggle that the core turns back into a pulse.
+// The configuration registers and interrupt enables reach the core by a four-phase handshake that runs all
+// the time. The fabric loads a shadow register, raises a request one cycle later and holds both until the
+// core has taken the whole set and acknowledged it. The status bits, pending bits and counters come back to
+// the fabric as one snapshot by the same handshake the other way, so a read never mixes bits from two core
+// cycles. Only the core reset and the fabric reset cross as single bits, and every interrupt clear is a
+// toggle that the core turns back into a pulse.
 module occ_cfg_sync
   import occ_pkg::*;
 (
@@ -39,9 +40,11 @@ module occ_cfg_sync
   localparam logic [1:0] FABRIC_SETTLE = 2'd3;
   localparam logic [1:0] CORE_SETTLE = 2'd3;
 
-  localparam int COUNTER_BITS = 16 + 18 + 18;
+  localparam int SNAPSHOT_BITS = 1 + 1 + 2 + 16 + 18 + 18;
 
   config_t config_shadow;
+  logic [1:0] irq_enable_shadow;
+  logic [1:0] irq_enable_held;
   logic config_idle;
   logic config_loaded;
   logic config_request;
@@ -50,13 +53,18 @@ module occ_cfg_sync
   logic config_acknowledge_sync;
   logic [1:0] config_settle;
 
-  logic [COUNTER_BITS-1:0] counter_snapshot;
+  logic [SNAPSHOT_BITS-1:0] counter_snapshot;
   logic counter_idle;
   logic counter_request;
   logic counter_request_sync;
   logic counter_acknowledge;
   logic counter_acknowledge_sync;
   logic [1:0] counter_settle;
+
+  logic status_core_reset_sync;
+  logic status_busy_held;
+  logic status_start_pending_held;
+  logic [1:0] status_irq_pending_held;
 
   logic [1:0] clear_toggle;
   logic [1:0] clear_toggle_sync;
@@ -75,6 +83,7 @@ module occ_cfg_sync
   always_ff @(posedge fab_clk) begin
     if (config_idle) begin
       config_shadow <= fabric_config;
+      irq_enable_shadow <= fabric_irq_enable;
     end
   end
 
@@ -125,6 +134,20 @@ module occ_cfg_sync
     end
   end
 
+  // A fabric reset returns IRQ_ENABLE to 0, which the core applies as soon as it sees the reset rather than
+  // when the reset values land, so irq falls at the edge after that
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      irq_enable_held <= 2'b00;
+    end else if (core_fabric_reset) begin
+      irq_enable_held <= 2'b00;
+    end else if (config_request_sync && !config_acknowledge) begin
+      irq_enable_held <= irq_enable_shadow;
+    end
+  end
+
+  assign core_irq_enable = irq_enable_held & {2{!core_fabric_reset}};
+
   // Counter offer (core)
   // The core reset is asserted on a core clock edge, so the snapshot needs no load cycle ahead of its
   // request. It has no reset, which keeps a reset from changing it under a fabric capture.
@@ -132,7 +155,7 @@ module occ_cfg_sync
 
   always_ff @(posedge core_clk) begin
     if (counter_idle) begin
-      counter_snapshot <= {frame_count, covered_count, uncovered_count};
+      counter_snapshot <= {busy, start_pending, irq_pending, frame_count, covered_count, uncovered_count};
     end
   end
 
@@ -172,35 +195,41 @@ module occ_cfg_sync
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       counter_acknowledge <= 1'b0;
+      status_busy_held <= 1'b0;
+      status_start_pending_held <= 1'b0;
+      status_irq_pending_held <= 2'b00;
       status_frame_count <= '0;
       status_covered_count <= '0;
       status_uncovered_count <= '0;
     end else begin
       counter_acknowledge <= counter_request_sync;
-      if (status_core_reset) begin
+      if (status_core_reset_sync) begin
+        {status_busy_held, status_start_pending_held, status_irq_pending_held} <= '0;
         {status_frame_count, status_covered_count, status_uncovered_count} <= '0;
       end else if (counter_request_sync && !counter_acknowledge) begin
-        {status_frame_count, status_covered_count, status_uncovered_count} <= counter_snapshot;
+        {status_busy_held, status_start_pending_held, status_irq_pending_held,
+         status_frame_count, status_covered_count, status_uncovered_count} <= counter_snapshot;
       end
     end
   end
 
-  // Status bits
-  occ_sync #(.WIDTH(5)) u_status_sync (
+  // Core reset status
+  // The snapshot stops while the core is in reset, so the reset crosses on its own. While it shows, the
+  // other status and pending bits read as the core holds them in reset, and the snapshot taken before the
+  // reset never appears beside it.
+  occ_sync #(.WIDTH(1)) u_reset_status_sync (
     .clk(fab_clk),
     .rst_n(fab_rst_n),
-    .d({core_reset_active, irq_pending, start_pending, busy}),
-    .q({status_core_reset, status_irq_pending, status_start_pending, status_busy})
+    .d(core_reset_active),
+    .q(status_core_reset_sync)
   );
 
-  // Interrupt enables and fabric reset
-  occ_sync #(.WIDTH(2)) u_irq_enable_sync (
-    .clk(core_clk),
-    .rst_n(core_rst_n_sync),
-    .d(fabric_irq_enable),
-    .q(core_irq_enable)
-  );
+  assign status_core_reset = status_core_reset_sync;
+  assign status_busy = status_busy_held && !status_core_reset_sync;
+  assign status_start_pending = status_start_pending_held && !status_core_reset_sync;
+  assign status_irq_pending = status_irq_pending_held & {2{!status_core_reset_sync}};
 
+  // Fabric reset
   occ_sync #(.WIDTH(1)) u_fabric_reset_sync (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),

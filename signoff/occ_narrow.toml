@@ -117,36 +117,31 @@ reason = "four-phase handshake; each side holds its level until the other side's
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.config_shadow"]
-reason = "the shadow is loaded a cycle before the request rises and held until the acknowledge falls, and the core takes it only on the synchronized request"
+from = ["u_cfg_sync.config_shadow", "u_cfg_sync.irq_enable_shadow"]
+reason = "the configuration and the interrupt enables share one shadow, loaded a cycle before the request rises and held until the acknowledge falls, and the core takes the whole set only on the synchronized request"
 
 # Status back to the fabric
 [[crossing]]
-scheme = "synchroniser"
-from = ["busy", "start_pending", "irq_pending"]
-reason = "status bits read through a synchronizer each; a read may return a value a few cycles old"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n_synced"]
-to = ["u_cfg_sync.u_status_sync.stage*"]
-reason = "STATUS.CORE_RESET shows the synchronized core reset through the status synchronizer"
+to = ["u_cfg_sync.u_reset_status_sync.stage*"]
+reason = "STATUS.CORE_RESET is the one status bit that crosses alone, since the snapshot stops in core reset; while it reads 1 the fabric shows the other status and pending bits at their reset values, so no read mixes it with a snapshot"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.counter_request", "u_cfg_sync.counter_acknowledge"]
-reason = "four-phase handshake that brings the frame and label counters to the fabric"
+reason = "four-phase handshake that brings the status bits, pending bits and counters to the fabric as one snapshot"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.counter_snapshot"]
-reason = "the snapshot is held from its request until the acknowledge falls, and the fabric takes it only on the synchronized request"
+reason = "the snapshot is loaded at the edge the request rises and held until the acknowledge falls, and the fabric takes it whole only on the synchronized request, so a read of STATUS or IRQ_STATUS never mixes bits from two core cycles"
 
-# Interrupt enables and clears
+# Interrupt clears
 [[crossing]]
 scheme = "synchroniser"
-from = ["fabric_irq_enable", "u_cfg_sync.clear_toggle"]
-reason = "enables pass as levels, and each clear as a toggle that the core turns back into a pulse"
+from = ["u_cfg_sync.clear_toggle"]
+reason = "each clear bit is a toggle that the core turns back into a pulse; the two bits act on separate pending bits, so a clear of both may land in different core cycles"
 
 # Utilization of the narrow outline, the specification's limit once the strip is given up
 [[goal]]

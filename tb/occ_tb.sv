@@ -32,6 +32,10 @@ module occ_tb;
   // takes these two edges off the latency it sees at the port.
   localparam int MAP_OUT_DEPTH = 2;
 
+  // A STATUS, IRQ_STATUS or counter read shows a value up to this many fabric cycles older than the edge
+  // that ends its address phase
+  localparam int STATUS_AGE = 17;
+
   // Ports
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -111,7 +115,9 @@ module occ_tb;
   end
 
   initial begin
-    #1.3;
+    real fab_phase = 1.3;
+    void'($value$plusargs("fab_phase_ns=%f", fab_phase));
+    #(fab_phase);
     forever #(fab_period / 2.0) fab_clk = ~fab_clk;
   end
 
@@ -979,7 +985,7 @@ module occ_tb;
   // Statistics and frame count of the last finished frame
   task automatic check_statistics(int frame_count);
     frame_model model;
-    fab_cycles(12);
+    fab_cycles(STATUS_AGE);
     model = frames[frames.size() - 1].candidates[0];
     reg_expect(ADDRESS_FRAME_COUNT, frame_count & 32'hFFFF, "FRAME_COUNT");
     reg_expect(ADDRESS_COVERED_COUNT, model.covered_count, "COVERED_COUNT");
@@ -1127,7 +1133,7 @@ module occ_tb;
     while (!core_in_reset) @(negedge core_clk);
     core_cycles(1);
     if (!record.lost) fail("bench lost track of the frame in reset");
-    fab_cycles(8);
+    fab_cycles(STATUS_AGE);
     reg_expect(ADDRESS_STATUS, 32'h4, "STATUS in core reset");
     reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS in core reset");
     reg_write(ADDRESS_IRQ_STATUS, 32'h3);
@@ -1393,19 +1399,20 @@ module occ_tb;
     wait_frames();
     core_cycles(3);
     if (irq !== 1'b0) fail("irq rises with IRQ_ENABLE at 0");
-    fab_cycles(6);
+    fab_cycles(STATUS_AGE);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after frame_done");
     reg_write(ADDRESS_IRQ_STATUS, 32'h0);
-    fab_cycles(6);
+    fab_cycles(STATUS_AGE + 8);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after writing 0");
 
     // Enable, then clear
     reg_write(ADDRESS_IRQ_ENABLE, 32'h1);
-    core_cycles(4 + int'(4.0 * fab_period / core_period) + 2);
+    wait_config_landed();
+    core_cycles(2);
     if (irq !== 1'b1) fail("irq does not rise after DONE is enabled");
     reg_write(ADDRESS_IRQ_STATUS, 32'h1);
     irq_fall_check("DONE clear", last_write_time, 4, 5);
-    fab_cycles(8);
+    fab_cycles(STATUS_AGE + 8);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after clear");
 
     // Clear in mid-frame
@@ -1431,20 +1438,21 @@ module occ_tb;
     new_scene(64, 12);
     void'(queue_frame("remembered", SCENE_OBJECTS));
     pulse_start();
-    fab_cycles(6);
+    fab_cycles(STATUS_AGE);
     reg_expect(ADDRESS_STATUS, 32'h3, "STATUS with a remembered start");
     reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS before a dropped start");
     pulse_start();
     pulse_start();
     if (dropped_starts != 2) fail("bench did not drop the extra starts");
-    fab_cycles(6);
+    fab_cycles(STATUS_AGE);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h2, "IRQ_STATUS after dropped starts");
     if (irq !== 1'b0) fail("irq rises for OVERRUN while it is not enabled");
     reg_write(ADDRESS_IRQ_ENABLE, 32'h2);
-    core_cycles(4 + int'(4.0 * fab_period / core_period) + 2);
+    wait_config_landed();
+    core_cycles(2);
     if (irq !== 1'b1) fail("irq does not rise after OVERRUN is enabled");
     reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
-    irq_fall_check("enables cleared", last_write_time, 4, 8);
+    irq_fall_check("enables cleared", last_write_time, 12, 13);
     wait_frames();
     vec_gap_percent = 0;
     core_cycles(100);
@@ -1477,7 +1485,7 @@ module occ_tb;
     frame_start = 1'b0;
     wait_frames();
     core_cycles(50);
-    fab_cycles(6);
+    fab_cycles(STATUS_AGE);
     reg_expect(ADDRESS_STATUS, 32'h0, "STATUS after two-cycle start");
     reg_expect(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after the last frames");
     check_statistics(8);
@@ -1674,8 +1682,283 @@ module occ_tb;
     check_statistics(1);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after a frame");
     reg_write(ADDRESS_IRQ_STATUS, 32'h1);
-    fab_cycles(8);
+    fab_cycles(STATUS_AGE + 8);
     reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+  endtask
+
+  // Status and interrupt crossings under frame, reset and interrupt traffic
+  // One process owns the bus and reads STATUS and IRQ_STATUS back to back. The steps of the test queue their
+  // writes and fabric resets for it, so that polling never stops.
+  bit polling = 1'b0;
+  bit poller_running = 1'b0;
+  ahb_op_t bus_writes[$];
+  int writes_requested = 0;
+  int writes_done = 0;
+  int fabric_reset_cycles = 0;
+  int poll_batches = 0;
+  logic [31:0] polled_status = '0;
+  logic [31:0] polled_irq_status = '0;
+  int status_mixtures = 0;
+  realtime first_status_mixture = 0;
+  logic [31:0] mixed_status_value = '0;
+  bit irq_must_hold = 1'b0;
+  int irq_breaks = 0;
+  realtime first_irq_break = 0;
+
+  function automatic logic [11:0] poll_address();
+    return $urandom_range(1) ? ADDRESS_STATUS : ADDRESS_IRQ_STATUS;
+  endfunction
+
+  // CORE_RESET never comes with BUSY or START_PENDING, since the core clears both in reset
+  function automatic void polled(logic [11:0] address, logic [31:0] data);
+    if (address == ADDRESS_STATUS) begin
+      if (data[31:3] != '0) fail($sformatf("STATUS reads %h, with bits above 2 set", data));
+      if (data[2] && data[1:0] != 2'b00) begin
+        if (status_mixtures == 0) begin
+          first_status_mixture = $realtime;
+          mixed_status_value = data;
+        end
+        status_mixtures++;
+      end
+      polled_status = data;
+    end else begin
+      if (data[31:2] != '0) fail($sformatf("IRQ_STATUS reads %h, with bits above 1 set", data));
+      polled_irq_status = data;
+    end
+  endfunction
+
+  task automatic crossing_poll();
+    ahb_op_t batch[$];
+    int writes;
+    int last_write;
+    poller_running = 1'b1;
+    while (polling) begin
+      if (fabric_reset_cycles > 0) begin
+        #($urandom_range(9000) / 1000.0);
+        fab_rst_n = 1'b0;
+        fabric_registers_reset();
+        fab_cycles(fabric_reset_cycles);
+        fabric_reset_cycles = 0;
+        release_fabric_reset = 1'b1;
+      end
+
+      repeat ($urandom_range(2)) ahb_ops.push_back(make_op(1'b0, poll_address()));
+      writes = bus_writes.size();
+      foreach (bus_writes[i]) ahb_ops.push_back(bus_writes[i]);
+      bus_writes.delete();
+      repeat ($urandom_range(12, 4)) ahb_ops.push_back(make_op(1'b0, poll_address()));
+      ahb_ops.push_back(make_op(1'b0, ADDRESS_STATUS));
+      ahb_ops.push_back(make_op(1'b0, ADDRESS_IRQ_STATUS));
+      batch = ahb_ops;
+      ahb_run();
+
+      foreach (batch[i]) begin
+        if (ahb_error[i]) fail($sformatf("%s of %h gets ERROR", batch[i].write ? "write" : "read", batch[i].address));
+        else if (!batch[i].write) polled(batch[i].address, ahb_read_data[i]);
+        else last_write = i;
+      end
+
+      // Transfers complete one a cycle with no wait state
+      if (writes > 0) begin
+        writes_done += writes;
+        last_write_time = ahb_complete_time - (batch.size() - 1 - last_write) * fab_period;
+      end
+      poll_batches++;
+    end
+    poller_running = 1'b0;
+  endtask
+
+  task automatic queue_write(logic [11:0] address, logic [31:0] data);
+    bus_writes.push_back(make_op(1'b1, address, data));
+    writes_requested++;
+  endtask
+
+  task automatic writes_complete();
+    while (writes_done < writes_requested) @(negedge fab_clk);
+  endtask
+
+  task automatic bus_write(logic [11:0] address, logic [31:0] data);
+    queue_write(address, data);
+    writes_complete();
+  endtask
+
+  // We wait out the age that a read may show and then take a whole new batch
+  task automatic expect_polled(logic [11:0] address, logic [31:0] expected, string what);
+    int batch;
+    logic [31:0] data;
+    fab_cycles(STATUS_AGE + 1);
+    batch = poll_batches + 2;
+    while (poll_batches < batch) @(negedge fab_clk);
+    data = address == ADDRESS_STATUS ? polled_status : polled_irq_status;
+    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Small frames, one word wide
+  task automatic crossing_config();
+    int height;
+    height = $urandom_range(5, 3);
+    fabric_ctrl = 32'h1;
+    fabric_geometry = {16'h0, 8'(height), 8'h01};
+    fabric_cover = 32'd800;
+    fabric_uncover = 32'd800;
+    fabric_conf_min = 32'd6;
+    fabric_flip = 32'd1;
+    queue_write(ADDRESS_CTRL, fabric_ctrl);
+    queue_write(ADDRESS_GEOMETRY, fabric_geometry);
+    queue_write(ADDRESS_COVER_THRESHOLD, fabric_cover);
+    queue_write(ADDRESS_UNCOVER_THRESHOLD, fabric_uncover);
+    queue_write(ADDRESS_CONF_MIN, fabric_conf_min);
+    queue_write(ADDRESS_FLIP_LIMIT, fabric_flip);
+    queue_write(ADDRESS_IRQ_ENABLE, 32'h3);
+    writes_complete();
+    wait_config_landed();
+    new_scene(8, height);
+    last_model = null;
+  endtask
+
+  task automatic crossing_frames(int count, string name);
+    for (int i = 0; i < count; i++) begin
+      void'(queue_frame($sformatf("%s-%0d", name, frames.size()), SCENE_OBJECTS));
+      advance_scene();
+    end
+  endtask
+
+  // BUSY falls and the remembered frame starts at the next edge
+  task automatic crossing_remembered();
+    crossing_frames(2, "remembered");
+    pulse_start();
+    core_cycles($urandom_range(30));
+    pulse_start();
+    wait_frames();
+  endtask
+
+  // A start at the edge of the last word's move, remembered or dropped
+  task automatic start_with_last_word(bit remembered_first);
+    crossing_frames(2, remembered_first ? "overrun" : "last-word-start");
+    pulse_start();
+    if (remembered_first) begin
+      core_cycles($urandom_range(20));
+      pulse_start();
+    end
+    hold_last_word = 1'b1;
+    while (!last_word_offered()) @(negedge core_clk);
+    core_cycles($urandom_range(4));
+    release_with_start = 1'b1;
+    wait_frames();
+  endtask
+
+  // Both pending bits set at one edge, then cleared by one write
+  task automatic crossing_overrun(bit toggle_enables);
+    start_with_last_word(1'b1);
+    expect_polled(ADDRESS_IRQ_STATUS, 32'h3, "IRQ_STATUS after a start dropped at the last word");
+
+    // Every enable value that we write holds irq high while both bits are pending
+    if (toggle_enables) begin
+      if (irq !== 1'b1) fail("irq is not high with both bits pending and enabled");
+      irq_must_hold = 1'b1;
+      bus_write(ADDRESS_IRQ_ENABLE, 32'h1);
+      for (int i = 0; i < 6; i++) begin
+        fab_cycles($urandom_range(16));
+        bus_write(ADDRESS_IRQ_ENABLE, i % 2 == 0 ? 32'h2 : 32'h1);
+      end
+      wait_config_landed();
+      irq_must_hold = 1'b0;
+    end
+
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3);
+    irq_fall_check("clear of both pending bits", last_write_time, 4, 5);
+    expect_polled(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after a clear of both bits");
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h3);
+  endtask
+
+  always @(negedge core_clk) begin
+    if (irq_must_hold && irq !== 1'b1) begin
+      if (irq_breaks == 0) first_irq_break = $realtime;
+      irq_breaks++;
+    end
+  end
+
+  // Core reset in mid-frame, with or without a remembered start
+  task automatic crossing_core_reset();
+    int hold;
+    crossing_frames(2, "core-reset");
+    pulse_start();
+    if ($urandom_range(1)) begin
+      core_cycles($urandom_range(20));
+      pulse_start();
+    end
+    core_cycles($urandom_range(60, 2));
+
+    // The hub holds map_out_ready low across the edge at which the core enters reset, because a word that moved
+    // there would meet a frame_done that the reset has already cleared. The pin moves half a cycle before an
+    // edge, so the synchronizer takes it at a known edge.
+    stall_cycles = 6;
+    core_cycles(2);
+    core_rst_n = 1'b0;
+    while (!core_in_reset) @(negedge core_clk);
+    hold = $urandom_range(3) == 0 ? 40 : $urandom_range(8, 1);
+    core_cycles(hold);
+    if (hold > 30) begin
+      expect_polled(ADDRESS_STATUS, 32'h4, "STATUS in core reset");
+      expect_polled(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS in core reset");
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    while (core_in_reset) @(negedge core_clk);
+
+    // The core holds the reset configuration until the next transfer lands
+    core_cycles(12 + int'(12.0 * fab_period / core_period) + 2);
+    expect_polled(ADDRESS_STATUS, 32'h0, "STATUS after a core reset");
+  endtask
+
+  // Fabric reset while a frame runs or while the core is idle
+  task automatic crossing_fabric_reset();
+    bit in_frame;
+    in_frame = $urandom_range(1);
+    if (in_frame) begin
+      crossing_frames(1, "fabric-reset");
+      pulse_start();
+      core_cycles($urandom_range(40));
+    end
+    fabric_reset_cycles = $urandom_range(6, 2);
+    while (fabric_reset_cycles != 0 || fab_rst_n !== 1'b1) @(negedge fab_clk);
+    if (in_frame) wait_frames();
+    crossing_config();
+    expect_polled(ADDRESS_STATUS, 32'h0, "STATUS after a fabric reset");
+  endtask
+
+  task automatic test_crossing();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 96;
+    polling = 1'b1;
+    fork
+      crossing_poll();
+    join_none
+    crossing_config();
+
+    for (int round = 0; round < rounds; round++) begin
+      case (round % 6)
+        0: crossing_remembered();
+        1: crossing_overrun(1'b1);
+        2: start_with_last_word(1'b0);
+        3: crossing_core_reset();
+        4: crossing_overrun(1'b0);
+        default: crossing_fabric_reset();
+      endcase
+      core_cycles($urandom_range(12));
+    end
+    expect_polled(ADDRESS_STATUS, 32'h0, "STATUS at the end");
+
+    polling = 1'b0;
+    while (poller_running) @(negedge fab_clk);
+    $display("crossing: %0d rounds, %0d polling batches, %0d frames, %0d starts dropped", rounds, poll_batches, frames.size(),
+             dropped_starts);
+    if (status_mixtures > 0)
+      fail($sformatf("STATUS reads %h with CORE_RESET and another bit set, %0d times from %0t", mixed_status_value, status_mixtures,
+                     first_status_mixture));
+    if (irq_breaks > 0)
+      fail($sformatf("irq is low in %0d core cycles from %0t while both bits are pending and every IRQ_ENABLE value written enables one",
+                     irq_breaks, first_irq_break));
   endtask
 
   // Run selection
@@ -1697,15 +1980,18 @@ module occ_tb;
     join_none
     $display("run %s seed %0d, core period %0.3f ns, %0d candidates", test, seed, core_period, CANDIDATES);
     apply_resets();
+    // Each test runs in a fork of its own, so Verilator emits it as a coroutine of its own. With every test in one
+    // coroutine the C++ compiler takes minutes over it.
     case (test)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "interrupts": test_interrupts();
-      "edges": test_edges();
-      "registers": test_registers();
-      "scores": test_scores();
+      "workload": fork test_workload(); join
+      "backpressure": fork test_backpressure(); join
+      "core_reset": fork test_core_reset(); join
+      "fabric_reset": fork test_fabric_reset(); join
+      "interrupts": fork test_interrupts(); join
+      "edges": fork test_edges(); join
+      "registers": fork test_registers(); join
+      "scores": fork test_scores(); join
+      "crossing": fork test_crossing(); join
       default: fail($sformatf("unknown test %s", test));
     endcase
     core_cycles(20);
