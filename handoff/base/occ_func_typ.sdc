@@ -56,37 +56,37 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the typ corner: the mean register arrival is that of u_evidence.e4_cover[45]\\sg13g2_dfrbpq_1/CLK, 1.345 ns late and 1.217 ns early
-# fab_clk at the typ corner: the mean register arrival is that of u_cfg_sync.config_shadow[40]\\sg13g2_dfrbpq_1/CLK, 0.372 ns late and 0.336 ns early
+# core_clk at the typ corner: the mean register arrival is that of u_evidence.e3_backward[93]\\sg13g2_dfrbpq_1/CLK, 1.402 ns late and 1.268 ns early
+# fab_clk at the typ corner: the mean register arrival is that of status_uncovered_count[11]\\sg13g2_dfrbpq_1/CLK, 0.392 ns late and 0.354 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 3.895 $hub_inputs
-set_input_delay -clock core_clk -min 1.217 $hub_inputs
-set_output_delay -clock core_clk -max 1.205 $hub_outputs
-set_output_delay -clock core_clk -min -1.217 $hub_outputs
+set_input_delay -clock core_clk -max 3.952 $hub_inputs
+set_input_delay -clock core_clk -min 1.268 $hub_inputs
+set_output_delay -clock core_clk -max 1.148 $hub_outputs
+set_output_delay -clock core_clk -min -1.268 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.372 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.336 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.628 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.336 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.392 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.354 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.608 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.354 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 4.645 $frame_inputs
-set_input_delay -clock core_clk -min 1.217 $frame_inputs
-set_output_delay -clock core_clk -max 1.955 $frame_outputs
-set_output_delay -clock core_clk -min -1.217 $frame_outputs
+set_input_delay -clock core_clk -max 4.702 $frame_inputs
+set_input_delay -clock core_clk -min 1.268 $frame_inputs
+set_output_delay -clock core_clk -max 1.898 $frame_outputs
+set_output_delay -clock core_clk -min -1.268 $frame_outputs
 
 # The tester takes a quarter of the period outside the block on each scan pin, in both modes. Functional mode
 # shifts nothing, but scan_out follows a functional register and is timed like any other output.
-set_input_delay -clock core_clk -max 3.165 $core_scan_inputs
-set_input_delay -clock core_clk -min 1.217 $core_scan_inputs
-set_output_delay -clock core_clk -max 0.475 $core_scan_outputs
-set_output_delay -clock core_clk -min -1.217 $core_scan_outputs
-set_input_delay -clock fab_clk -max 2.872 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.336 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 2.128 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.336 $fab_scan_outputs
+set_input_delay -clock core_clk -max 3.222 $core_scan_inputs
+set_input_delay -clock core_clk -min 1.268 $core_scan_inputs
+set_output_delay -clock core_clk -max 0.418 $core_scan_outputs
+set_output_delay -clock core_clk -min -1.268 $core_scan_outputs
+set_input_delay -clock fab_clk -max 2.892 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.354 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 2.108 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.354 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,
