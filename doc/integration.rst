@@ -1,17 +1,15 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,730 placed standard cells on the base outline (49,377 on the narrow one) and ten SRAMs. It
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,510 placed standard cells on the base outline (49,567 on the narrow one) and ten SRAMs. It
 abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
 bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
 Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check and the
-hand-off SDC check) come from run 43d9749: ``make signoff RELEASE=1`` from a clean checkout of commit 43d9749 and an empty build,
-whose final databases have the SHA-256 of run 1e9a9dd's (and the base's that of run aeab685's), so the views that it wrote equal
-those in ``handoff/`` but for the order of ``fab_rst_n``'s timing groups (see `Hand-off views`_). The release run of commit 34cc549 (release 1.2) rebuilt the
-same databases byte for byte and views equal to ``handoff/``. Its outline is 2,800 x 1,357 um
+hand-off SDC check) come from run cf9bb23: ``make signoff`` on commit cf9bb23 from synthesis, whose views are those in
+``handoff/``. Its outline is 2,800 x 1,357 um
 of core (records: Base outline at 43%; Release 1.2: ports at their pins, limits and margins). Figures marked *(estimate)* rest on
 our own calculation.
 
@@ -146,7 +144,7 @@ Each reset may be asserted alone. What each does at the ports is given in *Inter
 The clock trees are built inside the block. In the core tree the clock pins of each SRAM sit behind a buffer of their own, which
 the tree balances with the registers, and the tree's buffers stand about 300 um apart. The fabric tree is local to the west
 column. Their insertion delays from the clock pin are below, without on-chip variation, from the base outline's views of
-run 43d9749. The range is the one that the Liberty views give as their clock tree paths, and the mean at the registers is the one
+run cf9bb23. The range is the one that the Liberty views give as their clock tree paths, and the mean at the registers is the one
 that the views check reports. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on every input, clock pins
 included; the reference arrivals of the hand-off constraints (see `Hand-off constraints`_) hold that driver and the SDC's 5%
 derates, and are what the port budgets count from.
@@ -160,12 +158,12 @@ derates, and are what the port budgets count from.
      - Mean at the registers
    * - ``core_clk``
      - slow, typical, fast
-     - 1.42 to 2.29 ns, 0.95 to 1.56 ns, 0.66 to 1.11 ns
-     - 1.71 ns, 1.14 ns, 0.80 ns
+     - 1.46 to 2.23 ns, 0.97 to 1.52 ns, 0.68 to 1.09 ns
+     - 1.81 ns, 1.19 ns, 0.84 ns
    * - ``fab_clk``
      - slow, typical, fast
-     - 0.42 to 0.45 ns, 0.27 to 0.29 ns, 0.18 to 0.20 ns
-     - 0.43 ns, 0.28 ns, 0.20 ns
+     - 0.32 to 0.47 ns, 0.21 to 0.32 ns, 0.14 to 0.23 ns
+     - 0.45 ns, 0.30 ns, 0.21 ns
 
 Power
 -----
@@ -182,7 +180,7 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by sign-off in run 43d9749 at the typical corner, with the testbench's workload activity:
+Measured by sign-off in run cf9bb23 at the typical corner, with the testbench's workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -201,20 +199,20 @@ Measured by sign-off in run 43d9749 at the typical corner, with the testbench's 
      - 34.1 mW
    * - Other logic
      - 12.3 mW
-     - 14.2 mW
+     - 14.5 mW
    * - Leakage
      - 0.01 mW
      - 0.01 mW
    * - Total
-     - 135.7 mW
-     - 138.3 mW
+     - 135.8 mW
+     - 138.7 mW
 
 That is 113 mA a rail, or 30 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
 of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, drew about 31 mA
-on run a60908c's database, on the outline before the present one *(estimate)*; this was not repeated for runs f16c470 and 43d9749.
+on run a60908c's database, on the outline before the present one *(estimate)*; this was not repeated for runs f16c470, 43d9749 and cf9bb23.
 
-Fed only at the crossings, the block's own static drop on the base outline is 2.05 mV (0.17%) on ``VDD`` and 1.25 mV (0.10%) on ``VSS``, and
-on the narrow outline, fed at 175 crossings a net, 1.45 mV (0.12%) and 1.16 mV (0.10%) (run 43d9749). The 3% limit
+Fed only at the crossings, the block's own static drop on the base outline is 1.94 mV (0.16%) on ``VDD`` and 1.42 mV (0.12%) on ``VSS``, and
+on the narrow outline, fed at 175 crossings a net, 2.36 mV (0.20%) and 2.22 mV (0.19%) (run cf9bb23). The 3% limit
 (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
 has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
 that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
@@ -302,7 +300,7 @@ database.
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
 corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For the base outline of run a60908c, the three files equal sign-off's apart from their date line
-(compared with ``diff``); this was not repeated for runs 117f177, f16c470 and 43d9749.
+(compared with ``diff``); this was not repeated for runs 117f177, f16c470, 43d9749 and cf9bb23.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
@@ -318,8 +316,8 @@ from that table too. Where the shortest path to an output starts at another regi
 is: in run 117f177, ``ahb_hrdata[15]`` read 3.82 ns at the slow corner in the narrow outline's view against 1.35 ns over its
 shortest path, and single AHB read-data outputs of the base outline up to 1.96 ns better. Each corner therefore has a minimum copy,
 ``occ_top_<corner>_min.lib``: the same model, with each clock-to-output delay table lowered, edge by edge, by the difference between
-the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.11 ns on the base outline
-and 2.39 ns on the narrow one at the slow corner in run 43d9749). Every path to an output ends in the same port driver, which carries the
+the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.24 ns on the base outline
+and 2.51 ns on the narrow one at the slow corner in run cf9bb23). Every path to an output ends in the same port driver, which carries the
 table's change with load, so the lowered table keeps the model's shape; at the SDC's load it equals flat timing by this
 construction, less the 15 ps margin below, and at other loads it differs by the effect of the driver's input transition,
 which was not measured. The chip reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and
@@ -330,7 +328,7 @@ the clock insertion delay and the path inside at their nominal values, while the
 arcs. With those derates, release 1.1's views (run f16c470) read single inputs up to 0.22 ns better than the flat block at the
 slow corner (``map_out_ready``), and ``frame_start`` 0.17 ns better. The session that writes a view therefore times each input
 flat, edge by edge and clock by clock, with and without the derates, and raises the input's setup and hold constraints by the
-difference (0.025 to 0.216 ns at the slow corner on the base outline in run 43d9749, 0.033 to 0.239 ns on the narrow one). The tables of ``write_timing_model`` themselves
+difference (0.024 to 0.233 ns at the slow corner on the base outline in run cf9bb23, 0.035 to 0.238 ns on the narrow one). The tables of ``write_timing_model`` themselves
 also differ from flat timing at single ports by up to 12 ps in either direction (narrow outline: ``map_in_data[21]`` hold at the slow corner,
 ``ahb_hrdata[15]`` setup at the typical and fast corners). So every input constraint is raised, and every clock-to-output table
 raised in the model and lowered in the minimum copy, by a further 15 ps.
@@ -344,7 +342,7 @@ reach no register or are driven by a constant. The two resets, ``core_rst_n`` an
 hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under `What the views
 leave out`_). The check fails on release 1.1's base views at every corner (393 ports over the three corners outside the
 limits, inputs up to 0.215 ns better at the slow corner), and the narrow outline's views failed it on three ports by 1 to 2 ps before the 15 ps
-margin (records: Hand-off SDCs and on-chip variation in the views). On the views of run 43d9749 both outlines pass at every
+margin (records: Hand-off SDCs and on-chip variation in the views). On the views of run cf9bb23 both outlines pass at every
 corner, 204 ports at each; the table gives the range of view minus flat.
 
 On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
@@ -359,7 +357,7 @@ the view's hold on the unsafe side). ``frame_start``'s input buffer stood 940 um
 view gives an input one pin capacitance and single setup and hold values written with an ideal transition at the pin, so the chip's
 driver saw that wire as a lumped load. Every port's buffer, input and output, now stands beside its pin from before global
 placement, fixed there and sized for its net, so each pin sees its buffer and a few microns of wire (at most 50 um to any cell on
-a port's net, which ``scripts/check_floorplan.tcl`` holds). The ECO's port step stays as a guard and moved nothing in run 43d9749.
+a port's net, which ``scripts/check_floorplan.tcl`` holds). The ECO's port step stays as a guard and moved nothing in run cf9bb23.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +411,11 @@ OpenSTA starts an input delay with a reference pin at the pin's late clock arriv
 both under the SDC's 5% derates. An output delay with a reference pin moves the capture edge to that arrival in the same way. So
 in the hand-off files every input delay is the budget plus the arrival and every output delay is the budget less it, counted from
 the clock edge at the block's clock pin. For example, at the slow corner of the base outline a hub input's 2.55 ns becomes
-4.644 ns for setup and 1.894 ns for hold, and a hub output's 2.55 ns becomes 0.456 ns for setup and -1.894 ns for hold. The figures
+4.737 ns for setup and 1.979 ns for hold, and a hub output's 2.55 ns becomes 0.363 ns for setup and -1.979 ns for hold. The figures
 hold only with the clock tree propagated, so each file sets ``set_propagated_clock [all_clocks]`` after its clocks, and each names
 its reference register and figures in a comment.
 
-The arrivals below are the same in both modes. They come from the views in ``handoff/``, which run 43d9749 wrote again from its
-final databases with the same figures.
+The arrivals below are the same in both modes. They come from the views in ``handoff/``, which run cf9bb23 wrote.
 
 .. list-table::
    :header-rows: 1
@@ -429,28 +426,28 @@ final databases with the same figures.
      - ``fab_clk``, late and early
    * - base
      - slow
-     - 2.094 ns, 1.894 ns
-     - 0.591 ns, 0.535 ns
+     - 2.187 ns, 1.979 ns
+     - 0.611 ns, 0.553 ns
    * - base
      - typical
-     - 1.345 ns, 1.217 ns
-     - 0.372 ns, 0.336 ns
+     - 1.402 ns, 1.268 ns
+     - 0.392 ns, 0.354 ns
    * - base
      - fast
-     - 0.921 ns, 0.833 ns
-     - 0.246 ns, 0.223 ns
+     - 0.960 ns, 0.869 ns
+     - 0.263 ns, 0.238 ns
    * - narrow
      - slow
-     - 2.121 ns, 1.919 ns
-     - 0.598 ns, 0.541 ns
+     - 2.226 ns, 2.014 ns
+     - 0.630 ns, 0.570 ns
    * - narrow
      - typical
-     - 1.365 ns, 1.235 ns
-     - 0.383 ns, 0.346 ns
+     - 1.433 ns, 1.297 ns
+     - 0.416 ns, 0.376 ns
    * - narrow
      - fast
-     - 0.936 ns, 0.847 ns
-     - 0.260 ns, 0.235 ns
+     - 0.986 ns, 0.892 ns
+     - 0.294 ns, 0.266 ns
 
 To time the block flat at one corner, read the kit's cell and SRAM Liberty of that corner, the netlist, the corner's SPEF and the
 corner's SDC, for example in OpenSTA:
@@ -472,7 +469,7 @@ SPEF. The check below reads the files the same way and agrees with sign-off's ti
 The hand-off SDC check (``scripts/check_handoff_sdc.tcl``, run by ``make views`` after the views check) times the netlist with
 its SPEF at each corner in both modes twice: with the sign-off SDC in OpenROAD, read as sign-off reads it, and with the hand-off
 SDC in plain ``sta``, which refuses any other file that the SDC would read. Every port group's worst setup and hold slack, inputs
-and outputs apart, must agree within 5 ps. On the views of run 43d9749 both outlines pass in both modes at every corner, with
+and outputs apart, must agree within 5 ps. On the views of run cf9bb23 both outlines pass in both modes at every corner, with
 every group's difference reading 0.000 ns. It was seen to fail on release 1.1's ``handoff/base/occ_func.sdc``, which reads sign-off's procedures, and
 on a copy of ``occ_func_slow.sdc`` with the hub inputs' setup delay 0.1 ns larger.
 
@@ -503,7 +500,7 @@ Narrow revision
 The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
 synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist
 (with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist;
-both pass in runs a60908c, 117f177, f16c470, aeab685 and 43d9749. Every macro and every
+both pass in runs a60908c, 117f177, f16c470, aeab685, 43d9749 and cf9bb23. Every macro and every
 north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
 east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
 and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
@@ -511,5 +508,5 @@ and the rest keep their positions, so the chip's TopMetal2 straps serve both rev
 `Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passed. In run 1069976 it failed on
 ``frame_start`` (see `Hand-off views`_); in run f16c470, with input buffers at their pins, it passed. In run aeab685 its flat session lost the wire beyond each
 antenna diode on 41 nets, since the flow's final netlist leaves the diodes out while the SPEF names their pins; the hand-off netlist
-now keeps them, every views session fails on a partly annotated net, and in run 43d9749 the check passes and the views are in
+now keeps them, every views session fails on a partly annotated net, and in runs 43d9749 and cf9bb23 the check passes; run cf9bb23's views are in
 ``handoff/narrow/``.

@@ -468,3 +468,15 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.819 base, 0.842 narrow
      - 42.86% base, 46.28% narrow
      - Release 1.2: ports at their pins, limits and margins
+   * - cf9bb23, both
+     - ``make signoff`` on commit cf9bb23 (status crossing) from synthesis, base built again after a stray flow process; SIGNOFF
+       FAIL on both only on ``rebuilt`` before the new views were committed, then ``rebuilt`` 14 of 14 on each
+     - +0.266 base, +0.052 narrow (sign-off)
+     - 0
+     - +0.002 base, +0.030 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,510 base, 49,567 narrow
+     - 0.818 base, 0.847 narrow
+     - 42.84% base, 46.41% narrow
+     - Status crossing

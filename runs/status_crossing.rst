@@ -88,3 +88,50 @@ Not covered
   fabric reset, where a wrong 0 would pass.
 * ``test=crossing`` holds ``map_out_ready`` low across the edge at which the core enters reset. A word that moved at that edge would
   meet a ``frame_done`` that the reset has cleared, which the bench's ``frame_done`` check does not accept.
+
+Layout run cf9bb23
+------------------
+
+``make signoff`` on commit cf9bb23 built both outlines from synthesis, with the ECO rounds, views and sign-off. The first attempt
+built the base outline's placement from a netlist of an earlier edit of ``occ_cfg_sync``: a flow process of a stopped run went on
+writing into the same build folder. Sign-off caught it on that database (``equiv``: ``irq``'s next state differed from the
+synthesized netlist; the narrow outline's ``frozen`` logic check: 5,831 changes against the base), so the base was built again from
+an empty folder. Its global placement came out byte for byte as before (SHA-256 ed4f4261...), so the narrow outline, which copies
+it, was not built again.
+
+Sign-off then passed every check on both outlines but ``rebuilt`` (30 passed on ``occ``, 31 on ``occ_narrow``), since ``handoff/``
+still held release 1.2's views. With the views of this run in ``handoff/``, ``signoff run ... --only rebuilt`` passed 14 of 14 on
+each outline. Floorplan, measure, scan shift, four-state, pin comparison, views check and hand-off SDC check all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run aeab685), base / narrow
+     - Run cf9bb23, base / narrow
+   * - Setup WNS, func, slow corner
+     - +0.336 / +0.189 ns
+     - +0.266 / +0.052 ns
+   * - Hold, worst corner (fast)
+     - +0.023 / +0.031 ns
+     - +0.002 / +0.030 ns
+   * - Port-register skew, slow corner
+     - 0.391 / 0.267 ns
+     - 0.338 / 0.279 ns
+   * - SRAM clock offset, slow corner
+     - +0.486 / +0.332 ns
+     - +0.149 / +0.321 ns
+   * - Placed cells
+     - 47,730 / 49,377
+     - 47,510 / 49,567
+   * - Utilization
+     - 42.86% / 46.28%
+     - 42.84% / 46.41%
+   * - Power, typical
+     - 135.7 / 138.3 mW
+     - 135.8 / 138.7 mW
+   * - Static IR drop, worst rail
+     - 2.06 / 1.45 mV
+     - 1.94 / 2.36 mV
+
+Not done: a release run (``make signoff RELEASE=1`` from a clean checkout) of this commit.

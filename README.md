@@ -1,40 +1,40 @@
 # FINIAL-OCC occlusion classifier
 
-The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,730 standard cells as placed on the base outline (run aeab685) and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,510 standard cells as placed on the base outline (run cf9bb23) and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run aeab685): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run cf9bb23): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.2 is commit 34cc549, signed off on both outlines.** `make signoff RELEASE=1` on a clean checkout of it and an empty build (the release run, 20:53 to 00:23 on this machine, 3 h 29 min) rebuilt both outlines to final databases with the same SHA-256 as run 1e9a9dd's (the base's also run aeab685's), wrote their views equal to `handoff/`, passed every check of our own, and gave SIGNOFF PASS with `--release` for `occ` (31 passed) and `occ_narrow` (32 passed). Against release 1.1: every port's buffer stands beside its pin from before placement (longest port wire 27.1 um on the base, against 1,206 um), the block's 1.0 ns transition and fanout 8 are in the mode SDCs, setup is +0.336 ns on the base and +0.189 ns on the narrow outline (+0.115 and +0.001 ns), no clock buffer drives nothing (22 and 24), the hand-off SDCs read without the sign-off tool, each input's view holds its on-chip variation and agrees with flat timing port by port, the hand-off netlist keeps its antenna diodes, and the bench checks `map_in_ready` cycle by cycle. What stays open is under Open items.
+**Status: commit cf9bb23 is signed off on both outlines with `--record`; the last release is 1.2 (commit 34cc549).** Commit cf9bb23 makes `STATUS`, `IRQ_STATUS` and the interrupt enables cross between the clocks as whole values (record: Status crossing). Run cf9bb23 (`make signoff` on that commit, both outlines from synthesis) passed every check of our own and every sign-off check on both outlines but `rebuilt`, which compares the views with `handoff/`; with the views that it wrote committed in `handoff/`, `signoff run ... --only rebuilt` passed 14 of 14 on each outline. No release run (`make signoff RELEASE=1` from a clean checkout) has been made of it, so release 1.2 stays the last release. What stays open is under Open items.
 
-RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). There has been no RTL change since.
+RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). After release 1.2 it changed again, at commit cf9bb23, to make the status and enable crossings whole (record: Status crossing).
 
 ## Targets and measured results
 
-Every figure below comes from run aeab685 (record: Release 1.2: ports at their pins, limits and margins): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. The release run of commit 34cc549 (release 1.2) rebuilt the same final databases byte for byte and its sign-off compared every recorded figure with `runs/signoff.csv` (18 of 18 equal on each outline); release 1.1's figures (run f16c470) are in the record's before-and-after table.
+Every figure below comes from run cf9bb23 (record: Status crossing): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Release 1.2's figures (run aeab685) are in the record's before-and-after table.
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.336 ns (func); shift mode +3.16 ns | WNS +0.189 ns (func); shift mode +3.18 ns |
-| Hold, every corner | no miss | worst +0.023 ns (fast corner) | worst +0.031 ns (fast corner) |
-| Port-register skew, core clock | at most 0.5 ns | 0.391 ns at the slow corner | 0.267 ns at the slow corner |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.266 ns (func); shift mode +3.19 ns | WNS +0.052 ns (func); shift mode +3.11 ns |
+| Hold, every corner | no miss | worst +0.002 ns (fast corner) | worst +0.030 ns (fast corner) |
+| Port-register skew, core clock | at most 0.5 ns | 0.338 ns at the slow corner | 0.279 ns at the slow corner |
 | Row time | at most 260 cycles | 243 cycles | 243 cycles |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
-| Synthesized cells | at most 62,000 | 48,417 (37,775 without buffers and ties) | the base's netlist |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,730 | 49,377 |
-| Utilization | 43% (base), at most 48% (narrow) | 42.86% | 46.28% |
+| Synthesized cells | at most 62,000 | 48,214 (37,697 without buffers and ties) | the base's netlist |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 47,510 | 49,567 |
+| Utilization | 43% (base), at most 48% (narrow) | 42.84% | 46.41% |
 | Die area | at most 4,008,700 um2 | 3,891,416 um2 (2,820.48 x 1,379.70 um) | 3,657,640 um2 (2,651.04 x 1,379.70 um) |
-| Static IR drop | 3% per rail | 0.17% (2.06 mV) at 135.7 mW | 0.12% (1.45 mV) at 138.3 mW |
-| Power (typical, workload activity) | none given | 135.7 mW, of which 47.2 mW in the clock network | 138.3 mW, of which 47.5 mW in the clock network |
+| Static IR drop | 3% per rail | 0.16% (1.94 mV) at 135.8 mW | 0.20% (2.36 mV) at 138.7 mW |
+| Power (typical, workload activity) | none given | 135.8 mW, of which 47.2 mW in the clock network | 138.7 mW, of which 47.5 mW in the clock network |
 | Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, nothing above Metal5 | the same |
 | DRC and LVS | clean | clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells) | clean, the same |
 | Kept pins and macros (narrow) | unchanged | | `scripts/compare_pins.tcl` PASS; sign-off's frozen logic, pins and pin order pass |
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has eight runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (release run of 34cc549, as in runs a60908c, 117f177 and f16c470). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
+The testbench has nine runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run cf9bb23, as in release 1.2's release run). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
 
 ## Using the repository
 
@@ -42,7 +42,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
+| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, `scripts/crossing_sim.sh`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow stage by stage, in `build/occ/base/`, to the GDS, and the scripted ECO on the routed database (`build/occ/base-eco/`). A stage reruns only when the content of its inputs changes. |
 | `make <stage> VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk` | The same on the narrow outline, in `build/occ/narrow/`, from the base's synthesized netlist, cell places and scan chains. |
 | `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, the hand-off views of both with their check, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Release 1.2's release run took 3 h 29 min on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
@@ -58,6 +58,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Script | Holds | Seen to fail on |
 |---|---|---|
+| `scripts/crossing_sim.sh` (in `make ci`) | `test=crossing` over eight seeds, with a synchronizer model whose first stage takes a bit that changed within 2 ns before the edge old or new at random: every `STATUS` and `IRQ_STATUS` read returns a value that the core held within the stated age (17 fabric cycles), and `irq` never falls while the pending bits and every `IRQ_ENABLE` value written within the transfer bound hold it high (Verilator) | release 1.2's RTL (commit 34cc549), on all eight seeds; a copy of the RTL that stops the simulation (every seed fails on its exit status) |
 | `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, every cell on a signal port's net within 50 um of its pin, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, run 117f177's routed base database (41.71%, and the outline before the present one), and run f16c470's base database (29 port cells up to 629 um from their pins) |
 | `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
 | `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | a copy of run 1e9a9dd's narrow netlist with the reset of `u_ahb.error_first` tied off (`ahb_hresp` unknown); the narrow netlist itself before the flops had a delay on Q (unknowns from 716 ns, a race). A copy with `frame_done`'s reset tied off passes, since that flop loads a known value at the first edge after reset, before the check starts |
@@ -86,6 +87,8 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `tests/` | test benches of the project's own checks, and `tests/cases/` for their inputs |
 
 ## Release
+
+The present head is not a release: it holds commit cf9bb23's RTL and run cf9bb23's views, which no release run has rebuilt yet. The ECO is a scripted stage of the flow that runs on any routed database, so no ECO script or patch of release 1.2's layout is left over. Release 1.2 is described below as it was released.
 
 Release 1.2 is commit 34cc549. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 20:53 to 00:23 on this machine, 3 h 29 min) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The release before it, run 43d9749's, failed only `rebuilt`, since `write_timing_model` wrote `fab_rst_n`'s timing groups in either order; commit 34cc549 writes each pin's groups in a fixed order (record: Release 1.2: ports at their pins, limits and margins, Run 43d9749).
 
@@ -116,13 +119,14 @@ To rebuild: clone the release commit, make `build/` a link to an empty folder wi
 
 ## Open items
 
-`signoff/pending` is empty: sign-off lists no open item on either outline (release 1.2's release run).
+`signoff/pending` is empty: sign-off lists no open item on either outline (run cf9bb23).
 
 These weaknesses are listed as well; none fails a check:
 
-- The SRAM clock pins arrive up to 0.486 ns after the register mean at the slow corner on the base outline (0.332 ns on the narrow one). The tree balances the SRAM buffers on placement estimates, which read the registers' latency about 0.6 ns long, so the balancing made the base outline's offset larger than release 1.1's 0.295 ns. The specification's budget is now 0.50 ns, derived from the kit's Liberty (read path 0.40 ns left, an estimate); sign-off times the real arrivals. Balancing on the ECO's extraction was not done.
+- The SRAM clock pins arrive up to 0.149 ns after the register mean at the slow corner on the base outline and 0.321 ns on the narrow one (run cf9bb23; 0.486 ns on the base in release 1.2). The tree balances the SRAM buffers on placement estimates, which read the registers' latency about 0.6 ns long. The specification's budget is 0.50 ns, derived from the kit's Liberty (read path 0.40 ns left, an estimate); sign-off times the real arrivals. Balancing on the ECO's extraction was not done.
 - The views carry a flat 15 ps margin on every input constraint and clock-to-output table, because `write_timing_model`'s own table error put a few ports 1 to 2 ps outside the 10 ps limit without it.
-- Hold repair may put a delay cell between a pin and its port buffer; every cell on a port's net stays within 50 um of the pin (`scripts/check_floorplan.tcl`), and the longest port wire is 27.1 um on the base outline.
+- Hold repair may put a delay cell between a pin and its port buffer; every cell on a port's net stays within 50 um of the pin (`scripts/check_floorplan.tcl`), and the longest port wire was 27.1 um on the base outline in release 1.2 (not measured again in run cf9bb23).
+- Hold on the base outline is +0.002 ns at the fast corner in run cf9bb23 (+0.023 ns in release 1.2); it passes, with little margin.
 - `sta::max_fanout_violation_count` crashed the ECO session, so the ECO's round trigger leaves fanout to `repair_design` and sign-off, which passes.
 - The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
 - The ECO's clock step can feed a port's clock gate from an earlier net of the tree: in run 117f177 it fed the vector port's gate from a net 634 um away on the base (588 um on the narrow outline), outside the balanced tree. In run f16c470 it moved no gate.
@@ -135,3 +139,5 @@ These weaknesses are listed as well; none fails a check:
 - Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
 - Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures, so the four-state simulation (`scripts/xcheck.sh`) runs on the final netlist. The scan shift simulation gives the kit's flop models a 100 ps clock-to-output in a generated copy, since without it Icarus lost bits behind the clock tree.
 - The fabric-reset protection of the configuration transfer rests on its written argument, since zero-delay simulation cannot show metastability.
+- The crossing check's model resolves only the first synchronizer stage, within 2 ns of the edge, so bits that land whole cycles apart under the full 7.27 and 10 ns bounds are not modelled, and each draw catches a changing bit about one time in twenty. Its monitor does not check the three counters or late and extra rises of `irq`, and accepts 0 for 17 fabric cycles after a fabric reset. `test=crossing` holds `map_out_ready` low across the edge at which the core enters reset, because the bench's `frame_done` check does not accept a frame whose last word moves at that edge (record: Status crossing).
+- The two clear bits of `IRQ_STATUS` cross as separate toggles, so a write of 3 can clear them in different core cycles (*Interface*, Interrupts). Each acts on its own pending bit, so no read shows a value that the core did not hold.
