@@ -369,7 +369,7 @@ Bits not listed read 0 and ignore writes. ``W = 8*WIDTH_WORDS`` and ``H = HEIGHT
 
 ``STATUS`` reads 0 after reset with the core idle and out of reset. BUSY is 1 from the edge at which a frame starts to the edge at which its last map word moves, and START_PENDING from the edge that remembers a start to the edge that begins its frame. ``STATUS.CORE_RESET`` is 1 while the core logic is held in reset. ``IRQ_STATUS`` reads the pending bits, which live in the core domain. ``FRAME_COUNT``, ``COVERED_COUNT`` and ``UNCOVERED_COUNT`` take a frame at the edge that ends its ``frame_done`` pulse.
 
-BUSY, START_PENDING, the pending bits and the three counters come to the fabric together, as one snapshot of a single core cycle, by a four-phase handshake. A read therefore never mixes bits of two core cycles, and at the rated clocks it shows a value that is up to 17 fabric cycles older than the edge that ends its address phase. The figure is the sum of the handshake's four crossings and the capture of the next snapshot, each crossing at its constrained delay (7.27 ns from core to fabric, 10 ns from fabric to core) and at its worst phase. ``STATUS.CORE_RESET`` crosses alone, since the snapshot stops while the core is in reset. While it reads 1, BUSY, START_PENDING and the pending bits read 0, as the core holds them.
+BUSY, START_PENDING, the pending bits and the three counters come to the fabric together, as one snapshot of a single core cycle, by a four-phase handshake. A read therefore never mixes bits of two core cycles, and at the rated clocks it shows a value that is up to 17 fabric cycles older than the edge that ends its address phase, except just after a fabric reset (see `Fabric reset`_). The figure is the sum of the handshake's four crossings and the capture of the next snapshot, each crossing at its constrained delay (7.27 ns from core to fabric, 10 ns from fabric to core) and at its worst phase. ``STATUS.CORE_RESET`` crosses alone, since the snapshot stops while the core is in reset. While it reads 1, BUSY, START_PENDING and the pending bits read 0, as the core holds them.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -400,7 +400,7 @@ Fabric reset
 
 ``fab_rst_n`` is the AHB-Lite HRESETn. It must stay low for at least two ``fab_clk`` cycles. It is asserted asynchronously and released on a ``fab_clk`` edge by the fabric, and the register file uses it directly, so the first transfer whose address phase follows the release is taken.
 
-While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and the registers return to their reset values. The core keeps running. A frame already running finishes with the configuration it latched. The configuration that the core holds for the next frame is either the last set transferred before the fabric reset or the reset values, never a mixture. The reset values arrive within 12 fabric cycles plus 12 core cycles after the release. The core clears its enables and pending bits within 4 core cycles of the assertion, so ``irq`` falls within 4 core cycles too. The pending bits stay clear while the reset lasts and for up to 5 core cycles after the release. A later event sets its bit. After the release ``STATUS``, ``IRQ_STATUS`` and the counters read 0 until the core's values come through, within 17 fabric cycles.
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low, and the registers return to their reset values. The core keeps running. A frame already running finishes with the configuration it latched. The configuration that the core holds for the next frame is either the last set transferred before the fabric reset or the reset values, never a mixture. The reset values arrive within 12 fabric cycles plus 12 core cycles after the release. The core clears its enables and pending bits within 4 core cycles of the assertion, so ``irq`` falls within 4 core cycles too. The pending bits stay clear while the reset lasts and for up to 5 core cycles after the release. A later event sets its bit. Until the core's present values come through, within 17 fabric cycles after the release, ``STATUS``, ``IRQ_STATUS`` and the counters read 0 or values that the core held before or during the reset.
 
 Requests that meet
 ------------------

@@ -46,7 +46,8 @@ derates early and late. Note that the kit's fast SRAM views are characterised at
 -40 C. Only the configuration, the interrupt enables and clears, and the status cross between the domains, all through
 ``occ_cfg_sync``. Every value of more than one bit that can change several bits at one edge crosses whole under a handshake:
 the configuration and enables as one set to the core, and the status and pending bits with the counters as one snapshot to the
-fabric.
+fabric, apart from the two interrupt clears, which act on separate pending bits, and ``STATUS.CORE_RESET``, which cross on their
+own.
 
 .. list-table::
    :header-rows: 1

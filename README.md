@@ -139,5 +139,6 @@ These weaknesses are listed as well; none fails a check:
 - Yosys's `read_slang` takes a signed remainder in a constant function as unsigned. `rtl/occ_evidence.sv` casts around it, and the mutants check found it, because the design as Yosys read it failed the workload.
 - Icarus cannot build the RTL, which uses member selects on arrays of structures and constant functions on structures, so the four-state simulation (`scripts/xcheck.sh`) runs on the final netlist. The scan shift simulation gives the kit's flop models a 100 ps clock-to-output in a generated copy, since without it Icarus lost bits behind the clock tree.
 - The fabric-reset protection of the configuration transfer rests on its written argument, since zero-delay simulation cannot show metastability.
-- The crossing check's model resolves only the first synchronizer stage, within 2 ns of the edge, so bits that land whole cycles apart under the full 7.27 and 10 ns bounds are not modelled, and each draw catches a changing bit about one time in twenty. Its monitor does not check the three counters or late and extra rises of `irq`, and accepts 0 for 17 fabric cycles after a fabric reset. `test=crossing` holds `map_out_ready` low across the edge at which the core enters reset, because the bench's `frame_done` check does not accept a frame whose last word moves at that edge (record: Status crossing).
+- The crossing check's model resolves only the first synchronizer stage, within 2 ns of the edge, so bits that land whole cycles apart under the full 7.27 and 10 ns bounds are not modelled, and each draw catches a changing bit about one time in twenty. Its monitor does not check the three counters or late and extra rises of `irq`, and accepts 0 for 17 fabric cycles after a fabric reset. In that window it accepts an older value only within the read age, where the interface also allows any value that the core held before or during the reset (*Interface*, Fabric reset), so a read after a longer fabric reset could fail it on correct behaviour; `test=crossing`'s fabric resets last 2 to 6 fabric cycles. `test=crossing` holds `map_out_ready` low across the edge at which the core enters reset, because the bench's `frame_done` check does not accept a frame whose last word moves at that edge (record: Status crossing).
+- `test=fabric_reset` requires `IRQ_STATUS` to read 0 in the fourth transfer after the fabric reset's release, where the interface allows a value that the core held before or during the reset; the present RTL passes it (run cf9bb23). No check measures how long after a fabric reset the present values take to come through: the 17 fabric cycles are derived from the constrained crossing delays, as the read age is.
 - The two clear bits of `IRQ_STATUS` cross as separate toggles, so a write of 3 can clear them in different core cycles (*Interface*, Interrupts). Each acts on its own pending bit, so no read shows a value that the core did not hold.
