@@ -480,3 +480,15 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.818 base, 0.847 narrow
      - 42.84% base, 46.41% narrow
      - Status crossing
+   * - c569f70, release 1.3
+     - ``make signoff RELEASE=1`` from a clean checkout of commit c569f70 and an empty build, both outlines; final databases byte
+       for byte run cf9bb23's; SIGNOFF PASS on both with ``--release``
+     - +0.266 base, +0.052 narrow (sign-off)
+     - 0
+     - +0.002 base, +0.030 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 47,510 base, 49,567 narrow
+     - 0.818 base, 0.847 narrow
+     - 42.84% base, 46.41% narrow
+     - Status crossing

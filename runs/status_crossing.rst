@@ -134,4 +134,14 @@ each outline. Floorplan, measure, scan shift, four-state, pin comparison, views 
      - 2.06 / 1.45 mV
      - 1.94 / 2.36 mV
 
-Not done: a release run (``make signoff RELEASE=1`` from a clean checkout) of this commit.
+Release run of c569f70
+----------------------
+
+The commits after cf9bb23 up to c569f70 change only the hand-off views, ``runs/``, the layout picture and the documentation, which no
+stage of the flow reads; sign-off's ``rebuilt`` and ``record`` compare with the first two. ``make signoff RELEASE=1`` ran from a
+clean checkout of c569f70 and an empty build, at eight threads, from 16:23 to 18:16 on this machine (1 h 53 min; CI ran beside it
+for 23 minutes). Both final databases have the SHA-256 that the views' manifests give (run cf9bb23's). The project's checks passed
+on both outlines, and so did the views check (every port at every corner between -0.016 and -0.014 ns, view minus flat) and the
+hand-off SDC check. The small views equal ``handoff/`` file for file; the manifests differ only in the GDS and SPEF hashes, at equal
+sizes, since those files carry their write time. Sign-off with ``--release``: SIGNOFF PASS for ``occ`` (31 passed) and
+``occ_narrow`` (32 passed), ``record`` 18 of 18 and ``rebuilt`` 14 of 14 on each. This is release 1.3.

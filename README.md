@@ -6,13 +6,13 @@ The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of
 
 *Cells and macros of the routed base outline after the ECO (run cf9bb23): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: commit cf9bb23 is signed off on both outlines with `--record`; the last release is 1.2 (commit 34cc549).** Commit cf9bb23 makes `STATUS`, `IRQ_STATUS` and the interrupt enables cross between the clocks as whole values (record: Status crossing). Run cf9bb23 (`make signoff` on that commit, both outlines from synthesis) passed every check of our own and every sign-off check on both outlines but `rebuilt`, which compares the views with `handoff/`; with the views that it wrote committed in `handoff/`, `signoff run ... --only rebuilt` passed 14 of 14 on each outline. No release run (`make signoff RELEASE=1` from a clean checkout) has been made of it, so release 1.2 stays the last release. What stays open is under Open items.
+**Status: release 1.3 is commit c569f70, signed off on both outlines with `--release`.** Commit cf9bb23 makes `STATUS`, `IRQ_STATUS` and the interrupt enables cross between the clocks as whole values (record: Status crossing). Run cf9bb23 (`make signoff` on that commit, both outlines from synthesis) passed every check of our own and every sign-off check on both outlines but `rebuilt`, which compares the views with `handoff/`; with the views that it wrote committed in `handoff/`, `signoff run ... --only rebuilt` passed 14 of 14 on each outline. The commits after it up to c569f70 add its views, records and documentation only, and the release run of c569f70 (`make signoff RELEASE=1` from a clean checkout) rebuilt run cf9bb23's final databases byte for byte and gave SIGNOFF PASS on both outlines (see Release). What stays open is under Open items.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). After release 1.2 it changed again, at commit cf9bb23, to make the status and enable crossings whole (record: Status crossing).
 
 ## Targets and measured results
 
-Every figure below comes from run cf9bb23 (record: Status crossing): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Release 1.2's figures (run aeab685) are in the record's before-and-after table.
+Every figure below comes from run cf9bb23 (record: Status crossing): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Release 1.3's release run rebuilt the same final databases byte for byte and gave the same sign-off figures (`record` 18 of 18 on each outline). Release 1.2's figures (run aeab685) are in the record's before-and-after table.
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
@@ -88,9 +88,16 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Release
 
-The present head is not a release: it holds commit cf9bb23's RTL and run cf9bb23's views, which no release run has rebuilt yet. The ECO is a scripted stage of the flow that runs on any routed database, so no ECO script or patch of release 1.2's layout is left over. Release 1.2 is described below as it was released.
+Release 1.3 is commit c569f70. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 16:23 to 18:16 on this machine, 1 h 53 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give (run cf9bb23's), and the small views it wrote equal `handoff/` file for file but the manifests, whose GDS and SPEF hashes differ at equal sizes (their headers carry the write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The ECO is a scripted stage of the flow that runs on any routed database, so no ECO script or patch of an earlier layout is left over (record: Status crossing, Release run of c569f70).
 
-Release 1.2 is commit 34cc549. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 20:53 to 00:23 on this machine, 3 h 29 min) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The release before it, run 43d9749's, failed only `rebuilt`, since `write_timing_model` wrote `fab_rst_n`'s timing groups in either order; commit 34cc549 writes each pin's groups in a fixed order (record: Release 1.2: ports at their pins, limits and margins, Run 43d9749).
+What changed since release 1.2 (record: Status crossing):
+
+- `STATUS`, `IRQ_STATUS` and the interrupt enables cross between the clocks as whole values: BUSY, START_PENDING and the pending bits ride in the counters' snapshot, `STATUS.CORE_RESET` crosses alone and the other bits read 0 while it reads 1, and the enables travel in the configuration's set, which the core clears and gates on a fabric reset so that `irq` still falls within 4 core cycles.
+- The interface states the read age (17 fabric cycles), the enables' transfer bound (12 fabric plus 12 core cycles), the pending bits after a fabric reset, what a read returns in the 17 fabric cycles after a fabric reset, and that the two clear bits cross on their own.
+- A crossing check in `make ci` (`scripts/crossing_sim.sh`), whose synchronizer model takes a late bit old or new at random; it fails on release 1.2's RTL on all eight seeds.
+- A new layout of both outlines from synthesis (run cf9bb23): setup +0.266 ns on the base and +0.052 ns on the narrow outline, hold +0.002 and +0.030 ns.
+
+Release 1.2 was commit 34cc549. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 20:53 to 00:23 on this machine, 3 h 29 min) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give. Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The release before it, run 43d9749's, failed only `rebuilt`, since `write_timing_model` wrote `fab_rst_n`'s timing groups in either order; commit 34cc549 writes each pin's groups in a fixed order (record: Release 1.2: ports at their pins, limits and margins, Run 43d9749).
 
 What changed since release 1.1 (record: Release 1.2: ports at their pins, limits and margins; Hand-off SDCs and on-chip variation in the views):
 
@@ -113,9 +120,9 @@ What the release holds, for each outline (`base`, `narrow`):
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.86%, release 1.2; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
+Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.84%, release 1.3; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
 
-To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (3 h 29 min for release 1.2's release run here, 1 h 19 min for release 1.1's; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
+To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 53 min for release 1.3's release run here, 3 h 29 min for release 1.2's, 1 h 19 min for release 1.1's; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
