@@ -52,7 +52,7 @@ PLACE_INPUTS += flow/occ/revision_place.tcl flow/lib/copy_placement.tcl $(PLACEM
 endif
 CTS_INPUTS := $(CONFIG) $(SDC) flow/occ/cts_macros.tcl flow/occ/cts_tree.tcl flow/occ/cts_repair.tcl flow/lib/macro_clocks.tcl \
   flow/lib/layer_rc.tcl
-ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl
+ROUTE_INPUTS := $(CONFIG) flow/lib/fastroute.tcl flow/lib/global_route.tcl flow/lib/layer_rc.tcl flow/lib/pin_diodes.tcl
 FINAL_INPUTS := $(CONFIG)
 
 define input_hashes
@@ -135,7 +135,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 ECO_WORK := build/$(DESIGN)/$(VARIANT)-eco
 ECO_RESULTS := $(ECO_WORK)/results
 ECO_REPORTS := $(ECO_WORK)/reports
-ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/eco_drivers.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl
+ECO_INPUTS := $(CONFIG) $(SDC) flow/lib/eco.tcl flow/lib/eco_clock.tcl flow/lib/eco_macro_pins.tcl flow/lib/eco_ports.tcl flow/lib/eco_drivers.tcl flow/lib/fastroute.tcl flow/lib/layer_rc.tcl flow/lib/pin_diodes.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(VARIANT)-eco LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects \
   REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS)
 
@@ -184,7 +184,7 @@ check-place: $(RESULTS)/3_place.odb
 # Continuous integration
 # Every step runs even after one has failed, and the last line counts them. A step that needs the placed
 # database fails when there is none, and never starts the flow again.
-CI_STEPS := ci-sources ci-crossing ci-place ci-early ci-floorplan ci-narrow
+CI_STEPS := ci-sources ci-crossing ci-antenna ci-place ci-early ci-floorplan ci-narrow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -199,6 +199,10 @@ ci-sources:
 # Status and enable crossings with a synchronizer model whose first stage resolves late bits at random
 ci-crossing:
 	scripts/crossing_sim.sh --out build/crossing
+
+# The strict antenna check on small layouts that it must fail and pass
+ci-antenna:
+	tests/antenna_cases.sh --out build/antenna_cases
 
 ci-place: check-place
 
@@ -230,7 +234,8 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place VARIANT=base OUTLINE=$(BASE_OUTLINE) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -j2 signoff-layout-base signoff-layout-narrow || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -j2 signoff-views-base signoff-views-narrow || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -j4 signoff-views-base signoff-views-narrow signoff-antenna-base signoff-antenna-narrow \
+	  || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-narrow || failed=$$((failed + 1)); \
 	echo "Base, narrow, their views and sign-off: $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -238,7 +243,9 @@ signoff:
 # The narrow outline starts from the base's netlist, cell places and chains, so the two outlines go through the
 # flow side by side once the base is placed. Their views are written side by side, then both are signed off side by
 # side, since sign-off compares the committed views with the ones just written.
-.PHONY: signoff-layout-base signoff-layout-narrow signoff-views-base signoff-views-narrow
+# The strict antenna check of each GDS runs beside the views.
+.PHONY: signoff-layout-base signoff-layout-narrow signoff-views-base signoff-views-narrow signoff-antenna-base \
+  signoff-antenna-narrow signoff-antenna
 signoff-layout-base:
 	$(MAKE) --no-print-directory eco VARIANT=base OUTLINE=$(BASE_OUTLINE)
 
@@ -250,6 +257,19 @@ signoff-views-base:
 
 signoff-views-narrow:
 	$(MAKE) --no-print-directory views VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
+
+signoff-antenna-base:
+	$(MAKE) --no-print-directory signoff-antenna VARIANT=base OUTLINE=$(BASE_OUTLINE)
+
+signoff-antenna-narrow:
+	$(MAKE) --no-print-directory signoff-antenna VARIANT=narrow OUTLINE=$(NARROW_OUTLINE)
+
+# Antennas on the final GDS with the metal and gates inside the macros, where a diode or driver protects a gate only
+# from the metal that joins it (scripts/antenna_strict.sh)
+ANTENNA_THREADS := 2
+signoff-antenna:
+	scripts/antenna_strict.sh --gds $(ECO_RESULTS)/6_final.gds --top occ_top --out $(ECO_WORK)/antenna \
+	  --threads $(ANTENNA_THREADS)
 
 signoff-base: eco
 	@passed=0; failed=0; \

@@ -94,6 +94,7 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_macro_pins.tcl]
 source [file join [file dirname [info script]] eco_ports.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
+source [file join [file dirname [info script]] pin_diodes.tcl]
 
 # One round: repair, legalize, route the changed nets again and extract
 # A round repairs on the extracted parasitics with estimates for the nets that it changes, so its own estimate can
@@ -151,6 +152,9 @@ proc eco_round { round } {
   # nets (GRT-0703). Setup repair therefore keeps every buffer.
   log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0.2 -max_passes 1000 -repair_tns 100
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # A macro or block input that a new buffer has moved to a net of its own gets a diode there (flow/lib/pin_diodes.tcl)
+  pin_diodes::add $::env(REPORTS_DIR)/pin_diodes_eco$round.csv
 
   # Legalization
   # Only new, resized and moved cells move. The others are locked around the placer and placed again after it.

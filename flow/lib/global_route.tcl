@@ -32,6 +32,12 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 route_changed_nets
 
+# Diodes beside the macros' inputs and the block's inputs, on free sites, once the repairs have placed their buffers
+source [file join [file dirname [info script]] pin_diodes.tcl]
+global_route -start_incremental
+pin_diodes::add $::env(REPORTS_DIR)/pin_diodes_grt.csv
+global_route -end_incremental
+
 # Antenna repair
 # A margin of 30% leaves room for the wire that detailed routing adds to each net.
 repair_antennas -iterations 5 -ratio_margin 30
