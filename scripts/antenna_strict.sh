@@ -47,6 +47,9 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 here=$(cd "$(dirname "$0")" && pwd)
 rm -rf "$out"
 mkdir -p "$out"
+# The deck takes a relative report path from the layout's folder, so both paths are made absolute.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 
 # The deck, with has_diode always 0, each layer's ratio set to 0 on a net that a diode joins up to that layer,
 # and the deck's own folder for its rule values
@@ -66,6 +69,11 @@ if [ $status -ne 0 ]; then
   tail -n 20 "$out/klayout.log"
   [ $status -eq 124 ] && fail "KLayout timed out after $timeout_s s"
   fail "KLayout exited with $status after $elapsed s"
+fi
+# KLayout exits with 0 even when it could not write the report, so an error line in its log fails the check too.
+if grep -q '^ERROR' "$out/klayout.log"; then
+  grep -A 3 '^ERROR' "$out/klayout.log" | head -n 20
+  fail "KLayout reported an error after $elapsed s"
 fi
 echo "KLayout ran the strict deck on $gds in $elapsed s with $threads threads"
 "$python" "$here/antenna_strict_report.py" --report "$out/antenna.lyrdb" --gds "$gds" --top "$top" \
