@@ -56,37 +56,37 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the slow corner: the mean register arrival is that of u_evidence.e3_forward[18]\\sg13g2_dfrbpq_1/CLK, 2.226 ns late and 2.014 ns early
-# fab_clk at the slow corner: the mean register arrival is that of u_cfg_sync.clear_toggle[0]\\sg13g2_dfrbpq_1/CLK, 0.630 ns late and 0.570 ns early
+# core_clk at the slow corner: the mean register arrival is that of u_evidence.e3_forward[19]\\sg13g2_dfrbpq_1/CLK, 2.245 ns late and 2.031 ns early
+# fab_clk at the slow corner: the mean register arrival is that of fabric_config[27]\\sg13g2_dfrbpq_1/CLK, 0.590 ns late and 0.534 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 4.776 $hub_inputs
-set_input_delay -clock core_clk -min 2.014 $hub_inputs
-set_output_delay -clock core_clk -max 0.324 $hub_outputs
-set_output_delay -clock core_clk -min -2.014 $hub_outputs
+set_input_delay -clock core_clk -max 4.795 $hub_inputs
+set_input_delay -clock core_clk -min 2.031 $hub_inputs
+set_output_delay -clock core_clk -max 0.305 $hub_outputs
+set_output_delay -clock core_clk -min -2.031 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.630 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.570 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.370 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.570 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.590 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.534 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.410 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.534 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 5.526 $frame_inputs
-set_input_delay -clock core_clk -min 2.014 $frame_inputs
-set_output_delay -clock core_clk -max 1.074 $frame_outputs
-set_output_delay -clock core_clk -min -2.014 $frame_outputs
+set_input_delay -clock core_clk -max 5.545 $frame_inputs
+set_input_delay -clock core_clk -min 2.031 $frame_inputs
+set_output_delay -clock core_clk -max 1.055 $frame_outputs
+set_output_delay -clock core_clk -min -2.031 $frame_outputs
 
 # The tester takes a quarter of the period outside the block on each scan pin, in both modes. Functional mode
 # shifts nothing, but scan_out follows a functional register and is timed like any other output.
-set_input_delay -clock core_clk -max 4.046 $core_scan_inputs
-set_input_delay -clock core_clk -min 2.014 $core_scan_inputs
-set_output_delay -clock core_clk -max -0.406 $core_scan_outputs
-set_output_delay -clock core_clk -min -2.014 $core_scan_outputs
-set_input_delay -clock fab_clk -max 3.130 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.570 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 1.870 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.570 $fab_scan_outputs
+set_input_delay -clock core_clk -max 4.065 $core_scan_inputs
+set_input_delay -clock core_clk -min 2.031 $core_scan_inputs
+set_output_delay -clock core_clk -max -0.425 $core_scan_outputs
+set_output_delay -clock core_clk -min -2.031 $core_scan_outputs
+set_input_delay -clock fab_clk -max 3.090 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.534 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 1.910 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.534 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,

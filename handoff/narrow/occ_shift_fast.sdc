@@ -56,37 +56,37 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the fast corner: the mean register arrival is that of u_evidence.e3_forward[50]\\sg13g2_dfrbpq_1/CLK, 0.986 ns late and 0.892 ns early
-# fab_clk at the fast corner: the mean register arrival is that of u_cfg_sync.status_irq_pending_held[1]\\sg13g2_dfrbpq_1/CLK, 0.294 ns late and 0.266 ns early
+# core_clk at the fast corner: the mean register arrival is that of u_evidence.e2_forward[21]\\sg13g2_dfrbpq_1/CLK, 0.999 ns late and 0.904 ns early
+# fab_clk at the fast corner: the mean register arrival is that of fabric_config[15]\\sg13g2_dfrbpq_1/CLK, 0.257 ns late and 0.233 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 3.536 $hub_inputs
-set_input_delay -clock core_clk -min 0.892 $hub_inputs
-set_output_delay -clock core_clk -max 1.564 $hub_outputs
-set_output_delay -clock core_clk -min -0.892 $hub_outputs
+set_input_delay -clock core_clk -max 3.549 $hub_inputs
+set_input_delay -clock core_clk -min 0.904 $hub_inputs
+set_output_delay -clock core_clk -max 1.551 $hub_outputs
+set_output_delay -clock core_clk -min -0.904 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.294 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.266 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.706 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.266 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.257 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.233 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.743 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.233 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 4.286 $frame_inputs
-set_input_delay -clock core_clk -min 0.892 $frame_inputs
-set_output_delay -clock core_clk -max 2.314 $frame_outputs
-set_output_delay -clock core_clk -min -0.892 $frame_outputs
+set_input_delay -clock core_clk -max 4.299 $frame_inputs
+set_input_delay -clock core_clk -min 0.904 $frame_inputs
+set_output_delay -clock core_clk -max 2.301 $frame_outputs
+set_output_delay -clock core_clk -min -0.904 $frame_outputs
 
 # The tester takes a quarter of the shift period outside the block on each scan pin, which leaves half of
 # it for the first and last stage of every chain.
-set_input_delay -clock core_clk -max 10.986 $core_scan_inputs
-set_input_delay -clock core_clk -min 0.892 $core_scan_inputs
-set_output_delay -clock core_clk -max 9.014 $core_scan_outputs
-set_output_delay -clock core_clk -min -0.892 $core_scan_outputs
-set_input_delay -clock fab_clk -max 10.294 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.266 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 9.706 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.266 $fab_scan_outputs
+set_input_delay -clock core_clk -max 10.999 $core_scan_inputs
+set_input_delay -clock core_clk -min 0.904 $core_scan_inputs
+set_output_delay -clock core_clk -max 9.001 $core_scan_outputs
+set_output_delay -clock core_clk -min -0.904 $core_scan_outputs
+set_input_delay -clock fab_clk -max 10.257 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.233 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 9.743 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.233 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,

@@ -56,37 +56,37 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the typ corner: the mean register arrival is that of u_evidence.e3_motion[99]\\sg13g2_dfrbpq_1/CLK, 1.433 ns late and 1.297 ns early
-# fab_clk at the typ corner: the mean register arrival is that of u_cfg_sync.clear_toggle[1]\\sg13g2_dfrbpq_1/CLK, 0.416 ns late and 0.376 ns early
+# core_clk at the typ corner: the mean register arrival is that of u_evidence.e3_motion[118]\\sg13g2_dfrbpq_1/CLK, 1.450 ns late and 1.312 ns early
+# fab_clk at the typ corner: the mean register arrival is that of u_cfg_sync.clear_toggle[1]\\sg13g2_dfrbpq_1/CLK, 0.378 ns late and 0.342 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 3.983 $hub_inputs
-set_input_delay -clock core_clk -min 1.297 $hub_inputs
-set_output_delay -clock core_clk -max 1.117 $hub_outputs
-set_output_delay -clock core_clk -min -1.297 $hub_outputs
+set_input_delay -clock core_clk -max 4.000 $hub_inputs
+set_input_delay -clock core_clk -min 1.312 $hub_inputs
+set_output_delay -clock core_clk -max 1.100 $hub_outputs
+set_output_delay -clock core_clk -min -1.312 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.416 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.376 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.584 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.376 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.378 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.342 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.622 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.342 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 4.733 $frame_inputs
-set_input_delay -clock core_clk -min 1.297 $frame_inputs
-set_output_delay -clock core_clk -max 1.867 $frame_outputs
-set_output_delay -clock core_clk -min -1.297 $frame_outputs
+set_input_delay -clock core_clk -max 4.750 $frame_inputs
+set_input_delay -clock core_clk -min 1.312 $frame_inputs
+set_output_delay -clock core_clk -max 1.850 $frame_outputs
+set_output_delay -clock core_clk -min -1.312 $frame_outputs
 
 # The tester takes a quarter of the shift period outside the block on each scan pin, which leaves half of
 # it for the first and last stage of every chain.
-set_input_delay -clock core_clk -max 11.433 $core_scan_inputs
-set_input_delay -clock core_clk -min 1.297 $core_scan_inputs
-set_output_delay -clock core_clk -max 8.567 $core_scan_outputs
-set_output_delay -clock core_clk -min -1.297 $core_scan_outputs
-set_input_delay -clock fab_clk -max 10.416 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.376 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 9.584 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.376 $fab_scan_outputs
+set_input_delay -clock core_clk -max 11.450 $core_scan_inputs
+set_input_delay -clock core_clk -min 1.312 $core_scan_inputs
+set_output_delay -clock core_clk -max 8.550 $core_scan_outputs
+set_output_delay -clock core_clk -min -1.312 $core_scan_outputs
+set_input_delay -clock fab_clk -max 10.378 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.342 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 9.622 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.342 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,
