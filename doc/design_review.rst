@@ -235,3 +235,32 @@ A later reading of the crossings against *Interface*, Requests that meet, found 
      - ``scripts/crossing_sim.sh`` (``test=crossing`` with a synchronizer model whose first stage takes a late bit old or new at
        random, and a monitor of every read and every fall of ``irq``): fails on all eight seeds on release 1.2's RTL, passes on
        the present RTL
+
+Antennas at the SRAM inputs
+---------------------------
+
+An antenna check of release 1.3's GDS that counts the metal and gates inside the macros, and lets a diode or driver protect a gate
+only from the metal that joins it, found SRAM inputs over the technology LEF's cumulative limit of 200. The table gives the fault
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - An SRAM input's gate area is 0.2 um2, and the SRAM's own wire behind the pin already takes up to 41% of the limit. Where
+       the route joins the pin's driver only through a higher metal than the pin's wire, the gate sees every lower layer's wire
+       with no diode while that layer is etched: in release 1.3, map-bank BIST pins read 225 (base) and 227 to 273 (narrow).
+       ``check_antennas`` sees neither the wire inside the macro nor this order, and the kit's antenna deck counts a diode that
+       only a higher metal joins, so sign-off passed both outlines.
+     - high
+     - Every SRAM input, every input pin of the block and every cell input on an input port's net gets a diode of its own on the
+       nearest free site, at global route and again in each ECO round for a pin that a new buffer moved
+       (``flow/lib/pin_diodes.tcl``).
+     - ``scripts/antenna_strict.sh`` in ``make signoff`` on each final GDS; it fails on a gate without a diode and on one whose
+       diode joins only through Metal3 (``tests/antenna_cases.sh``, in ``make ci``). Not run on release 1.3's GDS here.

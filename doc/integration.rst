@@ -7,9 +7,11 @@ bridge on its west edge. It is delivered in two revisions from the same synthesi
 narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
 floorplan is derived in the specification.
 
-Measured figures of both outlines (cells, utilization, power, IR drop, views, clock insertion delays, the views check and the
-hand-off SDC check) come from run cf9bb23: ``make signoff`` on commit cf9bb23 from synthesis, whose views are those in
-``handoff/``. Its outline is 2,800 x 1,357 um
+The views in ``handoff/`` and the reference arrivals under `Hand-off constraints`_ come from run 36e5e0d (the flow of commit
+82596fc, which adds an antenna diode beside every SRAM and block input, from an empty build folder), whose views check and hand-off
+SDC check pass on both outlines, with total power 135.9 and 138.8 mW and a worst static drop given under `Power`_. The other measured
+figures (the power by part, clock insertion delays, the views check's differences, the driver path figures) come from run cf9bb23,
+``make signoff`` on commit cf9bb23 from synthesis (release 1.3), and were not measured again on run 36e5e0d. Its outline is 2,800 x 1,357 um
 of core (records: Base outline at 43%; Release 1.2: ports at their pins, limits and margins). Figures marked *(estimate)* rest on
 our own calculation.
 
@@ -180,7 +182,8 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by sign-off in run cf9bb23 at the typical corner, with the testbench's workload activity:
+Measured by sign-off in run cf9bb23 (release 1.3) at the typical corner, with the testbench's workload activity; run 36e5e0d, with
+the antenna diodes, gave totals of 135.9 and 138.8 mW, which sign-off did not break down by part:
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +214,8 @@ That is 113 mA a rail, or 30 mA/mm2 over the core on average. Summing the power 
 of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, drew about 31 mA
 on run a60908c's database, on the outline before the present one *(estimate)*; this was not repeated for runs f16c470, 43d9749 and cf9bb23.
 
-Fed only at the crossings, the block's own static drop on the base outline is 1.94 mV (0.16%) on ``VDD`` and 1.42 mV (0.12%) on ``VSS``, and
-on the narrow outline, fed at 175 crossings a net, 2.36 mV (0.20%) and 2.22 mV (0.19%) (run cf9bb23). The 3% limit
+Fed only at the crossings, the block's own static drop on the base outline is 1.95 mV (0.16%) on ``VDD`` and 1.40 mV (0.12%) on ``VSS``, and
+on the narrow outline, fed at 175 crossings a net, 2.38 mV (0.20%) and 2.23 mV (0.19%) (run 36e5e0d). The 3% limit
 (36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
 has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
 that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
@@ -411,11 +414,11 @@ OpenSTA starts an input delay with a reference pin at the pin's late clock arriv
 both under the SDC's 5% derates. An output delay with a reference pin moves the capture edge to that arrival in the same way. So
 in the hand-off files every input delay is the budget plus the arrival and every output delay is the budget less it, counted from
 the clock edge at the block's clock pin. For example, at the slow corner of the base outline a hub input's 2.55 ns becomes
-4.737 ns for setup and 1.979 ns for hold, and a hub output's 2.55 ns becomes 0.363 ns for setup and -1.979 ns for hold. The figures
+4.763 ns for setup and 2.003 ns for hold, and a hub output's 2.55 ns becomes 0.337 ns for setup and -2.003 ns for hold. The figures
 hold only with the clock tree propagated, so each file sets ``set_propagated_clock [all_clocks]`` after its clocks, and each names
 its reference register and figures in a comment.
 
-The arrivals below are the same in both modes. They come from the views in ``handoff/``, which run cf9bb23 wrote.
+The arrivals below are the same in both modes. They come from the views in ``handoff/``, which run 36e5e0d wrote.
 
 .. list-table::
    :header-rows: 1
@@ -426,28 +429,28 @@ The arrivals below are the same in both modes. They come from the views in ``han
      - ``fab_clk``, late and early
    * - base
      - slow
-     - 2.187 ns, 1.979 ns
-     - 0.611 ns, 0.553 ns
+     - 2.213 ns, 2.003 ns
+     - 0.616 ns, 0.557 ns
    * - base
      - typical
-     - 1.402 ns, 1.268 ns
-     - 0.392 ns, 0.354 ns
+     - 1.423 ns, 1.287 ns
+     - 0.395 ns, 0.357 ns
    * - base
      - fast
-     - 0.960 ns, 0.869 ns
-     - 0.263 ns, 0.238 ns
+     - 0.977 ns, 0.884 ns
+     - 0.265 ns, 0.240 ns
    * - narrow
      - slow
-     - 2.226 ns, 2.014 ns
-     - 0.630 ns, 0.570 ns
+     - 2.245 ns, 2.031 ns
+     - 0.590 ns, 0.534 ns
    * - narrow
      - typical
-     - 1.433 ns, 1.297 ns
-     - 0.416 ns, 0.376 ns
+     - 1.450 ns, 1.312 ns
+     - 0.378 ns, 0.342 ns
    * - narrow
      - fast
-     - 0.986 ns, 0.892 ns
-     - 0.294 ns, 0.266 ns
+     - 0.999 ns, 0.904 ns
+     - 0.257 ns, 0.233 ns
 
 To time the block flat at one corner, read the kit's cell and SRAM Liberty of that corner, the netlist, the corner's SPEF and the
 corner's SDC, for example in OpenSTA:
@@ -489,9 +492,10 @@ What the views leave out
 * Power and noise data. The Liberty views carry no power tables.
 * The metal inside the block in the pins' antenna data. Each signal pin of the LEF carries the gate area of the cell inputs on its
   net inside the block (``ANTENNAGATEAREA``, oxide model ``OXIDE1``) and the diffusion area of the cell outputs and antenna diodes
-  on it (``ANTENNADIFFAREA``), summed from the cells' LEF by ``flow/lib/views_abstract.tcl``; the eleven inputs that reach no cell
-  have neither. The partial metal areas of the nets inside the block are not given, so the chip's antenna check counts only its
-  own wire to the pin.
+  on it (``ANTENNADIFFAREA``), summed from the cells' LEF by ``flow/lib/views_abstract.tcl``. Every input pin has an antenna diode
+  beside it inside the block (``flow/lib/pin_diodes.tcl``), so all 148 inputs carry a diffusion area; the eleven inputs that reach
+  no other cell carry no gate area. The partial metal areas of the nets inside the block are not given, so the chip's antenna
+  check counts only its own wire to the pin.
 * Metal fill, which the chip's fill provides over the block.
 
 Narrow revision
@@ -508,5 +512,5 @@ and the rest keep their positions, so the chip's TopMetal2 straps serve both rev
 `Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passed. In run 1069976 it failed on
 ``frame_start`` (see `Hand-off views`_); in run f16c470, with input buffers at their pins, it passed. In run aeab685 its flat session lost the wire beyond each
 antenna diode on 41 nets, since the flow's final netlist leaves the diodes out while the SPEF names their pins; the hand-off netlist
-now keeps them, every views session fails on a partly annotated net, and in runs 43d9749 and cf9bb23 the check passes; run cf9bb23's views are in
+now keeps them, every views session fails on a partly annotated net, and in runs 43d9749, cf9bb23 and 36e5e0d the check passes; run 36e5e0d's views are in
 ``handoff/narrow/``.

@@ -298,6 +298,10 @@ fails the script.
      - 47,080
      -
 
+Since commit 82596fc every SRAM input, every input pin and every cell input on an input port's net has an antenna diode of its own
+(*Design review*, Antennas at the SRAM inputs). In run 36e5e0d ``scripts/measure.tcl`` counts 50,380 placed cells on the base
+outline, with 3,100 antenna diodes, 2,857 of them beside pins, and 52,451 on the narrow outline, with 3,209 diodes.
+
 Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high. The flow
 gives every tied pin a tie cell of its own, and after global placement each group of at most eight neighbouring loads keeps one.
 
@@ -389,6 +393,9 @@ placement, on the 0.748 mm2 that the final RTL placed, for an estimated 0.87 mm2
 (0.039 mm2) and a shorter clock tree (0.042 mm2) came later, and run 117f177 measured 41.71% on it. The base core keeps its width,
 from which the narrow outline is taken, and loses 11 rows, so it is 2,800 x 1,357 um. The narrow outline takes whatever utilization
 results, and 48% is its limit.
+
+With an antenna diode beside every SRAM and block input (commit 82596fc), run 36e5e0d measured 43.25% on the base outline: within
+42.5 up to 43.5, but over sign-off's goal of at most 43%, which stays an open item; the narrow outline measured 46.86%.
 
 Macros
 ~~~~~~

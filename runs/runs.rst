@@ -492,3 +492,16 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.818 base, 0.847 narrow
      - 42.84% base, 46.41% narrow
      - Status crossing
+   * - 36e5e0d, both
+     - ``make signoff``'s steps on the flow of commit 82596fc (a diode beside every SRAM and block input) with the strict antenna
+       check of commit 36e5e0d, from an empty build folder; strict antenna check PASS on both; SIGNOFF PASS on the narrow outline,
+       SIGNOFF FAIL on the base only on utilization (43.254 against at most 43), then SIGNOFF OPEN with it pending
+     - +0.280 base, +0.102 narrow (sign-off)
+     - 0
+     - +0.007 base, +0.032 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 50,380 base, 52,451 narrow
+     - 0.834 base, 0.863 narrow
+     - 43.25% base, 46.86% narrow
+     - Antenna diodes at the SRAM inputs

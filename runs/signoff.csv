@@ -2,32 +2,32 @@ name,figure,value
 occ,bench_bottom_label_latency,499
 occ,bench_label_latency,13
 occ,bench_row_cycles,243
-occ,cell_area_um2,817643
+occ,cell_area_um2,833539
 occ,core_area_um2,3.80009e+06
 occ,die_area_um2,3.89142e+06
-occ,excepted_endpoints,1794
+occ,excepted_endpoints,1786
 occ,exceptions,16
-occ,hold_slack_ns,0.001841
+occ,hold_slack_ns,0.007088
 occ,max_delays_ns,40.27
 occ,period_ns,7.27
-occ,power_mw,135.784
-occ,setup_slack_ns,0.265925
+occ,power_mw,135.86
+occ,setup_slack_ns,0.279954
 occ,synth_cells,48214
-occ,timed_endpoints,26796
-occ,wire_length_um,3.48696e+06
+occ,timed_endpoints,26792
+occ,wire_length_um,3.51353e+06
 occ_narrow,bench_bottom_label_latency,499
 occ_narrow,bench_label_latency,13
 occ_narrow,bench_row_cycles,243
-occ_narrow,cell_area_um2,846898
+occ_narrow,cell_area_um2,862622
 occ_narrow,core_area_um2,3.57016e+06
 occ_narrow,die_area_um2,3.65764e+06
-occ_narrow,excepted_endpoints,1762
+occ_narrow,excepted_endpoints,1770
 occ_narrow,exceptions,16
-occ_narrow,hold_slack_ns,0.03025
+occ_narrow,hold_slack_ns,0.032387
 occ_narrow,max_delays_ns,40.27
 occ_narrow,period_ns,7.27
-occ_narrow,power_mw,138.723
-occ_narrow,setup_slack_ns,0.051937
+occ_narrow,power_mw,138.774
+occ_narrow,setup_slack_ns,0.101912
 occ_narrow,synth_cells,48214
-occ_narrow,timed_endpoints,26780
-occ_narrow,wire_length_um,3.81056e+06
+occ_narrow,timed_endpoints,26784
+occ_narrow,wire_length_um,3.83865e+06

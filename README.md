@@ -1,40 +1,41 @@
 # FINIAL-OCC occlusion classifier
 
-The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 47,510 standard cells as placed on the base outline (run cf9bb23) and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
+The occlusion classifier of a 1080p frame-rate converter. For every 8x8 block of a frame (240 by 135 blocks) it scores the block's 5x5 neighbourhood of motion vectors for convergence and divergence, labels the block clear, covered or uncovered, filters that label over time against the previous frame's map with a hysteresis counter, and writes the new map back to frame memory. It takes one block per clock at 137.5 MHz in IHP SG13G2, as one flat hard block (`occ`, top module `occ_top`) with 50,380 standard cells as placed on the base outline (run 36e5e0d) and ten SRAMs. The requirements' first estimate was about 31,000 cells; the specification (Size) gives the measured count by class.
 
 ![Routed base outline](doc/occ_routed.png)
 
-*Cells and macros of the routed base outline after the ECO (run cf9bb23): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
+*Cells and macros of the routed base outline after the ECO (run 36e5e0d): six row-buffer SRAMs stacked in facing pairs at the north-west, about 5 um apart back to back, their channels holding only the capture registers and input drivers at the pins, four map banks in two facing pairs above the south edge with the pocket under the west pair kept free of logic but the map-in port's, the hub pins on the south edge. Drawn from the final database by `flow/lib/image.tcl` and `scripts/layout_image.py`.*
 
-**Status: release 1.3 is commit c569f70, signed off on both outlines with `--release`.** Commit cf9bb23 makes `STATUS`, `IRQ_STATUS` and the interrupt enables cross between the clocks as whole values (record: Status crossing). Run cf9bb23 (`make signoff` on that commit, both outlines from synthesis) passed every check of our own and every sign-off check on both outlines but `rebuilt`, which compares the views with `handoff/`; with the views that it wrote committed in `handoff/`, `signoff run ... --only rebuilt` passed 14 of 14 on each outline. The commits after it up to c569f70 add its views, records and documentation only, and the release run of c569f70 (`make signoff RELEASE=1` from a clean checkout) rebuilt run cf9bb23's final databases byte for byte and gave SIGNOFF PASS on both outlines (see Release). What stays open is under Open items.
+**Status: commit 36e5e0d is signed off on the narrow outline (SIGNOFF PASS) and open on the base outline (SIGNOFF OPEN: utilization 43.25% against at most 43%); release 1.3 (commit c569f70) is the last release, and its GDS breaks the antenna limit at four SRAM inputs.** Commit 82596fc puts an antenna diode beside every SRAM input, every input pin of the block and every cell input on an input port's net, and adds a strict antenna check of each final GDS, which counts the metal inside the SRAMs and lets a diode or driver protect a gate only from the metal that joins it (record: Antenna diodes at the SRAM inputs). Run 36e5e0d (the flow of commit 82596fc, with the check's path fix of commit 36e5e0d, both outlines from an empty build folder) passed the strict check on both outlines, every check of our own, and every sign-off check but the base outline's utilization goal, which the diodes took from 42.84% to 43.25%; that item stands in `signoff/pending`. No release run was made of it. What stays open is under Open items.
 
 RTL freeze was declared at commit ac608f2. The first sign-off (run base-r4) showed three RTL-deep paths, so the RTL changed once after freeze, at commit 61fd97a, with that report as its reason (record: Long paths fixed in the RTL). After release 1.2 it changed again, at commit cf9bb23, to make the status and enable crossings whole (record: Status crossing).
 
 ## Targets and measured results
 
-Every figure below comes from run cf9bb23 (record: Status crossing): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` in the same run. The bench figures come from sign-off's bench check in the same run. Release 1.3's release run rebuilt the same final databases byte for byte and gave the same sign-off figures (`record` 18 of 18 on each outline). Release 1.2's figures (run aeab685) are in the record's before-and-after table.
+Every figure below comes from run 36e5e0d (record: Antenna diodes at the SRAM inputs): sign-off's figures from `signoff run ... --record`, which also wrote them into `runs/signoff.csv`, and the project's own figures from `scripts/measure.tcl` and `scripts/antenna_strict.sh` in the same run. The bench figures come from sign-off's bench check in the same run. Release 1.3's figures (run cf9bb23) are in the record's before-and-after table.
 
 | Target | Limit | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.266 ns (func); shift mode +3.19 ns | WNS +0.052 ns (func); shift mode +3.11 ns |
-| Hold, every corner | no miss | worst +0.002 ns (fast corner) | worst +0.030 ns (fast corner) |
-| Port-register skew, core clock | at most 0.5 ns | 0.338 ns at the slow corner | 0.279 ns at the slow corner |
+| Core clock, slow corner | 7.27 ns, 5% OCV, extracted | WNS +0.280 ns (func); shift mode +3.17 ns | WNS +0.102 ns (func); shift mode +3.15 ns |
+| Hold, every corner | no miss | worst +0.007 ns (fast corner) | worst +0.032 ns (fast corner) |
+| Port-register skew, core clock | at most 0.5 ns | 0.313 ns at the slow corner | 0.272 ns at the slow corner |
 | Row time | at most 260 cycles | 243 cycles | 243 cycles |
 | Latency, label rows 0 to 132 | at most 13 cycles | 13 cycles | 13 cycles |
 | Latency, label rows 133 and 134 | no target (conflict with raster order, see the specification) | 499 cycles | 499 cycles |
 | Synthesized cells | at most 62,000 | 48,214 (37,697 without buffers and ties) | the base's netlist |
-| Standard cells as placed | the measured count (first estimate about 31,000) | 47,510 | 49,567 |
-| Utilization | 43% (base), at most 48% (narrow) | 42.84% | 46.41% |
+| Standard cells as placed | the measured count (first estimate about 31,000) | 50,380 | 52,451 |
+| Utilization | 43% (base; sign-off's goal at most 43), at most 48% (narrow) | 43.25%, over: open item | 46.86% |
 | Die area | at most 4,008,700 um2 | 3,891,416 um2 (2,820.48 x 1,379.70 um) | 3,657,640 um2 (2,651.04 x 1,379.70 um) |
-| Static IR drop | 3% per rail | 0.16% (1.94 mV) at 135.8 mW | 0.20% (2.36 mV) at 138.7 mW |
-| Power (typical, workload activity) | none given | 135.8 mW, of which 47.2 mW in the clock network | 138.7 mW, of which 47.5 mW in the clock network |
+| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 135.9 mW | 0.20% (2.38 mV) at 138.8 mW |
+| Power (typical, workload activity) | none given | 135.9 mW | 138.8 mW |
 | Routing | no overflow, no violations, signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, nothing above Metal5 | the same |
+| Antennas with the metal inside the SRAMs (`scripts/antenna_strict.sh`) | cumulative ratio at most 200 (the technology LEF's), up to 220 standing as allowed | PASS: no SRAM pin; one gate at 200.6, standing | PASS: no SRAM pin; one gate at 200.3, standing |
 | DRC and LVS | clean | clean (the kit's extra rules left out, as sign-off documents for over 10,000 cells) | clean, the same |
 | Kept pins and macros (narrow) | unchanged | | `scripts/compare_pins.tcl` PASS; sign-off's frozen logic, pins and pin order pass |
 
 The sign-off figures are also in `runs/signoff.csv`; the run table in the records lists every run that decided something. Timing rests on the kit's SRAM Liberty views, which have slow, typical and fast corners.
 
-The testbench has nine runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run cf9bb23, as in release 1.2's release run). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
+The testbench has nine runs, and its mutants check catches 27 of 30 mutants over all modules and 20 of 20 in control logic (run 36e5e0d, as in release 1.3). The survivors are carry bits of the weight product that no legal projection reaches and a fetch bit below the block grid (`tb/` and `runs/` say more). The runs together cover 99.9% of the RTL's lines and 99.7% of its branches, and pass on the synthesized and the final netlist from random and all-ones starts (gatesim). The bench compares `map_in_ready` in every cycle with the value that the flow-control rule of the interface specification (Interface, Flow control) gives for the frame's configuration and the beats that have moved, and sign-off's faults check plants `tests/cases/map_in_ready_fault.patch`, a prior map whose load runs one row too far ahead of the fetch, and expects the workload run to fail on it.
 
 ## Using the repository
 
@@ -42,10 +43,10 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, `scripts/crossing_sim.sh`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
+| `make ci` | The test command. Runs `signoff run signoff/occ.toml --only lock,design,bench,mutants,coverage`, `scripts/crossing_sim.sh`, `tests/antenna_cases.sh`, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`, and the narrow outline's floorplan, placement and the same checks. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco` | The flow stage by stage, in `build/occ/base/`, to the GDS, and the scripted ECO on the routed database (`build/occ/base-eco/`). A stage reruns only when the content of its inputs changes. |
 | `make <stage> VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk` | The same on the narrow outline, in `build/occ/narrow/`, from the base's synthesized netlist, cell places and scan chains. |
-| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the project's own checks on each final database and netlist, the hand-off views of both with their check, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Release 1.2's release run took 3 h 29 min on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
+| `make signoff` | Everything from a clean checkout: the base placed first, then both outlines through the flow and the ECO side by side, the hand-off views of both with their check and the strict antenna check of both GDS side by side, the project's own checks on each final database and netlist, and `signoff run` for each with `--record` (figures into `runs/signoff.csv`). `make signoff RELEASE=1` runs sign-off with `--release` instead, which compares the figures with the committed record and fails on any open item; so a release runs `make signoff` and `make handoff` for each outline, commits `runs/signoff.csv` and `handoff/`, and runs `make signoff RELEASE=1` on a clean checkout of that commit. Release 1.2's release run took 3 h 29 min on this machine at eight threads a run, two runs at a time. `make signoff-base` and `make signoff-narrow` sign off one outline each. |
 | `make views VARIANT=...`, `make handoff VARIANT=...` | The hand-off views of one outline from its final database, with their check, and the copy of the small ones into `handoff/<outline>/`. |
 | `make check-place` | The floorplan and scan check on the placed database. |
 | `signoff run signoff/occ.toml` | The full sign-off of the base outline (`signoff/occ_narrow.toml` for the narrow one). Only SIGNOFF PASS is signed off. `-D variant=NAME` judges the flow variant `build/occ/NAME/`. |
@@ -59,6 +60,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | Script | Holds | Seen to fail on |
 |---|---|---|
 | `scripts/crossing_sim.sh` (in `make ci`) | `test=crossing` over eight seeds, with a synchronizer model whose first stage takes a bit that changed within 2 ns before the edge old or new at random: every `STATUS` and `IRQ_STATUS` read returns a value that the core held within the stated age (17 fabric cycles), and `irq` never falls while the pending bits and every `IRQ_ENABLE` value written within the transfer bound hold it high (Verilator) | release 1.2's RTL (commit 34cc549), on all eight seeds; a copy of the RTL that stops the simulation (every seed fails on its exit status) |
+| `scripts/antenna_strict.sh` (in `make signoff`; its cases, `tests/antenna_cases.sh`, in `make ci`) | antennas on the final GDS with the metal and gates inside the SRAMs, where a diode or driver protects a gate only from the metal that joins it: the kit's KLayout antenna deck, rewritten at run time so that each layer's ratio counts only the diodes that the layers up to it join, against its cumulative limit of 200 (the technology LEF's); a cumulative metal ratio up to 220 stands and is listed, as the customer allows for this way of counting; a deck that the edits don't fit, a crash, a time-out or a report without every category fails | a gate of 0.2 um2 under 100 um2 of Metal2 with no diode, the same with a diode that joins only through Metal3, and a report cut short (`tests/cases/antenna/make_cases.py`); it passes the same gate with the diode joined on Metal2, and a gate at 202 within the allowance |
 | `scripts/check_floorplan.tcl` | utilization (42.5 up to 43.5% on the routed base outline, at most 48% on the narrow one), macro places and orientation (R0 or MX), halos, the gap between back-to-back row-buffer SRAMs (at least 1.8 um, no rows), the strip rule on both outlines (every macro with its halo and every north and south pin at least the halo west of x = 2,640.96 um), the outline itself, pin edges and order, every cell on a signal port's net within 50 um of its pin, scan chains by domain, routing and supply layers | a database with one row buffer turned to R90 and `map_in_valid` moved into the strip, one with a `fab_clk` flop at the head of chain 0, base-r4's placement (gaps of 0.08 um, east bank pair in the strip), the narrow placement checked as the base outline, one with a row in a gap, run 117f177's routed base database (41.71%, and the outline before the present one), and run f16c470's base database (29 port cells up to 629 um from their pins) |
 | `flow/lib/checks.tcl` (in `make check-place`) | unconstrained endpoints and constraints that match nothing, in both modes, illegal macros, unconnected supplies | a misspelled port in the SDC, a macro turned to R90, a cell with its VDD pin cut |
 | `scripts/xcheck.sh` | no control output unknown after either reset, in four-state simulation (Icarus) | a copy of run 1e9a9dd's narrow netlist with the reset of `u_ahb.error_first` tied off (`ahb_hresp` unknown); the narrow netlist itself before the flops had a delay on Q (unknowns from 716 ns, a race). A copy with `frame_done`'s reset tied off passes, since that flop loads a known value at the first edge after reset, before the check starts |
@@ -87,6 +89,13 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `tests/` | test benches of the project's own checks, and `tests/cases/` for their inputs |
 
 ## Release
+
+Since release 1.3, not yet released (record: Antenna diodes at the SRAM inputs):
+
+- Release 1.3's GDS breaks the technology LEF's cumulative antenna limit at four map-bank BIST inputs (225 on the base, 227 to 273 on the narrow outline, as the customer's check of the GDS with the metal inside the macros gave them; not run here). Sign-off's antenna check passes it.
+- Every SRAM input, every input pin of the block and every cell input on an input port's net has an antenna diode of its own beside it (`flow/lib/pin_diodes.tcl`), and every input pin of the abstract LEF carries a diffusion area.
+- `scripts/antenna_strict.sh` checks each final GDS in `make signoff`; `tests/antenna_cases.sh` runs it on small layouts in `make ci`.
+- Run 36e5e0d: the strict check passes on both outlines; setup +0.280 ns on the base and +0.102 ns on the narrow outline, hold +0.007 and +0.032 ns; the base outline's utilization is 43.25%, over its 43%.
 
 Release 1.3 is commit c569f70. On a clean checkout of it, with `build/` linked to an empty folder, `make signoff RELEASE=1` (the release run, from 16:23 to 18:16 on this machine, 1 h 53 min, with CI running beside it for 23 minutes) placed the base, built both outlines through the flow and the ECO side by side, wrote both outlines' views (views check PASS on each, every port at every corner between -0.016 and -0.014 ns view minus flat; hand-off SDC check PASS), ran the project's checks (floorplan, measure, scan shift, four-state, and the pin comparison on the narrow outline, all pass) and `signoff run ... --release` on each outline: SIGNOFF PASS for `occ` (31 passed) and `occ_narrow` (32 passed), with `record` 18 of 18 and `rebuilt` 14 of 14 on each. Both final databases have the SHA-256 that the views' manifests give (run cf9bb23's), and the small views it wrote equal `handoff/` file for file but the manifests, whose GDS and SPEF hashes differ at equal sizes (their headers carry the write time). Sign-off's `lock` check had nothing to compare in that checkout, since the lock is not beside it. The ECO is a scripted stage of the flow that runs on any routed database, so no ECO script or patch of an earlier layout is left over (record: Status crossing, Release run of c569f70).
 
@@ -120,20 +129,25 @@ What the release holds, for each outline (`base`, `narrow`):
 - Written by `make views` into `build/occ/<outline>-views/` and listed in the manifest with their sizes and SHA-256 sums, since the repository holds no layout data: the GDS, the final Verilog netlist, SPEF at each corner and the scan-chain report.
 - The hand-off notes (`doc/` integration notes): ports and budgets, clocks and resets, the supply pins and the feed points that the IR figure assumed, the measured power, the test-mode and scan connection, the strip rule, and what the views leave out.
 
-Closed: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.84%, release 1.3; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open: the listed weaknesses below, none of which fails a check.
+Closed in release 1.3: every target of the requirements in the table above, on both outlines, including the base outline's 43% utilization (42.84%; release 1.0 had 41.71%), except the bottom-row latency, which has no target because the requirements' 13 cycles conflict with raster order for label rows 133 and 134 (the specification, Latency, states the conflict; measured 499 cycles). The specification's die-area limit (at most 4,008,700 um2) was set from the outline at RTL freeze, 2,820.48 x 1,421.28 um; the present base die is 41.58 um lower. Open since: the base outline's utilization of 43.25% in run 36e5e0d, over sign-off's goal of at most 43%, which the antenna diodes of commit 82596fc cost (release 1.3's antenna faults are fixed in that run); and the listed weaknesses below.
 
 To rebuild: clone the release commit, make `build/` a link to an empty folder with about 10 GB free, and run `make signoff RELEASE=1` (1 h 53 min for release 1.3's release run here, 3 h 29 min for release 1.2's, 1 h 19 min for release 1.1's; 2.5 hours for run a60908c with other runs beside it; most of it in detailed routing, the ECO and sign-off). `make ci` is the shorter test (18 minutes for 875d7c5 beside the release run, 33 minutes on an idle machine for an earlier commit).
 
 ## Open items
 
-`signoff/pending` is empty: sign-off lists no open item on either outline (run cf9bb23).
+`signoff/pending` holds one item:
+
+- `occ:goals:utilisation_pct`: the base outline's utilization is 43.25% against sign-off's goal of at most 43% (the requirements: 43%), in run 36e5e0d. The antenna diodes added 15,551 um2, 0.41% of the core, to release 1.3's 42.84%. `repair_timing -recover_power` crashed (signal 11) on the base outline's routed database, and no other cell area was found to give back within the outline. The specification (Outline) reads the requirements' 43% as 42.5 up to 43.5%, which `scripts/check_floorplan.tcl` and `scripts/measure.tcl` hold and pass; sign-off's goal in `signoff/occ.toml` is at most 43 and is not eased. The narrow outline (46.86%, at most 48%) has no open item.
 
 These weaknesses are listed as well; none fails a check:
 
-- The SRAM clock pins arrive up to 0.149 ns after the register mean at the slow corner on the base outline and 0.321 ns on the narrow one (run cf9bb23; 0.486 ns on the base in release 1.2). The tree balances the SRAM buffers on placement estimates, which read the registers' latency about 0.6 ns long. The specification's budget is 0.50 ns, derived from the kit's Liberty (read path 0.40 ns left, an estimate); sign-off times the real arrivals. Balancing on the ECO's extraction was not done.
+- The strict antenna check lets a cumulative metal ratio up to 220 stand, as the customer allows for its way of counting; in run 36e5e0d one `sg13g2_buf_2` input on each outline stands at 200.6 (base, `sram_input_driver_200`) and 200.3 (narrow, `scan_en_tree_0_397`). It was not run on release 1.3's GDS here, so it has not been seen to find the four SRAM pins that the customer's check found there; it was seen to fail only on the small layouts of `tests/cases/antenna/`. It runs only in `make signoff` (about 21 minutes a GDS at 2 threads), not in `make ci`.
+- A pin's diode stands on the free site nearest the pin, up to 35 um from it in run 36e5e0d; whether it protects the pin's gate at every layer depends on the route that joins them, which only the strict check on the GDS judges.
+
+- The SRAM clock pins arrive up to 0.155 ns after the register mean at the slow corner on the base outline and 0.315 ns on the narrow one (run 36e5e0d; 0.486 ns on the base in release 1.2). The tree balances the SRAM buffers on placement estimates, which read the registers' latency about 0.6 ns long. The specification's budget is 0.50 ns, derived from the kit's Liberty (read path 0.40 ns left, an estimate); sign-off times the real arrivals. Balancing on the ECO's extraction was not done.
 - The views carry a flat 15 ps margin on every input constraint and clock-to-output table, because `write_timing_model`'s own table error put a few ports 1 to 2 ps outside the 10 ps limit without it.
 - Hold repair may put a delay cell between a pin and its port buffer; every cell on a port's net stays within 50 um of the pin (`scripts/check_floorplan.tcl`), and the longest port wire was 27.1 um on the base outline in release 1.2 (not measured again in run cf9bb23).
-- Hold on the base outline is +0.002 ns at the fast corner in run cf9bb23 (+0.023 ns in release 1.2); it passes, with little margin.
+- Hold on the base outline is +0.007 ns at the fast corner in run 36e5e0d (+0.002 ns in release 1.3); it passes, with little margin.
 - `sta::max_fanout_violation_count` crashed the ECO session, so the ECO's round trigger leaves fanout to `repair_design` and sign-off, which passes.
 - The minimum clock-to-output views equal flat timing at the SDC's output load by their construction, and keep the longest path's change with load; their error at other loads (from the port driver's input transition, which differs between the two paths) was not measured.
 - The ECO's clock step can feed a port's clock gate from an earlier net of the tree: in run 117f177 it fed the vector port's gate from a net 634 um away on the base (588 um on the narrow outline), outside the balanced tree. In run f16c470 it moved no gate.
