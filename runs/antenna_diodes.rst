@@ -127,7 +127,8 @@ new views in ``handoff/``, sign-off's ``rebuilt`` passed 14 of 14 on each outlin
      - 1.94 / 2.36 mV
      - 1.95 / 2.38 mV
 
-The base outline's utilization is now over the specification's 43% (sign-off's goal: at most 43). The diodes add 15,551 um2
+The base outline's utilization is now over sign-off's goal of at most 43%, though within the specification's reading of the
+requirements' 43% as 42.5 up to 43.5 (*Occlusion classifier*, Outline). The diodes add 15,551 um2
 (2,857 pin diodes of 5.44 um2), 0.41% of the core. No cell area was found to give back on the routed layout: OpenROAD's
 ``repair_timing -recover_power`` crashed (signal 11) on the base outline's ECO database, and the flow was not run again with fewer
 diodes, since a diode beside every SRAM input is the fix. The item stands open in ``signoff/pending``.
