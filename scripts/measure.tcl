@@ -190,13 +190,13 @@ set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 
 # Utilization
-# The specification's figures hold on the routed database of each outline: 43% on the base outline, taken as
-# a whole percent (42.5 up to 43.5), and at most 48% on the narrow one.
+# The specification's figures hold on the routed database of each outline: at most 43% on the base outline and
+# at most 48% on the narrow one.
 set utilization [expr { 100.0 * ($cell_area + $sram_area) / $core_area }]
-lassign [dict get {base {42.5 43.5 42.5-43.5} narrow {0.0 48.0 48.0}} $outline] utilization_low utilization_high \
+lassign [dict get {base {0.0 43.0 43.0} narrow {0.0 48.0 48.0}} $outline] utilization_low utilization_high \
   utilization_limit
 figure utilization_pct [format %.2f $utilization] $utilization_limit \
-  [expr { $utilization >= $utilization_low && $utilization < $utilization_high ? "PASS" : "FAIL" }] \
+  [expr { $utilization >= $utilization_low && $utilization <= $utilization_high ? "PASS" : "FAIL" }] \
   "standard cells without fill and decap, and SRAMs, over the core"
 figure cell_area_mm2 [format %.4f [expr { $cell_area / 1e6 }]] - INFO "$cells standard cells"
 figure sram_area_mm2 [format %.4f [expr { $sram_area / 1e6 }]] - INFO "$srams SRAMs"

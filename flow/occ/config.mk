@@ -86,9 +86,12 @@ export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 # repaired once the port budgets can count from the built tree.
 # Buffers 300 um apart in clusters of 100 um took the mean latency at the slow corner from 3.11 to 2.62 ns at
 # the same spread, with a third fewer clock cells.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 300
+# A leaf buffer drives at most eight clock pins within 100 um, and sg13g2_buf_8 drives that at 0.09 ns of slew
+# at the slow corner. Left to choose, the tree builder takes the strongest buffer, sg13g2_buf_16, for every leaf
+# and dummy load as well as for the trunk. The trunk keeps it.
+# CTS_ARGS replaces the flow's own arguments, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -sink_clustering_buffer sg13g2_buf_8
 export PRE_CTS_TCL = flow/occ/cts_macros.tcl
 export POST_CTS_TCL = flow/occ/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
