@@ -152,6 +152,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.inputs
 	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=1
 	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_ROUND=2
 	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round3 ECO_ROUND=3
+	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round4 ECO_ROUND=4
 	$(ECO_ORFS) do-6_report do-gds
 	$(ECO_ORFS) run RUN_SCRIPT=flow/lib/summary.tcl RUN_LOG_NAME_STEM=6_final_summary STAGE=6_final \
 	  REPORT=$(ECO_REPORTS)/6_final_summary.txt

@@ -1,6 +1,6 @@
-# Timing ECO on the final database, in up to three rounds, each a session of its own
+# Timing ECO on the final database, in up to four rounds, each a session of its own
 # Round 0 only extracts the final database as sign-off extracts it. Round 1 repairs the final database. Rounds 2
-# and 3 read what the round before wrote, and repair only if it left a setup slack under the design's margin, a
+# to 4 read what the round before wrote, and repair only if it left a setup slack under the design's margin, a
 # hold miss, a broken transition or capacitance limit, a macro pin over its slew limit or a detoured port net, on
 # the extraction of its own routing.
 # Extraction rewrites every wire and drops the router's patches, so a round extracts only once its database is
