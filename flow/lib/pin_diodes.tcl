@@ -1,12 +1,10 @@
 # Antenna diodes beside macro inputs and block inputs
 # An SRAM input's gate area is 0.2 um2, and the SRAM's own wire behind the pin already takes up to 41% of the
 # technology LEF's cumulative ratio of 200 (ANTENNAMAXAREACAR up to 82.4). check_antennas and repair_antennas see
-# only the routed wire, so a route that joins the pin's driver through a higher metal than the pin leaves the gate
-# over the limit: on the GDS of run cf9bb23, counting the metal inside the macros and letting a driver or diode
-# protect a gate only from the metal that joins it, three map-bank BIST pins of the narrow outline read 227 to 273
-# and one of the base 225. Since any new route moves such faults to other nets, every macro input gets a diode of
-# its own beside the pin. Each input port of the block gets one beside its pin and one beside each cell input on
-# its net, so that the chip's wire to the pin finds a diode in the block whatever its own route.
+# only the routed wire, so a route that joins the pin's driver through a higher metal than the pin can leave the
+# gate over the limit once the metal inside the macro is counted. Every macro input therefore gets a diode of its
+# own beside the pin. Each input port of the block gets one beside its pin and one beside each cell input on its
+# net, so that the chip's wire to the pin finds a diode in the block whatever its own route.
 #
 # pin_diodes::add gives every such pin a diode of its own on the free site nearest the pin. It can run again after a
 # repair, when each pin keeps the diode it has and a pin that a new buffer has moved to a net of its own gets a new
