@@ -2,19 +2,19 @@ name,figure,value
 occ,bench_bottom_label_latency,499
 occ,bench_label_latency,13
 occ,bench_row_cycles,243
-occ,cell_area_um2,833539
+occ,cell_area_um2,817714
 occ,core_area_um2,3.80009e+06
 occ,die_area_um2,3.89142e+06
-occ,excepted_endpoints,1786
+occ,excepted_endpoints,1780
 occ,exceptions,16
-occ,hold_slack_ns,0.007088
+occ,hold_slack_ns,0.014185
 occ,max_delays_ns,40.27
 occ,period_ns,7.27
-occ,power_mw,135.86
-occ,setup_slack_ns,0.279954
+occ,power_mw,126.89
+occ,setup_slack_ns,0.228222
 occ,synth_cells,48214
-occ,timed_endpoints,26792
-occ,wire_length_um,3.51353e+06
+occ,timed_endpoints,26789
+occ,wire_length_um,3.51748e+06
 occ_narrow,bench_bottom_label_latency,499
 occ_narrow,bench_label_latency,13
 occ_narrow,bench_row_cycles,243

@@ -56,37 +56,37 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the slow corner: the mean register arrival is that of u_evidence.window[445]\\sg13g2_dfrbpq_1/CLK, 2.213 ns late and 2.003 ns early
-# fab_clk at the slow corner: the mean register arrival is that of status_frame_count[11]\\sg13g2_dfrbpq_1/CLK, 0.616 ns late and 0.557 ns early
+# core_clk at the slow corner: the mean register arrival is that of u_evidence.g_weight[5].cover_weight[2]\\sg13g2_dfrbpq_1/CLK, 2.259 ns late and 2.044 ns early
+# fab_clk at the slow corner: the mean register arrival is that of status_covered_count[8]\\sg13g2_dfrbpq_1/CLK, 0.606 ns late and 0.549 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 4.763 $hub_inputs
-set_input_delay -clock core_clk -min 2.003 $hub_inputs
-set_output_delay -clock core_clk -max 0.337 $hub_outputs
-set_output_delay -clock core_clk -min -2.003 $hub_outputs
+set_input_delay -clock core_clk -max 4.809 $hub_inputs
+set_input_delay -clock core_clk -min 2.044 $hub_inputs
+set_output_delay -clock core_clk -max 0.291 $hub_outputs
+set_output_delay -clock core_clk -min -2.044 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.616 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.557 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.384 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.557 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.606 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.549 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.394 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.549 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 5.513 $frame_inputs
-set_input_delay -clock core_clk -min 2.003 $frame_inputs
-set_output_delay -clock core_clk -max 1.087 $frame_outputs
-set_output_delay -clock core_clk -min -2.003 $frame_outputs
+set_input_delay -clock core_clk -max 5.559 $frame_inputs
+set_input_delay -clock core_clk -min 2.044 $frame_inputs
+set_output_delay -clock core_clk -max 1.041 $frame_outputs
+set_output_delay -clock core_clk -min -2.044 $frame_outputs
 
 # The tester takes a quarter of the period outside the block on each scan pin, in both modes. Functional mode
 # shifts nothing, but scan_out follows a functional register and is timed like any other output.
-set_input_delay -clock core_clk -max 4.033 $core_scan_inputs
-set_input_delay -clock core_clk -min 2.003 $core_scan_inputs
-set_output_delay -clock core_clk -max -0.393 $core_scan_outputs
-set_output_delay -clock core_clk -min -2.003 $core_scan_outputs
-set_input_delay -clock fab_clk -max 3.116 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.557 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 1.884 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.557 $fab_scan_outputs
+set_input_delay -clock core_clk -max 4.079 $core_scan_inputs
+set_input_delay -clock core_clk -min 2.044 $core_scan_inputs
+set_output_delay -clock core_clk -max -0.439 $core_scan_outputs
+set_output_delay -clock core_clk -min -2.044 $core_scan_outputs
+set_input_delay -clock fab_clk -max 3.106 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.549 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 1.894 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.549 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,

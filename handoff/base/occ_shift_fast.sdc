@@ -56,37 +56,37 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the fast corner: the mean register arrival is that of u_evidence.e3_backward[128]\\sg13g2_dfrbpq_1/CLK, 0.977 ns late and 0.884 ns early
-# fab_clk at the fast corner: the mean register arrival is that of status_uncovered_count[11]\\sg13g2_dfrbpq_1/CLK, 0.265 ns late and 0.240 ns early
+# core_clk at the fast corner: the mean register arrival is that of staged_rows[59]\\sg13g2_dfrbpq_1/CLK, 0.973 ns late and 0.881 ns early
+# fab_clk at the fast corner: the mean register arrival is that of u_cfg_sync.config_settle[1]\\sg13g2_dfrbpq_1/CLK, 0.262 ns late and 0.237 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 3.527 $hub_inputs
-set_input_delay -clock core_clk -min 0.884 $hub_inputs
-set_output_delay -clock core_clk -max 1.573 $hub_outputs
-set_output_delay -clock core_clk -min -0.884 $hub_outputs
+set_input_delay -clock core_clk -max 3.523 $hub_inputs
+set_input_delay -clock core_clk -min 0.881 $hub_inputs
+set_output_delay -clock core_clk -max 1.577 $hub_outputs
+set_output_delay -clock core_clk -min -0.881 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.265 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.240 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.735 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.240 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.262 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.237 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.738 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.237 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 4.277 $frame_inputs
-set_input_delay -clock core_clk -min 0.884 $frame_inputs
-set_output_delay -clock core_clk -max 2.323 $frame_outputs
-set_output_delay -clock core_clk -min -0.884 $frame_outputs
+set_input_delay -clock core_clk -max 4.273 $frame_inputs
+set_input_delay -clock core_clk -min 0.881 $frame_inputs
+set_output_delay -clock core_clk -max 2.327 $frame_outputs
+set_output_delay -clock core_clk -min -0.881 $frame_outputs
 
 # The tester takes a quarter of the shift period outside the block on each scan pin, which leaves half of
 # it for the first and last stage of every chain.
-set_input_delay -clock core_clk -max 10.977 $core_scan_inputs
-set_input_delay -clock core_clk -min 0.884 $core_scan_inputs
-set_output_delay -clock core_clk -max 9.023 $core_scan_outputs
-set_output_delay -clock core_clk -min -0.884 $core_scan_outputs
-set_input_delay -clock fab_clk -max 10.265 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.240 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 9.735 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.240 $fab_scan_outputs
+set_input_delay -clock core_clk -max 10.973 $core_scan_inputs
+set_input_delay -clock core_clk -min 0.881 $core_scan_inputs
+set_output_delay -clock core_clk -max 9.027 $core_scan_outputs
+set_output_delay -clock core_clk -min -0.881 $core_scan_outputs
+set_input_delay -clock fab_clk -max 10.262 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.237 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 9.738 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.237 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,

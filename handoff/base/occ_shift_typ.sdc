@@ -56,37 +56,37 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets count from the mean clock arrival at the registers
 # Input delays below add the reference arrival, late for -max and early for -min, and output delays
 # subtract it.
-# core_clk at the typ corner: the mean register arrival is that of u_evidence.e4_cover[21]\\sg13g2_dfrbpq_1/CLK, 1.423 ns late and 1.287 ns early
-# fab_clk at the typ corner: the mean register arrival is that of status_frame_count[8]\\sg13g2_dfrbpq_1/CLK, 0.395 ns late and 0.357 ns early
+# core_clk at the typ corner: the mean register arrival is that of u_evidence.window[245]\\sg13g2_dfrbpq_1/CLK, 1.436 ns late and 1.299 ns early
+# fab_clk at the typ corner: the mean register arrival is that of u_cfg_sync.clear_toggle[0]\\sg13g2_dfrbpq_1/CLK, 0.389 ns late and 0.352 ns early
 
 # Hub streams
-set_input_delay -clock core_clk -max 3.973 $hub_inputs
-set_input_delay -clock core_clk -min 1.287 $hub_inputs
-set_output_delay -clock core_clk -max 1.127 $hub_outputs
-set_output_delay -clock core_clk -min -1.287 $hub_outputs
+set_input_delay -clock core_clk -max 3.986 $hub_inputs
+set_input_delay -clock core_clk -min 1.299 $hub_inputs
+set_output_delay -clock core_clk -max 1.114 $hub_outputs
+set_output_delay -clock core_clk -min -1.299 $hub_outputs
 
 # AHB-Lite and its HRESETn
-set_input_delay -clock fab_clk -max 5.395 $ahb_inputs
-set_input_delay -clock fab_clk -min 0.357 $ahb_inputs
-set_output_delay -clock fab_clk -max 4.605 $ahb_outputs
-set_output_delay -clock fab_clk -min -0.357 $ahb_outputs
+set_input_delay -clock fab_clk -max 5.389 $ahb_inputs
+set_input_delay -clock fab_clk -min 0.352 $ahb_inputs
+set_output_delay -clock fab_clk -max 4.611 $ahb_outputs
+set_output_delay -clock fab_clk -min -0.352 $ahb_outputs
 
 # Frame sequencer
-set_input_delay -clock core_clk -max 4.723 $frame_inputs
-set_input_delay -clock core_clk -min 1.287 $frame_inputs
-set_output_delay -clock core_clk -max 1.877 $frame_outputs
-set_output_delay -clock core_clk -min -1.287 $frame_outputs
+set_input_delay -clock core_clk -max 4.736 $frame_inputs
+set_input_delay -clock core_clk -min 1.299 $frame_inputs
+set_output_delay -clock core_clk -max 1.864 $frame_outputs
+set_output_delay -clock core_clk -min -1.299 $frame_outputs
 
 # The tester takes a quarter of the shift period outside the block on each scan pin, which leaves half of
 # it for the first and last stage of every chain.
-set_input_delay -clock core_clk -max 11.423 $core_scan_inputs
-set_input_delay -clock core_clk -min 1.287 $core_scan_inputs
-set_output_delay -clock core_clk -max 8.577 $core_scan_outputs
-set_output_delay -clock core_clk -min -1.287 $core_scan_outputs
-set_input_delay -clock fab_clk -max 10.395 $fab_scan_inputs
-set_input_delay -clock fab_clk -min 0.357 $fab_scan_inputs
-set_output_delay -clock fab_clk -max 9.605 $fab_scan_outputs
-set_output_delay -clock fab_clk -min -0.357 $fab_scan_outputs
+set_input_delay -clock core_clk -max 11.436 $core_scan_inputs
+set_input_delay -clock core_clk -min 1.299 $core_scan_inputs
+set_output_delay -clock core_clk -max 8.564 $core_scan_outputs
+set_output_delay -clock core_clk -min -1.299 $core_scan_outputs
+set_input_delay -clock fab_clk -max 10.389 $fab_scan_inputs
+set_input_delay -clock fab_clk -min 0.352 $fab_scan_inputs
+set_output_delay -clock fab_clk -max 9.611 $fab_scan_outputs
+set_output_delay -clock fab_clk -min -0.352 $fab_scan_outputs
 
 # Core reset
 # The pin is asynchronous to both clocks. Its arrival counts from the core clock edge with nothing outside,
