@@ -195,8 +195,8 @@ Narrow revision
      - high
      - The core keeps its width, on which the narrow outline rests, and loses 11 rows (2,800 x 1,357 um). Soft placement
        blockages keep the global placer out of the row-buffer channels.
-     - ``scripts/check_floorplan.tcl`` and ``scripts/measure.tcl`` (utilization from 42.5 up to 43.5% on the routed base; both fail
-       on run 117f177's base database at 41.71%); run befec09 (narrow global route stopped, record: Base outline at 43%); both
+     - ``scripts/check_floorplan.tcl`` (the outline itself; it fails on run 117f177's base database, on the outline before the
+       present one) and ``scripts/measure.tcl`` (utilization at most 43% on the routed base); run befec09 (narrow global route stopped, record: Base outline at 43%); both
        pass on run f16c470 (42.85%), and the narrow outline's global route converged in run 1069976
    * - N8
      - A long wire between an input pin and its buffer is a lumped load in the Liberty view, which reads the input's setup and hold
@@ -240,8 +240,8 @@ Antennas at the SRAM inputs
 ---------------------------
 
 An antenna check of release 1.3's GDS that counts the metal and gates inside the macros, and lets a diode or driver protect a gate
-only from the metal that joins it, found SRAM inputs over the technology LEF's cumulative limit of 200. The table gives the fault
-in the same form.
+only from the metal that joins it, found SRAM inputs over the technology LEF's cumulative limit of 200. The table gives the fault,
+and the area that its fix cost, in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +264,12 @@ in the same form.
        (``flow/lib/pin_diodes.tcl``).
      - ``scripts/antenna_strict.sh`` in ``make signoff`` on each final GDS; it fails on a gate without a diode and on one whose
        diode joins only through Metal3 (``tests/antenna_cases.sh``, in ``make ci``). Not run on release 1.3's GDS here.
+   * - A2
+     - The diodes of A1 add 15,551 um2 (2,857 ``sg13g2_antennanp``), 0.41% of the base core, and give nothing back: the routed
+       base outline reads 43.25% against at most 43%.
+     - high
+     - The clock tree builder, left to choose, took its strongest buffer, ``sg13g2_buf_16``, for every leaf of at most eight
+       clock pins within 100 um. On the base outline its leaves are ``sg13g2_buf_8`` (``CTS_ARGS`` in ``flow/occ/config.mk``);
+       the trunk keeps ``sg13g2_buf_16``. The narrow outline, within its 48%, keeps ``sg13g2_buf_16`` leaves (``flow/occ/outline_narrow.mk``).
+     - Sign-off's ``goals`` check (``utilisation_pct`` at most 43) and ``scripts/measure.tcl`` and
+       ``scripts/check_floorplan.tcl`` at the same limit, in ``make signoff``.

@@ -235,12 +235,11 @@ Size
 ~~~~
 
 The requirements estimate about 31,000 placed cells. The RTL, pipelined for its clock and changed once after freeze for its long
-paths, synthesizes at ``N`` = 12 to 48,417 standard cells, of which 37,775 are neither buffers nor ties, and places and routes to
-47,080 standard cells without fill and decap on the base outline (48,537 on the narrow one, whose placement repair and ECO add
-their own buffers). The planned size is corrected to these measured figures, and nothing is padded or cut to meet the estimate.
-The counts come from run f16c470; the first from sign-off's size check on the synthesized netlist and the others from
-``scripts/measure.tcl`` on the final databases. The limit ``cells`` = 62,000 is the ceiling on the
-synthesized count, twice the estimate, and sign-off's size check passes with 37,775 cells besides buffers and ties.
+paths, synthesizes at ``N`` = 12 to 48,214 standard cells, of which 37,697 are neither buffers nor ties (sign-off's size check), and
+places and routes to 50,489 standard cells without fill and decap on the base outline (52,451 on the narrow one, whose placement
+repair and ECO add their own buffers), as ``scripts/measure.tcl`` counts them on the final databases of run 5f0c1dd. The planned size
+is corrected to these measured figures, and nothing is padded or cut to meet the estimate. The limit ``cells`` = 62,000 is the
+ceiling on the synthesized count, twice the estimate.
 
 The flow removes every synthesis buffer before placement, and the later stages add their own. ``scripts/measure.tcl`` puts every
 placed cell into one class by its master, and buffers by the instance name that the flow's tool gave them. A cell that fits no class
@@ -256,8 +255,8 @@ fails the script.
    * - Logic
      - combinational masters (``inv``, ``nand``, ``nor``, ``and``, ``or``, ``xor``, ``xnor``, ``a21o``, ``a21oi``, ``a22oi``,
        ``a221oi``, ``o21ai``, ``mux``)
-     - 31,740
-     - gates 26858, inverters 4882
+     - 31,662
+     - gates 26787, inverters 4875
    * - Flip-flops
      - ``sg13g2_dfrbp*`` and ``sg13g2_sdf*``
      - 5,996
@@ -274,33 +273,33 @@ fails the script.
      - buffers named by the resizer (``input``, ``output``, ``place``, ``wire``, ``fanout``, ``load_slew``, ``max_cap``,
        ``max_length``, ``rebuffer``, ``split``), and the flow's own drivers (``sram_input_driver_``, ``scan_in_buffer_``,
        ``scan_out_buffer_``, ``eco_macro_pin_``)
-     - 4,035
-     - eco_macro_pin_\* 2, fanout\* 35, input\* 127, load_slew\* 32, max_cap\* 1, output\* 44, place\* 2554, rebuffer\* 2, scan_in_buffer_\* 8, scan_out_buffer_\* 8, sram_input_driver_\* 342, wire\* 880
+     - 4,585
+     - fanout\* 41, input\* 127, load_slew\* 12, max_cap\* 1, output\* 65, place\* 3804, rebuffer\* 8, scan_in_buffer\_\* 8, scan_out_buffer\_\* 8, sram_input_driver\_\* 342, wire\* 169
    * - Tree buffers
      - ``clkbuf_``, ``delaybuf_`` and ``clkload`` from clock tree synthesis, ``NET_tree_LEVEL_INDEX`` from our reset and
        scan-enable trees
-     - 2,998
-     - NET_tree_\* 973, clkbuf_\* 1335, clkload\* 459, clock_leaf_buffer_\* 164, clock_macro_buffer_\* 10, delaybuf_\* 57
+     - 3,008
+     - NET_tree\_\* 972, clkbuf\_\* 1328, clkload\* 485, clock_leaf_buffer\_\* 142, clock_macro_buffer\_\* 10, delaybuf\_\* 71
    * - Hold cells
      - ``hold`` from hold repair, ``eco_scan_hold_`` from the ECO
-     - 262
-     - hold\* buf 2, hold\* dlygate4sd3 260
+     - 397
+     - hold\* buf 11, hold\* dlygate4sd3 386
    * - Ties
      - ``sg13g2_tiehi`` and ``sg13g2_tielo``
-     - 1,715
-     - sg13g2_tiehi 1527, sg13g2_tielo 188
+     - 1,722
+     - sg13g2_tiehi 1534, sg13g2_tielo 188
    * - Antenna diodes
      - ``sg13g2_antennanp``
-     - 309
-     - sg13g2_antennanp 309
+     - 3,094
+     - sg13g2_antennanp 3094
    * - Total
      -
-     - 47,080
+     - 50,489
      -
 
-Since commit 82596fc every SRAM input, every input pin and every cell input on an input port's net has an antenna diode of its own
-(*Design review*, Antennas at the SRAM inputs). In run 36e5e0d ``scripts/measure.tcl`` counts 50,380 placed cells on the base
-outline, with 3,100 antenna diodes, 2,857 of them beside pins, and 52,451 on the narrow outline, with 3,209 diodes.
+The table counts the base outline's final database of run 5f0c1dd. Every SRAM input, every input pin and every cell input on an input
+port's net has an antenna diode of its own beside it (*Design review*, Antennas at the SRAM inputs), and these are most of the
+antenna diodes.
 
 Note that every flip-flop of the kit has a reset pin, so a register without a reset has its ``RESET_B`` tied high. The flow
 gives every tied pin a tie cell of its own, and after global placement each group of at most eight neighbouring loads keeps one.
@@ -362,8 +361,8 @@ signal layer that crosses them.
 Outline
 ~~~~~~~
 
-Utilization means standard cells (without fill and decap) plus SRAMs, over the core area. The requirements' 43% on the base
-outline is taken as a whole percent, 42.5 up to 43.5, and the narrow outline may reach 48%.
+Utilization means standard cells (without fill and decap) plus SRAMs, over the core area. It is at most 43% on the routed base
+outline, the requirements' 43%, and at most 48% on the routed narrow outline.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +393,7 @@ placement, on the 0.748 mm2 that the final RTL placed, for an estimated 0.87 mm2
 from which the narrow outline is taken, and loses 11 rows, so it is 2,800 x 1,357 um. The narrow outline takes whatever utilization
 results, and 48% is its limit.
 
-With an antenna diode beside every SRAM and block input (commit 82596fc), run 36e5e0d measured 43.25% on the base outline: within
-42.5 up to 43.5, but over sign-off's goal of at most 43%, which stays an open item; the narrow outline measured 46.86%.
+Run 5f0c1dd measured 42.84% on the base outline and 46.85% on the narrow one.
 
 Macros
 ~~~~~~

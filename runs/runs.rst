@@ -505,3 +505,29 @@ One row for each run of the flow that decided something. Slack is at the slow co
      - 0.834 base, 0.863 narrow
      - 43.25% base, 46.86% narrow
      - Antenna diodes at the SRAM inputs
+   * - 1a569b4, both
+     - ``make signoff`` on commit 1a569b4 (clock leaves of ``sg13g2_buf_8``), from an empty build folder; strict antenna check
+       PASS on the base, FAIL on the narrow outline (two SRAM inputs at 237.4 and 220.4); SIGNOFF FAIL on both on
+       ``electrical`` (10 and 13 pins over the transition limit) and ``rebuilt``, and on the base on the met pending row
+     - +0.233 base, +0.134 narrow (sign-off)
+     - 0
+     - +0.014 base, +0.032 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 50,482 base, 52,354 narrow
+     - 0.818 base, 0.844 narrow
+     - 42.84% base, 46.34% narrow
+     - Clock tree leaves sized to their load
+   * - 5f0c1dd, both
+     - ``make signoff``'s steps on commit 5f0c1dd (a fourth ECO round; the narrow outline's leaves back to ``sg13g2_buf_16``);
+       strict antenna check PASS on both; base SIGNOFF FAIL on ``electrical`` (10 pins, up to 1.481 ns), its utilization goal
+       met; narrow SIGNOFF PASS (32 passed), its final database equal to run 36e5e0d's
+     - +0.228 base, +0.102 narrow (sign-off)
+     - 0
+     - +0.014 base, +0.032 narrow, fast (sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 50,489 base, 52,451 narrow
+     - 0.818 base, 0.863 narrow
+     - 42.84% base, 46.86% narrow
+     - Clock tree leaves sized to their load
