@@ -1,19 +1,21 @@
 Integration notes
 =================
 
-The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 47,510 placed standard cells on the base outline (49,567 on the narrow one) and ten SRAMs. It
-abuts the memory hub on its south edge, takes the core clock and reset from the spine on its north edge, and reaches the AHB-Lite
-bridge on its west edge. It is delivered in two revisions from the same synthesized netlist, the base outline first and then a
-narrow outline that gives up a strip along the east edge. The ports and their behaviour are specified in *Interface*, and the
-floorplan is derived in the specification.
+The occlusion classifier ``occ_top`` is a flat hard block in IHP SG13G2 with 50,489 placed standard cells on the base outline
+(52,451 on the narrow one) and ten SRAMs. It abuts the memory hub on its south edge, takes the core clock and reset from the spine
+on its north edge, and reaches the AHB-Lite bridge on its west edge. It is delivered in two revisions from the same synthesized
+netlist, the base outline first and then a narrow outline that gives up a strip along the east edge. The ports and their behaviour
+are specified in *Interface*, and the floorplan is derived in the specification.
 
-The views in ``handoff/`` and the reference arrivals under `Hand-off constraints`_ come from run 36e5e0d (the flow of commit
-82596fc, which adds an antenna diode beside every SRAM and block input, from an empty build folder), whose views check and hand-off
-SDC check pass on both outlines, with total power 135.9 and 138.8 mW and a worst static drop given under `Power`_. The other measured
-figures (the power by part, clock insertion delays, the views check's differences, the driver path figures) come from run cf9bb23,
-``make signoff`` on commit cf9bb23 from synthesis (release 1.3), and were not measured again on run 36e5e0d. Its outline is 2,800 x 1,357 um
-of core (records: Base outline at 43%; Release 1.2: ports at their pins, limits and margins). Figures marked *(estimate)* rest on
-our own calculation.
+The measured figures in these notes come from run 5f0c1dd unless a figure names another run. That run is commit 5f0c1dd built on the
+build folder of run 1a569b4 (``make signoff`` on commit 1a569b4 from an empty build folder): the base outline from its ECO on,
+its stages before the ECO being unchanged, and the narrow outline from its floorplan on. In that run the views check and the hand-off SDC
+check pass on both outlines, and sign-off gives a total power of 126.9 mW on the base outline and 138.8 mW on the narrow one. The
+narrow outline is signed off. The base outline is not: sign-off's transition check finds ten pins inside the block over the 1.0 ns
+limit (up to 1.481 ns at the slow corner, on one scan-enable net), so its views serve integration work and are not a signed-off
+hand-off. The
+base outline's core is 2,800 x 1,357 um (records: Base outline at 43%; Clock tree leaves sized to their load). Figures marked
+*(estimate)* rest on our own calculation.
 
 Outline and pins
 ----------------
@@ -31,8 +33,8 @@ Outline and pins
      - 10.08, 11.34 to 2,810.40, 1,368.36 um
      - 10.08, 11.34 to 2,640.96, 1,368.36 um
    * - Utilization
-     - 42.85% (43% required)
-     - 46.18% (limit 48%)
+     - 42.84% (43% required)
+     - 46.85% (limit 48%)
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5
@@ -146,7 +148,7 @@ Each reset may be asserted alone. What each does at the ports is given in *Inter
 The clock trees are built inside the block. In the core tree the clock pins of each SRAM sit behind a buffer of their own, which
 the tree balances with the registers, and the tree's buffers stand about 300 um apart. The fabric tree is local to the west
 column. Their insertion delays from the clock pin are below, without on-chip variation, from the base outline's views of
-run cf9bb23. The range is the one that the Liberty views give as their clock tree paths, and the mean at the registers is the one
+run 5f0c1dd. The range is the one that the Liberty views give as their clock tree paths, and the mean at the registers is the one
 that the views check reports. Both leave out the ``sg13g2_buf_4`` that the functional SDC puts on every input, clock pins
 included; the reference arrivals of the hand-off constraints (see `Hand-off constraints`_) hold that driver and the SDC's 5%
 derates, and are what the port budgets count from.
@@ -160,11 +162,11 @@ derates, and are what the port budgets count from.
      - Mean at the registers
    * - ``core_clk``
      - slow, typical, fast
-     - 1.46 to 2.23 ns, 0.97 to 1.52 ns, 0.68 to 1.09 ns
-     - 1.81 ns, 1.19 ns, 0.84 ns
+     - 1.49 to 2.31 ns, 0.99 to 1.55 ns, 0.69 to 1.09 ns
+     - 1.88 ns, 1.23 ns, 0.85 ns
    * - ``fab_clk``
      - slow, typical, fast
-     - 0.32 to 0.47 ns, 0.21 to 0.32 ns, 0.14 to 0.23 ns
+     - 0.32 to 0.47 ns, 0.21 to 0.32 ns, 0.15 to 0.23 ns
      - 0.45 ns, 0.30 ns, 0.21 ns
 
 Power
@@ -182,8 +184,8 @@ and a feed point at every crossing, 185 for each net on the base outline. These 
 the block at these heights, or closer together, with the outermost strap of each net within 150 um of the north and of the south
 core edge.
 
-Measured by sign-off in run cf9bb23 (release 1.3) at the typical corner, with the testbench's workload activity; run 36e5e0d, with
-the antenna diodes, gave totals of 135.9 and 138.8 mW, which sign-off did not break down by part:
+Sign-off measures the power at the typical corner with the testbench's workload activity. In run 5f0c1dd it splits by part as below
+(``scripts/power_parts.py`` on sign-off's power of each instance):
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +194,7 @@ the antenna diodes, gave totals of 135.9 and 138.8 mW, which sign-off did not br
      - Base
      - Narrow
    * - Clock network
-     - 47.2 mW
+     - 38.3 mW
      - 47.5 mW
    * - Registers
      - 42.2 mW
@@ -207,21 +209,22 @@ the antenna diodes, gave totals of 135.9 and 138.8 mW, which sign-off did not br
      - 0.01 mW
      - 0.01 mW
    * - Total
-     - 135.8 mW
-     - 138.7 mW
+     - 126.9 mW
+     - 138.8 mW
 
-That is 113 mA a rail, or 30 mA/mm2 over the core on average. Summing the power of each instance at its place, the busiest band
-of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack, drew about 31 mA
-on run a60908c's database, on the outline before the present one *(estimate)*; this was not repeated for runs f16c470, 43d9749 and cf9bb23.
+That is 106 mA a rail on the base outline, or 28 mA/mm2 over the core on average. Summing the power of each instance at its place,
+the busiest band of the block, 300 um high from y = 165 to 465 um over the map banks and the south end of the row-buffer stack,
+drew about 31 mA on run a60908c's database, on an earlier outline *(estimate)*. That sum is not part of the flow and was not made
+again for run 5f0c1dd.
 
-Fed only at the crossings, the block's own static drop on the base outline is 1.95 mV (0.16%) on ``VDD`` and 1.40 mV (0.12%) on ``VSS``, and
-on the narrow outline, fed at 175 crossings a net, 2.38 mV (0.20%) and 2.23 mV (0.19%) (run 36e5e0d). The 3% limit
-(36 mV a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip
-has about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap
-that carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
-point, about 18 mV if it is 10 um wide (0.0145 ohm/sq) and about 9 mV if it is 20 um wide. A 10 um strap then leaves the chip about
-16 mV for its path to the block's edges. On the narrow outline the straps are 6% shorter and the two straps of each net that lay in
-the strip are gone, which changes these figures little.
+Fed only at the crossings, the block's own static drop in run 5f0c1dd is 2.17 mV (0.18%) on ``VDD`` and 1.24 mV (0.10%) on ``VSS``
+on the base outline, and 2.38 mV (0.20%) and 2.23 mV (0.19%) on the narrow outline, fed at 175 crossings a net. The 3% limit (36 mV
+a rail) covers the path from the chip's supply to a cell in the block, and the block's drop adds to the chip's, so the chip has
+about 34 mV a rail from its supply to the crossings. Its own TopMetal2 straps take a large part of that *(estimate)*. A strap that
+carries the current of the band nearest to it and is held at the supply at the block's west and east edges drops, at its worst
+point, about 18 mV if it is 10 um wide (0.0145 ohm/sq) and about 9 mV if it is 20 um wide, with the band current of run a60908c
+*(estimate)*. A 10 um strap then leaves the chip about 16 mV for its path to the block's edges. On the narrow outline the straps
+are 6% shorter and the two straps of each net that lay in the strip are gone, which changes these figures little.
 
 Test mode and scan
 ------------------
@@ -245,8 +248,8 @@ Test mode and scan
      - both at 25 MHz from the tester
      - ``scan_in[i]`` to ``scan_out[i]``
 
-The block has eight chains, stitched by location after placement. Chains 0 to 6 are on ``core_clk`` and hold 824, 825, 825, 824,
-825, 825 and 825 flops, and chain 7 is on ``fab_clk`` with 223 flops, so no chain crosses a clock domain. The scan chain list that
+The block has eight chains, stitched by location after placement. Chains 0 to 6 are on ``core_clk`` and hold 825 flops each, and
+chain 7 is on ``fab_clk`` with 221 flops (run 5f0c1dd, both outlines), so no chain crosses a clock domain. The scan chain list that
 ``make views`` writes gives every chain's flops in order, from the one after ``scan_in[i]`` to the one that drives ``scan_out[i]``.
 
 Every clock gate is open while ``scan_en`` is 1. During shift ``core_rst_n`` and ``fab_rst_n`` are held high, and the tester moves
@@ -302,39 +305,39 @@ database.
 
 The parasitics come from one OpenRCX extraction with the kit's rules and the technology LEF's resistance per via cut, which is how
 sign-off extracts. The corners differ only in capacitance, which the files scale through their ``*C_UNIT`` line by 1.12 at the slow
-corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. For the base outline of run a60908c, the three files equal sign-off's apart from their date line
-(compared with ``diff``); this was not repeated for runs 117f177, f16c470, 43d9749 and cf9bb23.
+corner, 1 at the typical one and 0.88 at the fast one. Resistance is the same at every corner. In run 5f0c1dd the three files of
+each outline equal sign-off's apart from their date line (compared with ``cmp``). The netlist keeps the antenna diodes, whose pins
+the SPEF names, and every session that writes or checks a view fails on a net that the SPEF annotates only in part.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM views
 and parasitics loaded, because with several corners loaded every view gets the slow corner's clock-to-output. The session reads the
 functional SDC without its ``set_driving_cell`` line, since the model would otherwise count the port driver into every arc. A view
 holds a setup and a hold constraint on each input against its clock, a clock-to-output arc on each output as a table over load,
-and the clock insertion delay as clock tree paths. The supply pins are ``pg_pin`` groups. The timing groups of each pin stand in a fixed order, by related pin, timing type and
-text (``flow/lib/liberty_order.tcl``), since ``write_timing_model`` wrote ``fab_rst_n``'s groups, which name both clocks, in
-either order on the same database: run 43d9749's views differed from run 1e9a9dd's only in that order. At the fast corner the kit's SRAM views
-are characterized at -55 C, where the cells are at -40 C.
+and the clock insertion delay as clock tree paths. The supply pins are ``pg_pin`` groups. The timing groups of each pin stand in a
+fixed order, by related pin, timing type and text (``flow/lib/liberty_order.tcl``), because ``write_timing_model`` can write
+``fab_rst_n``'s groups, which name both clocks, in either order from the same database. At the fast corner the kit's SRAM views are
+characterized at -55 C, where the cells are at -40 C.
 
 ``write_timing_model`` writes one table for each clock-to-output arc, from the longest path to the output, and a timer reads hold
-from that table too. Where the shortest path to an output starts at another register, the view then reads hold far better than it
-is: in run 117f177, ``ahb_hrdata[15]`` read 3.82 ns at the slow corner in the narrow outline's view against 1.35 ns over its
-shortest path, and single AHB read-data outputs of the base outline up to 1.96 ns better. Each corner therefore has a minimum copy,
-``occ_top_<corner>_min.lib``: the same model, with each clock-to-output delay table lowered, edge by edge, by the difference between
-the longest and the shortest path to that output in the flat block at the SDC's output load (up to 2.24 ns on the base outline
-and 2.51 ns on the narrow one at the slow corner in run cf9bb23). Every path to an output ends in the same port driver, which carries the
-table's change with load, so the lowered table keeps the model's shape; at the SDC's load it equals flat timing by this
-construction, less the 15 ps margin below, and at other loads it differs by the effect of the driver's input transition,
-which was not measured. The chip reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and
-``read_liberty -min occ_top_<corner>_min.lib``.
+from that table too. Where the shortest path to an output starts at another register, the view would then read hold better than
+it is by the difference between the two paths. Each corner therefore has a minimum copy, ``occ_top_<corner>_min.lib``: the same
+model, with each clock-to-output delay table lowered, edge by edge, by the difference between the longest and the shortest path to
+that output in the flat block at the SDC's output load. In run 5f0c1dd the copies lower 73 arcs at each corner, by up to 2.151 ns
+on the base outline and 2.410 ns on the narrow one at the slow corner. Every path to an output ends in the same port driver, which
+carries the table's change with load, so the lowered table keeps the model's shape. At the SDC's load it equals flat timing by this
+construction, less the 15 ps margin below, and at other loads it differs by the effect of the driver's input transition, which was
+not measured. The chip reads the pair as ``read_liberty -max occ_top_<corner>.lib`` and ``read_liberty -min
+occ_top_<corner>_min.lib``.
 
 ``write_timing_model`` also sets the SDC's 5% derates aside, so the setup and hold constraints that it writes at the inputs hold
 the clock insertion delay and the path inside at their nominal values, while the chip's derates reach only the clock-to-output
-arcs. With those derates, release 1.1's views (run f16c470) read single inputs up to 0.22 ns better than the flat block at the
-slow corner (``map_out_ready``), and ``frame_start`` 0.17 ns better. The session that writes a view therefore times each input
-flat, edge by edge and clock by clock, with and without the derates, and raises the input's setup and hold constraints by the
-difference (0.024 to 0.233 ns at the slow corner on the base outline in run cf9bb23, 0.035 to 0.238 ns on the narrow one). The tables of ``write_timing_model`` themselves
-also differ from flat timing at single ports by up to 12 ps in either direction (narrow outline: ``map_in_data[21]`` hold at the slow corner,
-``ahb_hrdata[15]`` setup at the typical and fast corners). So every input constraint is raised, and every clock-to-output table
-raised in the model and lowered in the minimum copy, by a further 15 ps.
+arcs. Written that way, a view would read its inputs better than the flat block. The session that writes a view therefore times
+each input flat, edge by edge and clock by clock, with and without the derates, and raises the input's setup and hold constraints
+by the difference. The tables of ``write_timing_model`` themselves also differ from flat timing at single ports by a few
+picoseconds in either direction (up to 12 ps on run f16c470's narrow outline, measured before the margin was added; records:
+Hand-off SDCs and on-chip variation in the views). So every input constraint is raised, and every clock-to-output table raised in
+the model and lowered in the minimum copy, by a further 15 ps. In run 5f0c1dd the 530 input constraint tables of a view are raised
+by 0.025 to 0.234 ns in all at the slow corner on the base outline, and by 0.034 to 0.236 ns on the narrow one.
 
 The views check (``make views-check``, ``scripts/check_views.tcl``) times every port at each corner twice with the same SDC and its
 5% derates, once from the Liberty views under a top that only instantiates the block (with the abstract LEF), hold from the
@@ -343,24 +346,10 @@ port's setup and hold slack from the view must lie between 50 ps worse and 10 ps
 timed path in either session are listed: the clock pins, ``test_mode`` and ``scan_en`` (held in ``func``), and 17 AHB pins that
 reach no register or are driven by a constant. The two resets, ``core_rst_n`` and ``fab_rst_n``, are left out, because their views
 hold the ``core_clk`` insertion delay that their bounds inside the block ignore (see the asynchronous inputs under `What the views
-leave out`_). The check fails on release 1.1's base views at every corner (393 ports over the three corners outside the
-limits, inputs up to 0.215 ns better at the slow corner), and the narrow outline's views failed it on three ports by 1 to 2 ps before the 15 ps
-margin (records: Hand-off SDCs and on-chip variation in the views). On the views of run cf9bb23 both outlines pass at every
-corner, 204 ports at each; the table gives the range of view minus flat.
-
-On run a60908c the narrow outline's check failed on the AHB inputs' setup (0.42 to 0.48 ns worse in the view) at every corner.
-Its cause was ``ahb_hready``'s port net, which global routing had taken 3,396 um round a 445 um span (0.632 pF); flat timing without
-a port driver gives a port's own wire no delay, and the view, characterized from the pin, carried 0.81 ns of it. The ECO now moves
-such a port net's cells to its pin (runs: Narrow outline, Views check and a detoured port net), and the net is 12 um long
-(0.002 pF). On run 117f177, before the minimum copies, the check then failed only on the AHB outputs' hold at the slow corner
-(0.121 ns better in the view), which the copies cured.
-
-On run 1069976 the narrow outline's check failed on the frame inputs at every corner (0.089 ns at the slow corner without derates,
-the view's hold on the unsafe side). ``frame_start``'s input buffer stood 940 um from its pin, on 1,127 um of wire (0.196 pF). A
-view gives an input one pin capacitance and single setup and hold values written with an ideal transition at the pin, so the chip's
-driver saw that wire as a lumped load. Every port's buffer, input and output, now stands beside its pin from before global
-placement, fixed there and sized for its net, so each pin sees its buffer and a few microns of wire (at most 50 um to any cell on
-a port's net, which ``scripts/check_floorplan.tcl`` holds). The ECO's port step stays as a guard and moved nothing in run cf9bb23.
+leave out`_). The check fails on views whose input constraints leave the derates out (393 ports over the three corners, inputs up
+to 0.215 ns better at the slow corner; records: Hand-off SDCs and on-chip variation in the views). On the views of run 5f0c1dd both
+outlines pass at every corner, 204 ports at each, and the table gives the range of view minus flat. The 15 ps margin accounts for
+the whole difference at the inputs, and the outputs' tables lie within 1 ps of flat timing before it.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +390,15 @@ a port's net, which ``scripts/check_floorplan.tcl`` holds). The ECO's port step 
      - -0.016 to -0.014 ns
      - pass
 
+A view gives an input one pin capacitance and single setup and hold values written with an ideal transition at the pin, so the
+chip's driver sees any wire between the pin and the block's first cell as a lumped load, and a long port net makes the view and the
+flat block disagree. Every port's buffer, input and output, therefore stands beside its pin from before global placement, fixed
+there and sized for its net, so each pin sees its buffer and a few microns of wire (at most 50 um to any cell on a port's net,
+which ``scripts/check_floorplan.tcl`` holds). The ECO's port step stays as a guard. It moves the cells of a port net to its pin
+when the net's routed wire is longer than its pins' span by more than a fifth plus 30 um, or when an input's net is longer than
+100 um. In run 5f0c1dd no port net of either outline was over these bounds, and the step moved nothing (records: Narrow outline,
+Views check and a detoured port net; Base outline at 43%).
+
 Hand-off constraints
 --------------------
 
@@ -414,11 +412,11 @@ OpenSTA starts an input delay with a reference pin at the pin's late clock arriv
 both under the SDC's 5% derates. An output delay with a reference pin moves the capture edge to that arrival in the same way. So
 in the hand-off files every input delay is the budget plus the arrival and every output delay is the budget less it, counted from
 the clock edge at the block's clock pin. For example, at the slow corner of the base outline a hub input's 2.55 ns becomes
-4.763 ns for setup and 2.003 ns for hold, and a hub output's 2.55 ns becomes 0.337 ns for setup and -2.003 ns for hold. The figures
+4.809 ns for setup and 2.044 ns for hold, and a hub output's 2.55 ns becomes 0.291 ns for setup and -2.044 ns for hold. The figures
 hold only with the clock tree propagated, so each file sets ``set_propagated_clock [all_clocks]`` after its clocks, and each names
 its reference register and figures in a comment.
 
-The arrivals below are the same in both modes. They come from the views in ``handoff/``, which run 36e5e0d wrote.
+The arrivals below are the same in both modes. They come from the views of run 5f0c1dd.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +427,16 @@ The arrivals below are the same in both modes. They come from the views in ``han
      - ``fab_clk``, late and early
    * - base
      - slow
-     - 2.213 ns, 2.003 ns
-     - 0.616 ns, 0.557 ns
+     - 2.259 ns, 2.044 ns
+     - 0.606 ns, 0.549 ns
    * - base
      - typical
-     - 1.423 ns, 1.287 ns
-     - 0.395 ns, 0.357 ns
+     - 1.436 ns, 1.299 ns
+     - 0.389 ns, 0.352 ns
    * - base
      - fast
-     - 0.977 ns, 0.884 ns
-     - 0.265 ns, 0.240 ns
+     - 0.973 ns, 0.881 ns
+     - 0.262 ns, 0.237 ns
    * - narrow
      - slow
      - 2.245 ns, 2.031 ns
@@ -472,9 +470,9 @@ SPEF. The check below reads the files the same way and agrees with sign-off's ti
 The hand-off SDC check (``scripts/check_handoff_sdc.tcl``, run by ``make views`` after the views check) times the netlist with
 its SPEF at each corner in both modes twice: with the sign-off SDC in OpenROAD, read as sign-off reads it, and with the hand-off
 SDC in plain ``sta``, which refuses any other file that the SDC would read. Every port group's worst setup and hold slack, inputs
-and outputs apart, must agree within 5 ps. On the views of run cf9bb23 both outlines pass in both modes at every corner, with
-every group's difference reading 0.000 ns. It was seen to fail on release 1.1's ``handoff/base/occ_func.sdc``, which reads sign-off's procedures, and
-on a copy of ``occ_func_slow.sdc`` with the hub inputs' setup delay 0.1 ns larger.
+and outputs apart, must agree within 5 ps. It fails on an SDC that reads the sign-off tool's procedures and on a copy of
+``occ_func_slow.sdc`` with the hub inputs' setup delay 0.1 ns larger (records: Hand-off SDCs and on-chip variation in the views).
+On the views of run 5f0c1dd both outlines pass in both modes at every corner, with every group's difference reading 0.000 ns.
 
 What the views leave out
 ------------------------
@@ -493,24 +491,19 @@ What the views leave out
 * The metal inside the block in the pins' antenna data. Each signal pin of the LEF carries the gate area of the cell inputs on its
   net inside the block (``ANTENNAGATEAREA``, oxide model ``OXIDE1``) and the diffusion area of the cell outputs and antenna diodes
   on it (``ANTENNADIFFAREA``), summed from the cells' LEF by ``flow/lib/views_abstract.tcl``. Every input pin has an antenna diode
-  beside it inside the block (``flow/lib/pin_diodes.tcl``), so all 148 inputs carry a diffusion area; the eleven inputs that reach
-  no other cell carry no gate area. The partial metal areas of the nets inside the block are not given, so the chip's antenna
-  check counts only its own wire to the pin.
+  beside it inside the block (``flow/lib/pin_diodes.tcl``), so all 148 inputs carry a diffusion area in the LEFs of run 5f0c1dd,
+  and the eleven inputs that reach no other cell carry no gate area. The partial metal areas of the nets inside the block are not
+  given, so the chip's antenna check counts only its own wire to the pin.
 * Metal fill, which the chip's fill provides over the block.
 
 Narrow revision
 ---------------
 
 The narrow revision gives up the strip along the east edge for the interpolator's line-buffer bank. It starts from the base's
-synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist
-(with ``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist;
-both pass in runs a60908c, 117f177, f16c470, aeab685, 43d9749 and cf9bb23. Every macro and every
-north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final database. The
-east pins move to the new east edge at the same heights and in the same order. The TopMetal1 straps that lay in the strip are gone
-and the rest keep their positions, so the chip's TopMetal2 straps serve both revisions. Its views are made the same way, with
-``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``. In run a60908c their check failed on the AHB group (see
-`Hand-off views`_); in run 117f177, with the ECO's port step and the minimum copies, it passed. In run 1069976 it failed on
-``frame_start`` (see `Hand-off views`_); in run f16c470, with input buffers at their pins, it passed. In run aeab685 its flat session lost the wire beyond each
-antenna diode on 41 nets, since the flow's final netlist leaves the diodes out while the SPEF names their pins; the hand-off netlist
-now keeps them, every views session fails on a partly annotated net, and in runs 43d9749, cf9bb23 and 36e5e0d the check passes; run 36e5e0d's views are in
-``handoff/narrow/``.
+synthesized netlist with the same RTL and targets. Sign-off's equivalence check compares its final netlist with that netlist (with
+``scan_en`` and ``test_mode`` at 0, the scan outputs left out), and its frozen logic check with the base's final netlist. Every
+macro and every north, south and west pin keeps its exact place, which ``scripts/compare_pins.tcl`` checks against the base's final
+database. All three checks pass in run 5f0c1dd. The east pins move to the new east edge at the same heights and in the same order.
+The TopMetal1 straps that lay in the strip are gone and the rest keep their positions, so the chip's TopMetal2 straps serve both
+revisions. Its views are made the same way, with ``make views VARIANT=narrow OUTLINE=flow/occ/outline_narrow.mk``, and in run
+5f0c1dd they pass the views check and the hand-off SDC check.
